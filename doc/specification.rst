@@ -1,0 +1,411 @@
+Channel-emulation core specification
+====================================
+
+The channel-emulation core applies an 8-tap fading channel to each of the 64
+links between 16 base-station (BS) ports and 4 user ports of a massive-MIMO
+channel emulator. It runs one direction at a time. In the downlink (DL) the
+BS inputs are mapped to user outputs, and in the uplink (UL) the user inputs
+are mapped to BS outputs through the transpose of the same matrix. Samples run
+at 30.72 MS/s on a core clock of 1.0752 GHz, so every sample period is exactly
+35 core cycles. The design is built on ASAP7 as four identical hardened slices
+(``emulator_slice``) under a top level (``emulator_core``).
+
+This document is the reference for the RTL, the reference model in
+``model/`` and the testbench. The ports, beat layouts, ring frames and
+registers are given in ``interface.rst``.
+
+Data flow
+---------
+
+A sample is complex, with 12-bit two's complement I and Q. A coefficient
+entry holds one tap as ``{delay[7:0], Q[11:0], I[11:0]}``. The delay is in
+sample periods, from 0 to 255.
+
+Link (u, b), for user u and BS port b, keeps its taps in two places:
+
+========= ======== ============ ===============
+direction slice    lane         stream
+========= ======== ============ ===============
+DL        u        b / 4        b % 4
+UL        b / 4    b % 4        u
+========= ======== ============ ===============
+
+In DL, BS beat k (BS ports 4k to 4k+3) goes to lane k of every slice, and
+slice u sums its four lanes into user output u. In UL, the one user beat
+goes to every lane of every slice, and lane l of slice k gives BS output
+4k+l. Both directions use the same delay lines, multipliers and
+accumulators.
+
+For every period the core computes, for each output port o,
+
+.. math::
+
+   y_o(n) = \mathrm{round}\Big(\sum_{i} \sum_{t=0}^{7} c_{o,i,t}\,
+            x_i(n - d_{o,i,t})\Big)
+
+where i runs over the four streams of each contributing lane, c is the
+complex tap and d its delay. A sample before the first one written since
+the last zero sweep or drain reads as zero.
+
+Each lane has a delay line of four streams by 256 samples, held in two
+256-word by 64-bit single-port memories (``fakeram_256x64``). Memory 0
+holds streams 0 and 1 in bits 23:0 and 47:24, memory 1 holds streams 2 and
+3 in the same bits, and bits 63:48 are written as zero.
+
+Each lane also has a coefficient bank, a 64-word by 64-bit two-port
+register file (``fakeregfile_64x64``) with a bit mask. The word address is
+``{page, stream[1:0], tap[2:0]}``. Bits 31:0 hold the DL entry and bits
+63:32 the UL entry. A lane reads the page that the slot's token names and
+takes the half of its direction.
+
+Arithmetic
+~~~~~~~~~~
+
+A product is the full complex product of the sample and the coefficient,
+``I = xI*cI - xQ*cQ`` and ``Q = xI*cQ + xQ*cI``. Each term is a 24-bit
+signed product and each sum fits 25 bits. A lane adds its 32 products into
+a 32-bit accumulator (30 bits are reachable), and in DL the slice adds its
+four lanes (32 bits are reachable), so no accumulator can overflow.
+
+The output rounding takes a 32-bit I or Q value ``a`` and the shift ``s``
+(0 to 31) from the CONTROL register:
+
+.. math::
+
+   y = \mathrm{sat}_{12}\big((a + h) \gg s\big), \qquad
+   h = \begin{cases} 0 & s = 0 \\ 2^{s-1} & s > 0 \end{cases}
+
+The sum is formed in 33 bits and the shift is arithmetic, so a value
+exactly half way rounds towards plus infinity. The result saturates to
+-2048 and 2047. With the reset shift of 11, a single tap of 2047 applied
+to a sample gives almost the sample back.
+
+The slot
+--------
+
+A slice processes one period of one direction in a 35-cycle slot. Each
+lane makes 33 accesses to each of its delay-line memories in that slot.
+
+======= =====================================================
+cycle   action
+======= =====================================================
+0       write the period's four samples at the new write pointer,
+        read the coefficient word of MAC 0
+1 - 32  read the delay line for MAC 0 to 31 (address = write
+        pointer minus the tap's delay), read the coefficient word
+        of the next MAC
+33, 34  spare
+======= =====================================================
+
+MAC i uses stream i / 8 and tap i % 8. The write pointer advances by one
+for every slot, so delay 0 reads the sample written in the same slot. The
+coefficient word is read one cycle ahead of its delay-line read because
+the address depends on the delay in that word. The read data passes the
+stream select into a register, then the multiplier takes two stages and
+the accumulator adds it in the next cycle.
+
+A slot of the next period can start 35 cycles after the one before. The
+last accumulation of a slot ends 4 cycles before the first product of the
+next one arrives, so slots never mix.
+
+Each slot carries a token of three bits (direction, coefficient page and
+zero input) from its admission to its result. A slot with zero input
+writes zeros into the delay lines. A slot therefore never mixes directions
+or pages, however the registers change around it.
+
+Latency
+~~~~~~~
+
+Latency counts from the clock edge that transfers the last input beat of
+a period (E0) to the edge that transfers the output beat that carries its
+zero-delay tap. The bound is 49 cycles without contention.
+
+========= ==================================================
+edge      stage
+========= ==================================================
+E0        port register at the die edge
+E1        sample bus register at the top, free clock
+E2        slice staging register and slot start
+E3        delay-line write, coefficient read of MAC 0
+E4 - E35  32 delay-line reads
+E5 - E36  read data registered after the stream select
+E6 - E38  two multiplier stages
+E8 - E39  accumulation, the last at E39
+E40, E41  DL reduction (UL results pass the same two registers)
+E42       top rounding register
+E43       output register, valid
+E44       DL transfer (user side)
+E44 - E47 UL transfers of BS beats 0 to 3
+========= ==================================================
+
+The measured latency is 44 cycles in DL and 47 in UL, a margin of 5 and 2
+cycles. The sample bus register at E1 is one cycle more than the first
+plan. It lets the enable of a gated slice be set from a registered valid
+one cycle ahead, so no path runs from an input pin across the die into a
+clock gate within one cycle. Every wire across the die (broadcast,
+crossbar, results) then has one full cycle.
+
+Throughput
+~~~~~~~~~~
+
+A slot starts no earlier than 35 cycles after the one before, so every
+output port delivers one period each 35 cycles when its input keeps up.
+Each output port buffers two periods. A slot is admitted only against an
+output credit, and the credit count includes slots in flight, so
+back-pressure stalls admission and never overwrites a result. A UL result
+leaves up to 47 cycles after admission, more than one period, which is why
+two periods are needed for the full rate.
+
+Coefficient updates
+-------------------
+
+The snapshot link delivers a coefficient snapshot of 512 taps in 128
+beats. The top keeps three snapshot banks, each two 128-word by 64-bit
+register files side by side (``fakeregfile_128x64``), so a 128-bit link
+beat is one word. Every admitted slot, data or drain, counts in a slot
+index that starts at 0 after a core reset.
+
+Steps
+~~~~~
+
+A step starts at the admission of each slot whose index is a multiple of
+64. At a step the interpolator computes one coefficient set of 512 taps,
+one tap per cycle, as
+
+.. math::
+
+   c = A + \big((B - A) \cdot j\big) \gg s
+
+for I and Q apart, where j is the step within the snapshot interval
+(0 to 2^s - 1) and s is the interpolation field of CONTROL, sampled at the
+first step of each interval. The product is signed and the shift is
+arithmetic. The result lies between A and B, so it needs no saturation.
+The delay is taken from A. Each interpolated tap is written into the next
+page of its DL lane and of its transposed UL lane in the same cycle.
+
+The set computed at step k (the admission of slot 64k) is used by slots
+64k+32 to 64k+95. The page swap happens at the admission of slot 64k+32,
+for every lane at once, and only if a set was computed at step k. The set
+takes about 520 cycles, and slot 64k+32 cannot be admitted earlier than
+1,120 cycles after slot 64k, so the set is always complete before it is
+used. When traffic stops, slots stop, and so do steps.
+
+Snapshot banks
+~~~~~~~~~~~~~~
+
+The banks take the roles A, B and write. A snapshot is written into the
+write bank. It becomes pending when its beat 127 arrives with
+``snapshot_last``. While a snapshot is pending, ``snapshot_ready`` is low,
+so a second snapshot waits at the link until the first is used.
+
+At a step:
+
+* Before any snapshot has been used, a pending snapshot becomes both A and
+  B, j is 0, and the first set is computed. With none pending, no set is
+  computed, and the lanes keep the zero coefficients of the sweep.
+* At the first step of an interval (j wraps to 0), a pending snapshot
+  moves in: A takes B, B takes the new bank, and the bank that was A
+  becomes the write bank. Without one, A takes B (the set holds at B) and
+  the underrun counter counts one.
+* Otherwise j advances by one.
+
+A snapshot still being written when its interval ends is not pending, so
+that interval ends in an underrun and the snapshot moves in at the next
+interval end. The banks never change role while a snapshot is being
+written into one of them, since the write bank is never A or B.
+
+A snapshot of the wrong length is discarded and counted. A beat with
+``snapshot_last`` before beat 127 ends it. Beat 127 without
+``snapshot_last`` ends it too, and the link then drops beats up to and
+including the next one with ``snapshot_last``.
+
+Crossbar
+~~~~~~~~
+
+The interpolator walks the taps in snapshot order, tap number
+``n = ((u * 16 + b) * 8) + t``. Both targets of a tap can fall in one
+slice on different lanes (u = b/4 and b%4 different from u, 96 taps of a
+set), so each slice's write port carries a DL target and a UL target, each
+with its own lane and stream, sharing data, tap and page. Four links,
+(u, b) = (0,0), (1,5), (2,10) and (3,15), have both targets in one word,
+which is written once with both halves enabled.
+
+Directions
+----------
+
+The core starts in DL after a core reset. A ``tdd_strobe`` pulse writes
+``tdd_uplink`` into the requested-direction register. Whenever the request
+differs from the running direction, the core switches as follows.
+
+1. The input side closes at the next period boundary. A partial period is
+   given 35 cycles in which its port is ready. If it is still incomplete,
+   it is discarded and counted.
+2. 256 slots with zero input run in the old direction. They drain the
+   delay tail to the old direction's output port and clear every delay
+   line. These outputs must be accepted like any others.
+3. At the end of the drain the core compares the request again. If it
+   still differs, the running direction changes and the new side's input
+   opens. Otherwise the old side opens again. A request that arrives
+   during a drain is therefore never lost.
+
+A direction switch does not touch the slot index, the steps or the pages.
+
+Reset
+-----
+
+Both resets, ``core_rst_n`` and ``ring_rst_n``, are active low, asserted
+asynchronously and released through a two-flop synchronizer in their own
+domain. Every other flop has a synchronous reset or none.
+
+No port accepts a transfer while the logic behind it is in reset. Each
+``*_ready`` output is its register ANDed with the released state of its
+domain's reset synchronizer, which falls asynchronously with the reset
+pin, and each ``*_valid`` output is cleared the same way.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Every ``core_clk`` flop returns to its reset value. All delay lines and
+coefficient banks are then swept with zeros in 256 cycles, since the
+memories power up random. The input ports stay not ready until the sweep
+ends, 260 cycles after the synchronized reset releases. All snapshot
+banks become empty, the direction returns to DL, the registers return to
+their reset values and the counters clear. Output beats waiting in the
+core are lost.
+
+The ring keeps forwarding frames. Frames addressed to the chip are
+answered as refused from the reset until the sweep ends, and an
+outstanding register access is dropped. The core's reset state is carried
+into the ring domain from a flop that stays asserted until the sweep
+ends, which is at least 12 ring cycles, so the ring side sees even the
+shortest core reset.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+The ring side forgets its address, its outstanding request and any read
+data not yet delivered, and ``ring_out_valid`` falls. A frame in transit is
+lost. The datapath and the registers are not touched. A register access
+whose request was raised before the reset may or may not be performed,
+and it is performed at most once.
+
+Clocks and gating
+-----------------
+
+=========== ========= ============== =========================
+clock       period    mode           source
+=========== ========= ============== =========================
+core_clk    0.930 ns  func           pin, middle of south edge
+ring_clk    20 ns     func           pin, south edge
+both        10 ns     shift          the same pins
+=========== ========= ============== =========================
+
+``ring_clk`` is asynchronous to ``core_clk``. The only crossing is the
+register ring's four-phase request and acknowledge through two-flop
+synchronizers, with address and data held stable while the request is up,
+as in the Test Pattern Generator crossing of "High-Speed Serial
+Interfaces for Event-Driven Neuromorphic Systems", Section III. The read
+data returns held stable while the acknowledge is up. The core's reset
+state enters the ring domain through a synchronizer as well.
+
+Each slice gates its whole tree with one clock gate at its clock port. Its
+enable comes from a top register placed next to that slice. The top raises
+it one cycle before the slice needs its clock, on a registered input valid,
+a slot in flight or a coefficient write, and holds it 8 cycles after. The
+top gates its interpolator, crossbar, rounding and output buffers in the
+same way. The port registers of every interface, with their valid and
+ready logic, the sample bus register, the scheduler, the register file,
+the core side of the crossing and the gate control run on the free clock,
+so the first beat after an idle gap is captured and an output beat that
+waits for ready is sent exactly once. Every enable is forced on while the
+synchronized core reset is asserted, for 8 cycles after its release and
+during the sweep, so that synchronous resets reach gated flops.
+
+Idle means the streams stopped and updates paused, with the ring running.
+Standard-cell power in idle must be at most 15% of full load.
+
+Scan
+~~~~
+
+Each slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The core
+threads them to its ports 0 to 15 (slice k on ports 4k to 4k+3), adds
+three chains of its own ``core_clk`` flops on ports 16 to 18 and one of
+``ring_clk`` flops on port 19, and shifts at 100 MHz with every clock gate
+opened by ``scan_en``. The reset synchronizers and crossing synchronizers
+stay out of the chains. The chains are stitched by location after
+placement.
+
+Floorplan
+---------
+
+Utilization counts standard cells (scan, taps, tree and repair buffers,
+no fill or decap) and macros over the core area.
+
+Slice
+~~~~~
+
+The macros of a slice take 6,554 um2 (eight delay lines of 16.72 by
+42.0 um and four coefficient banks of 8.36 by 28.0 um). With about
+3,500 um2 of cells at 54%, the slice core is about 18,600 um2, or 95 by
+198 um. The eight delay-line macros stand in two columns of four along the
+west and east edges. The west column is mirrored so that every pin edge
+faces the lane logic between them. Lane l sits between its two macros at
+the same height, with its coefficient bank beside it. A south strip holds
+the staging registers, the reduction and the result registers next to the
+south-edge pins (samples in, results out, clock, reset, scan), and a north
+strip holds the coefficient write decode next to the north-edge pins. A
+slice routes on M1 to M6 and has its supply pins on M6.
+
+Core
+~~~~
+
+The core is about 446 by 285 um (1.56 to 1). The four slices stand in one
+row, slice 0 in the west, with 10 um channels. An 18 um west column holds
+the BS ports, an 18 um east column the user ports, a 40 um north band the
+snapshot port, the six snapshot register files, the interpolator and the
+crossbar, and a 45 um south band the sample buses, the rounding beside
+each slice, the scheduler, the ring logic and the register file. M7 runs
+vertically, so horizontal top wires cannot cross a slice and run in the
+bands. Every slice pin faces a band. The top routes on M1 to M7, and M8
+and M9 carry power.
+
+Timing budgets
+--------------
+
+Every slice input is captured by a flop next to its pin, and every slice
+output comes from a flop next to its pin. A slice port gets 45% of the
+period inside the slice and 55% (511 ps) for the top's wire. The slice's
+clock-enable port is the exception, because it feeds the clock gate at the
+root of the slice tree and so loses the whole insertion delay. It gets 15%
+(140 ps) outside, and its top register sits next to the slice pin.
+
+Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, 28 ps of setup
+uncertainty and 8 ps of hold uncertainty. Hold is also met at FF. Flops
+and clock buffers are LVT, logic is RVT and LVT, and SLVT is used only on
+critical paths, at most 25% of each level's cells.
+
+Power grid
+~~~~~~~~~~
+
+Each slice has M1 and M2 followpin rails and M5 and M6 straps. The top
+adds M5 and M6 in its own area, M7 straps over everything and an M8 and
+M9 mesh fed at a flip-chip bump array on M9. The static drop limit of 2.5%
+is split as 0.8% inside a slice and 1.7% at the top. The analysis assumes
+1.2 mW for each ``fakeram_256x64`` and 0.8 mW for each register file.
+
+Memories
+--------
+
+======================= ======================== ===== ==============
+use                     macro                    count size (um)
+======================= ======================== ===== ==============
+delay lines             fakeram_256x64           32    16.72 x 42.0
+coefficient banks       fakeregfile_64x64        16    8.36 x 28.0
+snapshot banks          fakeregfile_128x64       6     8.36 x 33.6
+======================= ======================== ===== ==============
+
+The 256-word by 128-bit memory of the earlier release is withdrawn. The
+kit set-up step builds a run-time copy of the platform without any of its
+views, and every flow step and sign-off reads that copy. The memories have
+typical-only timing views, so every figure that rests on them is an
+estimate.
