@@ -75,9 +75,11 @@ On input, a beat is accepted and handled as follows.
   discarded and counted in PARTIAL_PERIODS.
 * Any other beat is dropped and counted in BS_DROPPED or USER_DROPPED.
 
-Input ready is low on the side that is not running, during a drain, while
-a complete period waits for an output credit or for the 35-cycle spacing,
-and during reset and the sweep. Output beats carry the same layout, with
+Input ready is low on the side that is not running, during a drain, and
+during reset and the sweep. It is also low for the beat that would
+complete a period whenever that period's slot could not start in the same
+cycle, for lack of an output credit or of the 35-cycle spacing, since a
+period is admitted in the cycle its last beat is transferred. Output beats carry the same layout, with
 bits 127:98 zero. A DL result is one user beat with index 0, sample u
 being user u. A UL result is four BS beats with indices 0 to 3, sent in
 order, sample l of beat k being BS port 4k+l.
@@ -153,7 +155,8 @@ bit     name         meaning
 ======= ============ ==================================================
 
 The answer is decided when byte 0 arrives. A WRITE or READ is started
-when neither BUSY nor CORE_RESET is set. It then crosses into
+after its fifth byte when neither BUSY nor CORE_RESET is set, so a frame
+cut short starts nothing. It then crosses into
 ``core_clk`` and is performed exactly once. A POLL never sets ACCEPTED.
 The data of a completed READ is held until one answered frame has
 delivered it with READ_VALID, and it is then released. A READ's data

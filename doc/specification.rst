@@ -83,8 +83,10 @@ to a sample gives almost the sample back.
 The slot
 --------
 
-A slice processes one period of one direction in a 35-cycle slot. Each
-lane makes 33 accesses to each of its delay-line memories in that slot.
+A slice processes one period of one direction in a 35-cycle slot. A lane
+makes 33 delay-line accesses in that slot. Each of its two memories is
+written once and read 16 times, because only the memory that holds the
+stream being read is enabled.
 
 ======= =====================================================
 cycle   action
@@ -132,14 +134,17 @@ E5 - E36  read data registered after the stream select
 E6 - E38  two multiplier stages
 E8 - E39  accumulation, the last at E39
 E40, E41  DL reduction (UL results pass the same two registers)
-E42       top rounding register
-E43       output register, valid
+E42       top rounding register (shift and overflow test before it)
+E43       output register, valid (round increment and saturation
+          before it)
 E44       DL transfer (user side)
 E44 - E47 UL transfers of BS beats 0 to 3
 ========= ==================================================
 
 The measured latency is 44 cycles in DL and 47 in UL, a margin of 5 and 2
-cycles. The sample bus register at E1 is one cycle more than the first
+cycles. The rounding is split around the E42 register because a whole
+rounding after the slice's result pins does not fit the 511 ps that the
+top has on that path. The sample bus register at E1 is one cycle more than the first
 plan. It lets the enable of a gated slice be set from a registered valid
 one cycle ahead, so no path runs from an input pin across the die into a
 clock gate within one cycle. Every wire across the die (broadcast,
@@ -239,7 +244,9 @@ differs from the running direction, the core switches as follows.
 
 1. The input side closes at the next period boundary. A partial period is
    given 35 cycles in which its port is ready. If it is still incomplete,
-   it is discarded and counted.
+   it is discarded and counted. A beat 0 inside those 35 cycles starts a
+   new period in the same window, so a restart in the last cycle of the
+   window counts two discarded periods.
 2. 256 slots with zero input run in the old direction. They drain the
    delay tail to the old direction's output port and clear every delay
    line. These outputs must be accepted like any others.
@@ -249,6 +256,8 @@ differs from the running direction, the core switches as follows.
    during a drain is therefore never lost.
 
 A direction switch does not touch the slot index, the steps or the pages.
+A strobe during the zero sweep after a core reset is kept, and its drain
+runs once the sweep has ended.
 
 Reset
 -----
@@ -274,8 +283,9 @@ their reset values and the counters clear. Output beats waiting in the
 core are lost.
 
 The ring keeps forwarding frames. Frames addressed to the chip are
-answered as refused from the reset until the sweep ends, and an
-outstanding register access is dropped. The core's reset state is carried
+answered as refused from the reset until the sweep ends, an outstanding
+register access is dropped, and read data not yet delivered is dropped.
+The core side ignores the request line until the sweep ends. The core's reset state is carried
 into the ring domain from a flop that stays asserted until the sweep
 ends, which is at least 12 ring cycles, so the ring side sees even the
 shortest core reset.
@@ -312,8 +322,9 @@ Each slice gates its whole tree with one clock gate at its clock port. Its
 enable comes from a top register placed next to that slice. The top raises
 it one cycle before the slice needs its clock, on a registered input valid,
 a slot in flight or a coefficient write, and holds it 8 cycles after. The
-top gates its interpolator, crossbar, rounding and output buffers in the
-same way. The port registers of every interface, with their valid and
+top gates its snapshot store, interpolator, crossbar, rounding and output
+buffers in the same way. A snapshot beat passes a free-clock register and
+is written into its bank two cycles after its transfer. The port registers of every interface, with their valid and
 ready logic, the sample bus register, the scheduler, the register file,
 the core side of the crossing and the gate control run on the free clock,
 so the first beat after an idle gap is captured and an output beat that

@@ -44,4 +44,572 @@ module emulator_core
   output logic [CORE_SCAN_CHAINS-1:0] scan_out
 );
 
+  // Reset synchronizers
+  logic core_reset_n;
+  logic ring_reset_n;
+  logic core_reset;
+  logic ring_reset;
+
+  reset_synchronizer u_reset_sync_core (
+    .clock      (core_clk),
+    .reset_n_in (core_rst_n),
+    .reset_n_out(core_reset_n)
+  );
+
+  reset_synchronizer u_reset_sync_ring (
+    .clock      (ring_clk),
+    .reset_n_in (ring_rst_n),
+    .reset_n_out(ring_reset_n)
+  );
+
+  assign core_reset = !core_reset_n;
+  assign ring_reset = !ring_reset_n;
+
+  // Zero sweep. The slices sweep for 256 cycles from one cycle after the
+  // synchronizer releases, and we keep the ports closed for 260 to leave a
+  // margin. The flag also carries the core's reset state to the ring side
+  // and is set by the reset itself.
+  localparam int SWEEP_HOLD_CYCLES = SWEEP_CYCLES + 4;
+  localparam int SWEEP_WIDTH = $clog2(SWEEP_HOLD_CYCLES);
+
+  logic                   sweep_active;
+  logic [SWEEP_WIDTH-1:0] sweep_count;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      sweep_active <= 1'b1;
+      sweep_count <= '0;
+    end else if (sweep_active) begin
+      sweep_count <= sweep_count + 1'b1;
+      if (sweep_count == SWEEP_WIDTH'(SWEEP_HOLD_CYCLES - 1)) begin
+        sweep_active <= 1'b0;
+      end
+    end
+  end
+
+  // Interconnect
+  logic                                    bs_in_ready_register;
+  logic                                    bs_out_valid_register;
+  logic                                    user_in_ready_register;
+  logic                                    user_out_valid_register;
+  logic                                    snapshot_ready_register;
+  logic                                    ring_out_valid_register;
+
+  logic                                    bs_open;
+  logic                                    bs_closing_window;
+  logic                                    bs_window_last;
+  logic                                    bs_closed;
+  logic                                    user_open;
+  logic                                    user_closed;
+  logic                                    draining;
+  logic                                    running_uplink;
+  logic                                    requested_uplink;
+  logic                                    input_open;
+
+  logic                                    bs_beat_valid;
+  logic [1:0]                              bs_beat_index;
+  logic [SAMPLE_BUS_WIDTH-1:0]             bs_beat_data;
+  logic                                    bs_period_admitted;
+  logic                                    bs_period_released;
+  logic                                    bs_dropped;
+  logic [1:0]                              partial_periods;
+  logic                                    user_beat_valid;
+  logic [SAMPLE_BUS_WIDTH-1:0]             user_beat_data;
+  logic                                    user_period_admitted;
+  logic                                    user_period_released;
+  logic                                    user_dropped;
+
+  logic                                    admit_allowed_downlink;
+  logic                                    admit_allowed_uplink;
+  logic                                    drain_start;
+  logic                                    step_request;
+  logic                                    page;
+  logic [REGISTER_WIDTH-1:0]               slot_index;
+  logic                                    downlink_in_flight;
+  logic                                    uplink_in_flight;
+
+  logic [SLICES-1:0][SAMPLE_BUS_WIDTH-1:0] sample_data;
+  logic [SLICES-1:0][LANES-1:0]            sample_load;
+  logic [SLICES-1:0]                       slot_start;
+  logic [SLICES-1:0]                       slot_uplink;
+  logic [SLICES-1:0]                       slot_page;
+  logic [SLICES-1:0]                       slot_zero;
+
+  logic [SLICES-1:0][ENTRY_WIDTH-1:0]      coef_data;
+  logic [SLICES-1:0][2:0]                  coef_tap;
+  logic [SLICES-1:0]                       coef_page;
+  logic [SLICES-1:0]                       coef_dl_enable;
+  logic [SLICES-1:0][1:0]                  coef_dl_lane;
+  logic [SLICES-1:0][1:0]                  coef_dl_stream;
+  logic [SLICES-1:0]                       coef_ul_enable;
+  logic [SLICES-1:0][1:0]                  coef_ul_lane;
+  logic [SLICES-1:0][1:0]                  coef_ul_stream;
+
+  logic [SLICES-1:0][LANES*RESULT_WIDTH-1:0] result_data;
+  logic [SLICES-1:0]                       result_valid;
+  logic [SLICES-1:0]                       result_uplink;
+  logic [SLICES-1:0][SAMPLE_BUS_WIDTH-1:0] rounded_data;
+  logic [SLICES-1:0]                       rounded_valid;
+  logic [SLICES-1:0]                       rounded_uplink;
+  logic [SLICES-1:0][COMPLEX_WIDTH-1:0]    user_results;
+
+  logic [SLICES-1:0]                       slice_clock_enable;
+  logic [SLICES-1:0]                       slice_reset_n;
+  logic                                    north_clock;
+  logic [SLICES-1:0]                       rounding_clock;
+  logic                                    bs_buffer_clock;
+  logic                                    user_buffer_clock;
+
+  logic                                    set_start;
+  logic [6:0]                              set_step;
+  logic [2:0]                              set_log2;
+  logic                                    snapshot_read_enable;
+  logic [SNAPSHOT_ADDRESS_WIDTH-1:0]       snapshot_read_word;
+  logic                                    snapshot_read_half;
+  logic [MEMORY_WIDTH-1:0]                 a_data;
+  logic [MEMORY_WIDTH-1:0]                 b_data;
+  logic                                    snapshot_pending;
+  logic                                    coefficients_active;
+  logic                                    snapshot_error;
+  logic                                    snapshot_underrun;
+  logic                                    snapshot_busy;
+  logic                                    tap_valid;
+  logic [$clog2(SET_TAPS)-1:0]             tap_number;
+  logic [ENTRY_WIDTH-1:0]                  tap_entry;
+  logic                                    tap_page;
+  logic                                    interpolator_busy;
+  logic                                    crossbar_busy;
+
+  logic                                    access_write;
+  logic [REGISTER_ADDRESS_WIDTH-1:0]       access_address;
+  logic [REGISTER_WIDTH-1:0]               access_data;
+  logic [REGISTER_WIDTH-1:0]               read_data;
+  logic                                    shift_load;
+  logic [4:0]                              shift_value;
+  logic [2:0]                              interpolation_log2;
+
+  // Ready and valid outputs fall with the reset pin
+  assign bs_in_ready = bs_in_ready_register & core_reset_n;
+  assign bs_out_valid = bs_out_valid_register & core_reset_n;
+  assign user_in_ready = user_in_ready_register & core_reset_n;
+  assign user_out_valid = user_out_valid_register & core_reset_n;
+  assign snapshot_ready = snapshot_ready_register & core_reset_n;
+  assign ring_out_valid = ring_out_valid_register & ring_reset_n;
+
+  // Clock enables and slice resets
+  clock_control u_clock_control (
+    .core_clk          (core_clk),
+    .core_reset_n      (core_reset_n),
+    .sweep_active      (sweep_active),
+    .scan_en           (scan_en),
+    .beat_pending      (bs_beat_valid | user_beat_valid),
+    .drain_pending     (drain_start),
+    .downlink_in_flight(downlink_in_flight),
+    .uplink_in_flight  (uplink_in_flight),
+    .coefficient_busy  (interpolator_busy | crossbar_busy),
+    .snapshot_busy     (snapshot_busy),
+    .step_pending      (step_request | set_start),
+    .slice_clock_enable(slice_clock_enable),
+    .slice_reset_n     (slice_reset_n),
+    .north_clock       (north_clock),
+    .rounding_clock    (rounding_clock),
+    .bs_buffer_clock   (bs_buffer_clock),
+    .user_buffer_clock (user_buffer_clock)
+  );
+
+  // Ports
+  bs_port u_bs_port (
+    .core_clk       (core_clk),
+    .buffer_clock   (bs_buffer_clock),
+    .reset          (core_reset),
+    .in_data        (bs_in_data),
+    .in_valid       (bs_in_valid),
+    .in_ready       (bs_in_ready_register),
+    .out_data       (bs_out_data),
+    .out_valid      (bs_out_valid_register),
+    .out_ready      (bs_out_ready),
+    .input_open     (bs_open),
+    .closing_window (bs_closing_window),
+    .window_last    (bs_window_last),
+    .admit_allowed  (admit_allowed_downlink),
+    .input_closed   (bs_closed),
+    .beat_valid     (bs_beat_valid),
+    .beat_index     (bs_beat_index),
+    .beat_data      (bs_beat_data),
+    .period_admitted(bs_period_admitted),
+    .dropped_event  (bs_dropped),
+    .partial_events (partial_periods),
+    .result_data    (rounded_data),
+    .result_valid   (rounded_valid[0]),
+    .result_uplink  (rounded_uplink[0]),
+    .period_released(bs_period_released)
+  );
+
+  for (genvar k = 0; k < SLICES; k++) begin : gen_user_result
+    assign user_results[k] = rounded_data[k][COMPLEX_WIDTH-1:0];
+  end
+
+  user_port u_user_port (
+    .core_clk       (core_clk),
+    .buffer_clock   (user_buffer_clock),
+    .reset          (core_reset),
+    .in_data        (user_in_data),
+    .in_valid       (user_in_valid),
+    .in_ready       (user_in_ready_register),
+    .out_data       (user_out_data),
+    .out_valid      (user_out_valid_register),
+    .out_ready      (user_out_ready),
+    .input_open     (user_open),
+    .admit_allowed  (admit_allowed_uplink),
+    .input_closed   (user_closed),
+    .beat_valid     (user_beat_valid),
+    .beat_data      (user_beat_data),
+    .period_admitted(user_period_admitted),
+    .dropped_event  (user_dropped),
+    .result_data    (user_results),
+    .result_valid   (rounded_valid[0]),
+    .result_uplink  (rounded_uplink[0]),
+    .period_released(user_period_released)
+  );
+
+  // Direction and admission
+  direction_control u_direction_control (
+    .core_clk         (core_clk),
+    .reset            (core_reset),
+    .sweep_active     (sweep_active),
+    .tdd_strobe       (tdd_strobe),
+    .tdd_uplink       (tdd_uplink),
+    .bs_ready         (bs_in_ready_register),
+    .bs_closed        (bs_closed),
+    .user_closed      (user_closed),
+    .bs_open          (bs_open),
+    .bs_closing_window(bs_closing_window),
+    .bs_window_last   (bs_window_last),
+    .user_open        (user_open),
+    .drain_start      (drain_start),
+    .draining         (draining),
+    .running_uplink   (running_uplink),
+    .requested_uplink (requested_uplink),
+    .input_open       (input_open)
+  );
+
+  period_scheduler u_period_scheduler (
+    .core_clk              (core_clk),
+    .reset                 (core_reset),
+    .sweep_active          (sweep_active),
+    .bs_beat_valid         (bs_beat_valid),
+    .bs_beat_index         (bs_beat_index),
+    .bs_beat_data          (bs_beat_data),
+    .bs_period_admitted    (bs_period_admitted),
+    .user_beat_valid       (user_beat_valid),
+    .user_beat_data        (user_beat_data),
+    .user_period_admitted  (user_period_admitted),
+    .running_uplink        (running_uplink),
+    .draining              (draining),
+    .bs_period_released    (bs_period_released),
+    .user_period_released  (user_period_released),
+    .admit_allowed_downlink(admit_allowed_downlink),
+    .admit_allowed_uplink  (admit_allowed_uplink),
+    .set_started           (set_start),
+    .drain_start           (drain_start),
+    .step_request          (step_request),
+    .page                  (page),
+    .slot_index            (slot_index),
+    .downlink_in_flight    (downlink_in_flight),
+    .uplink_in_flight      (uplink_in_flight),
+    .sample_data           (sample_data),
+    .sample_load           (sample_load),
+    .slot_start            (slot_start),
+    .slot_uplink           (slot_uplink),
+    .slot_page             (slot_page),
+    .slot_zero             (slot_zero)
+  );
+
+  // Slice 0
+  emulator_slice u_slice0 (
+    .core_clk      (core_clk),
+    .clock_enable  (slice_clock_enable[0]),
+    .reset_n       (slice_reset_n[0]),
+    .sample_data   (sample_data[0]),
+    .sample_load   (sample_load[0]),
+    .slot_start    (slot_start[0]),
+    .slot_uplink   (slot_uplink[0]),
+    .slot_page     (slot_page[0]),
+    .slot_zero     (slot_zero[0]),
+    .coef_data     (coef_data[0]),
+    .coef_tap      (coef_tap[0]),
+    .coef_page     (coef_page[0]),
+    .coef_dl_enable(coef_dl_enable[0]),
+    .coef_dl_lane  (coef_dl_lane[0]),
+    .coef_dl_stream(coef_dl_stream[0]),
+    .coef_ul_enable(coef_ul_enable[0]),
+    .coef_ul_lane  (coef_ul_lane[0]),
+    .coef_ul_stream(coef_ul_stream[0]),
+    .result_data   (result_data[0]),
+    .result_valid  (result_valid[0]),
+    .result_uplink (result_uplink[0]),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[3:0]),
+    .scan_out      (scan_out[3:0])
+  );
+
+  output_rounding u_rounding0 (
+    .core_clk      (core_clk),
+    .clock         (rounding_clock[0]),
+    .reset         (core_reset),
+    .shift_load    (shift_load),
+    .shift_value   (shift_value),
+    .result_data   (result_data[0]),
+    .result_valid  (result_valid[0]),
+    .result_uplink (result_uplink[0]),
+    .rounded_data  (rounded_data[0]),
+    .rounded_valid (rounded_valid[0]),
+    .rounded_uplink(rounded_uplink[0])
+  );
+
+  // Slice 1
+  emulator_slice u_slice1 (
+    .core_clk      (core_clk),
+    .clock_enable  (slice_clock_enable[1]),
+    .reset_n       (slice_reset_n[1]),
+    .sample_data   (sample_data[1]),
+    .sample_load   (sample_load[1]),
+    .slot_start    (slot_start[1]),
+    .slot_uplink   (slot_uplink[1]),
+    .slot_page     (slot_page[1]),
+    .slot_zero     (slot_zero[1]),
+    .coef_data     (coef_data[1]),
+    .coef_tap      (coef_tap[1]),
+    .coef_page     (coef_page[1]),
+    .coef_dl_enable(coef_dl_enable[1]),
+    .coef_dl_lane  (coef_dl_lane[1]),
+    .coef_dl_stream(coef_dl_stream[1]),
+    .coef_ul_enable(coef_ul_enable[1]),
+    .coef_ul_lane  (coef_ul_lane[1]),
+    .coef_ul_stream(coef_ul_stream[1]),
+    .result_data   (result_data[1]),
+    .result_valid  (result_valid[1]),
+    .result_uplink (result_uplink[1]),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[7:4]),
+    .scan_out      (scan_out[7:4])
+  );
+
+  output_rounding u_rounding1 (
+    .core_clk      (core_clk),
+    .clock         (rounding_clock[1]),
+    .reset         (core_reset),
+    .shift_load    (shift_load),
+    .shift_value   (shift_value),
+    .result_data   (result_data[1]),
+    .result_valid  (result_valid[1]),
+    .result_uplink (result_uplink[1]),
+    .rounded_data  (rounded_data[1]),
+    .rounded_valid (rounded_valid[1]),
+    .rounded_uplink(rounded_uplink[1])
+  );
+
+  // Slice 2
+  emulator_slice u_slice2 (
+    .core_clk      (core_clk),
+    .clock_enable  (slice_clock_enable[2]),
+    .reset_n       (slice_reset_n[2]),
+    .sample_data   (sample_data[2]),
+    .sample_load   (sample_load[2]),
+    .slot_start    (slot_start[2]),
+    .slot_uplink   (slot_uplink[2]),
+    .slot_page     (slot_page[2]),
+    .slot_zero     (slot_zero[2]),
+    .coef_data     (coef_data[2]),
+    .coef_tap      (coef_tap[2]),
+    .coef_page     (coef_page[2]),
+    .coef_dl_enable(coef_dl_enable[2]),
+    .coef_dl_lane  (coef_dl_lane[2]),
+    .coef_dl_stream(coef_dl_stream[2]),
+    .coef_ul_enable(coef_ul_enable[2]),
+    .coef_ul_lane  (coef_ul_lane[2]),
+    .coef_ul_stream(coef_ul_stream[2]),
+    .result_data   (result_data[2]),
+    .result_valid  (result_valid[2]),
+    .result_uplink (result_uplink[2]),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[11:8]),
+    .scan_out      (scan_out[11:8])
+  );
+
+  output_rounding u_rounding2 (
+    .core_clk      (core_clk),
+    .clock         (rounding_clock[2]),
+    .reset         (core_reset),
+    .shift_load    (shift_load),
+    .shift_value   (shift_value),
+    .result_data   (result_data[2]),
+    .result_valid  (result_valid[2]),
+    .result_uplink (result_uplink[2]),
+    .rounded_data  (rounded_data[2]),
+    .rounded_valid (rounded_valid[2]),
+    .rounded_uplink(rounded_uplink[2])
+  );
+
+  // Slice 3
+  emulator_slice u_slice3 (
+    .core_clk      (core_clk),
+    .clock_enable  (slice_clock_enable[3]),
+    .reset_n       (slice_reset_n[3]),
+    .sample_data   (sample_data[3]),
+    .sample_load   (sample_load[3]),
+    .slot_start    (slot_start[3]),
+    .slot_uplink   (slot_uplink[3]),
+    .slot_page     (slot_page[3]),
+    .slot_zero     (slot_zero[3]),
+    .coef_data     (coef_data[3]),
+    .coef_tap      (coef_tap[3]),
+    .coef_page     (coef_page[3]),
+    .coef_dl_enable(coef_dl_enable[3]),
+    .coef_dl_lane  (coef_dl_lane[3]),
+    .coef_dl_stream(coef_dl_stream[3]),
+    .coef_ul_enable(coef_ul_enable[3]),
+    .coef_ul_lane  (coef_ul_lane[3]),
+    .coef_ul_stream(coef_ul_stream[3]),
+    .result_data   (result_data[3]),
+    .result_valid  (result_valid[3]),
+    .result_uplink (result_uplink[3]),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[15:12]),
+    .scan_out      (scan_out[15:12])
+  );
+
+  output_rounding u_rounding3 (
+    .core_clk      (core_clk),
+    .clock         (rounding_clock[3]),
+    .reset         (core_reset),
+    .shift_load    (shift_load),
+    .shift_value   (shift_value),
+    .result_data   (result_data[3]),
+    .result_valid  (result_valid[3]),
+    .result_uplink (result_uplink[3]),
+    .rounded_data  (rounded_data[3]),
+    .rounded_valid (rounded_valid[3]),
+    .rounded_uplink(rounded_uplink[3])
+  );
+
+  // All slices deliver the results of a slot in the same cycle, and the ports
+  // take the flags of slice 0.
+  logic unused_rounded_flags;
+
+  assign unused_rounded_flags = ^{rounded_valid[SLICES-1:1], rounded_uplink[SLICES-1:1]};
+
+  // Coefficient updates
+  snapshot_store u_snapshot_store (
+    .core_clk          (core_clk),
+    .north_clock       (north_clock),
+    .reset             (core_reset),
+    .sweep_active      (sweep_active),
+    .snapshot_data     (snapshot_data),
+    .snapshot_valid    (snapshot_valid),
+    .snapshot_last     (snapshot_last),
+    .snapshot_ready    (snapshot_ready_register),
+    .step_request      (step_request),
+    .interpolation_log2(interpolation_log2),
+    .set_start         (set_start),
+    .set_step          (set_step),
+    .set_log2          (set_log2),
+    .read_enable       (snapshot_read_enable),
+    .read_word         (snapshot_read_word),
+    .read_half         (snapshot_read_half),
+    .a_data            (a_data),
+    .b_data            (b_data),
+    .pending           (snapshot_pending),
+    .active            (coefficients_active),
+    .error_event       (snapshot_error),
+    .underrun_event    (snapshot_underrun),
+    .write_busy        (snapshot_busy)
+  );
+
+  interpolator u_interpolator (
+    .clock      (north_clock),
+    .reset      (core_reset),
+    .set_start  (set_start),
+    .set_step   (set_step),
+    .set_log2   (set_log2),
+    .write_page (!page),
+    .read_enable(snapshot_read_enable),
+    .read_word  (snapshot_read_word),
+    .read_half  (snapshot_read_half),
+    .a_data     (a_data),
+    .b_data     (b_data),
+    .tap_valid  (tap_valid),
+    .tap_number (tap_number),
+    .tap_entry  (tap_entry),
+    .tap_page   (tap_page),
+    .busy       (interpolator_busy)
+  );
+
+  coefficient_crossbar u_coefficient_crossbar (
+    .clock         (north_clock),
+    .reset         (core_reset),
+    .tap_valid     (tap_valid),
+    .tap_number    (tap_number),
+    .tap_entry     (tap_entry),
+    .tap_page      (tap_page),
+    .coef_data     (coef_data),
+    .coef_tap      (coef_tap),
+    .coef_page     (coef_page),
+    .coef_dl_enable(coef_dl_enable),
+    .coef_dl_lane  (coef_dl_lane),
+    .coef_dl_stream(coef_dl_stream),
+    .coef_ul_enable(coef_ul_enable),
+    .coef_ul_lane  (coef_ul_lane),
+    .coef_ul_stream(coef_ul_stream),
+    .busy          (crossbar_busy)
+  );
+
+  // Registers and the ring
+  register_file u_register_file (
+    .core_clk           (core_clk),
+    .reset              (core_reset),
+    .access_write       (access_write),
+    .access_address     (access_address),
+    .access_data        (access_data),
+    .read_data          (read_data),
+    .bs_dropped         (bs_dropped),
+    .user_dropped       (user_dropped),
+    .partial_periods    (partial_periods),
+    .snapshot_error     (snapshot_error),
+    .snapshot_underrun  (snapshot_underrun),
+    .running_uplink     (running_uplink),
+    .requested_uplink   (requested_uplink),
+    .draining           (draining),
+    .input_open         (input_open),
+    .sweep_active       (sweep_active),
+    .coefficients_active(coefficients_active),
+    .snapshot_pending   (snapshot_pending),
+    .slot_index         (slot_index),
+    .shift_load         (shift_load),
+    .shift_value        (shift_value),
+    .interpolation_log2 (interpolation_log2)
+  );
+
+  register_ring u_register_ring (
+    .ring_clk      (ring_clk),
+    .ring_reset    (ring_reset),
+    .ring_in_data  (ring_in_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_out_data (ring_out_data),
+    .ring_out_valid(ring_out_valid_register),
+    .core_clk      (core_clk),
+    .core_reset    (core_reset),
+    .core_held     (sweep_active),
+    .access_write  (access_write),
+    .access_address(access_address),
+    .access_data   (access_data),
+    .read_data     (read_data)
+  );
+
+  // Scan. Ports 16 to 19 carry the top's own chains, stitched after placement.
+  logic unused_scan_in;
+
+  assign unused_scan_in = ^scan_in[CORE_SCAN_CHAINS-1:SLICES*SLICE_SCAN_CHAINS];
+  assign scan_out[CORE_SCAN_CHAINS-1:SLICES*SLICE_SCAN_CHAINS] = '0;
+
 endmodule

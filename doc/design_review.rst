@@ -1,0 +1,77 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it. Each row below is a fault that a case showed, with the fix that went
+into the specification and the bench run or flow check that covers it.
+Bench runs are named by their ``+test=`` argument.
+
+Plan review
+-----------
+
+===== ======== ================================================ ============================================== ==========================
+id    severity failing case                                     fix                                            covered by
+===== ======== ================================================ ============================================== ==========================
+DR-1  serious  Core reset with every clock gate closed. No      Every gate enable is forced on while the       ``core_reset``, four-state
+               enable term covers reset, so gated flops never   synchronized reset is asserted, for 8 cycles   check in tests/reset_x
+               see their synchronous reset and the sweep        after release and during the sweep.
+               starts from random state.
+DR-2  serious  First beat after an idle gap. A gated port       Port registers, valid/ready logic and the      ``idle``
+               register first clocks one edge after the         sample bus register run on the free clock.
+               transfer and misses beat 0, so the period and
+               every snapshot are lost. A gated output register
+               stalled on ready repeats or loses a beat.
+DR-3  serious  Traffic before two snapshots arrive. The         A valid flag per bank, cleared by reset. No    ``snapshots``
+               interpolator reads banks that nothing wrote.     set is computed until one snapshot is pending,
+                                                                and the first serves as A and B.
+DR-4  serious  Steady UL at one period per 35 cycles. A result  Two periods of buffering per output port, and  ``workload``,
+               leaves up to 47 cycles after admission, so one   admission against credits that include slots   ``backpressure``
+               buffered period gives an interval of 47 or an    in flight.
+               overwritten result.
+DR-5  serious  A second strobe during the 8,960-cycle drain     A requested-direction register written by      ``switch``
+               requests DL again. Comparing it with the running every strobe, compared again at the end of the
+               direction ignored it, and the core switched to   drain.
+               UL against the request.
+DR-6  serious  core_rst_n falls next to an edge with valid and  Ready and valid outputs are gated by the       ``core_reset``, ``ring``
+               ready high, and the source counts a transfer     asynchronously asserted reset. The core's
+               that the port discarded. A ring read during core reset state reaches the ring domain, frames
+               reset returns stale data. A write acknowledged   are refused while it is set, and the core side
+               just before a reset is performed again.          acts only on a request seen low since reset.
+DR-7  serious  Tap (u=2, b=9) has its DL target in slice 2 lane Each slice write port has a DL and a UL        ``snapshots``
+               2 and its UL target in slice 2 lane 1 in the     target, each with its own lane and stream.
+               same cycle. A port with one target drops one of
+               them for 96 taps of every set.
+DR-8  minor    The slice clock-enable port feeds the gate at    That port gets 15% outside the slice, and its  slice SDC, placed timing
+               the root of the slice tree. With 55% outside,    top register stands next to the slice pin.
+               40 to 90 ps would remain inside after the
+               insertion delay.
+DR-9  minor    The source sends beats 0 to 2 and restarts with  Any beat 0 starts a new period and discards    ``sequence``
+               beat 0. Dropping that beat 0 lost the next       an incomplete one.
+               period too.
+DR-10 serious  First BS beat after an idle gap, slice 3. To     A free-clock sample bus register at the top    ``idle``, placed timing
+               open the slice gate in time, the enable flop     (E1) between the port registers and the
+               next to slice 3 would need bs_in_valid from the  slices. The enable is set from the registered
+               west pin (420 ps input delay) across 400 um of   valid. Latency grows by one cycle to 44 in DL
+               die in the same cycle.                           and 47 in UL, within the bound of 49.
+===== ======== ================================================ ============================================== ==========================
+
+Second review
+-------------
+
+============ ======== ================================================ ============================================== ==========================
+case         severity failing case                                     fix                                            covered by
+============ ======== ================================================ ============================================== ==========================
+ring reset   serious  A 10-cycle core reset during an outstanding      The core's reset state is sent to the ring     ``ring``
+                      register access. The ring domain samples the     domain from a flop held until the sweep ends
+                      reset state every 20 ns and can miss it, so the  (at least 12 ring cycles), so the ring side
+                      request stays up, the core ignores it and every  always drops the request.
+                      later frame is refused.
+partial      serious  Last BS period before a switch arrives as beats  A partial period gets 35 cycles in which its   ``switch``
+period                0, 1, 3, 3, or the source stops after beat 1.    port is ready. It is then discarded and
+                      Input closes only at a period boundary, so the   counted, and the drain starts.
+                      drain never starts and UL is blocked.
+ring status  serious  A read of B sent while the read of A is          Separate ACCEPTED, BUSY and READ_VALID bits.   ``ring``
+                      outstanding. One refused status could mean       Read data is held until one answered frame
+                      either access, and the host stores A's data as   has delivered it, with its register address.
+                      B's value.
+============ ======== ================================================ ============================================== ==========================

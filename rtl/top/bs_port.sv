@@ -1,0 +1,199 @@
+// Base-station port in the west column. Input beats are checked against the
+// next expected index, and the beat that completes a period is admitted in
+// its transfer cycle. The ready register therefore offers such a beat only
+// when the scheduler has promised a slot for it. Uplink results wait in a buffer of two
+// periods and leave in order as beats 0 to 3 through the output register.
+module bs_port
+  import emulator_pkg::*;
+(
+  input  logic                                  core_clk,
+  input  logic                                  buffer_clock,
+  input  logic                                  reset,
+
+  // Input beats
+  input  logic [BEAT_WIDTH-1:0]                 in_data,
+  input  logic                                  in_valid,
+  output logic                                  in_ready,
+
+  // Output beats
+  output logic [BEAT_WIDTH-1:0]                 out_data,
+  output logic                                  out_valid,
+  input  logic                                  out_ready,
+
+  // Direction and admission
+  input  logic                                  input_open,
+  input  logic                                  closing_window,
+  input  logic                                  window_last,
+  input  logic                                  admit_allowed,
+  output logic                                  input_closed,
+
+  // Stored beat, valid in the cycle after its transfer
+  output logic                                  beat_valid,
+  output logic [1:0]                            beat_index,
+  output logic [SAMPLE_BUS_WIDTH-1:0]           beat_data,
+  output logic                                  period_admitted,
+
+  // Counter events
+  output logic                                  dropped_event,
+  output logic [1:0]                            partial_events,
+
+  // Uplink results
+  input  logic [SLICES-1:0][SAMPLE_BUS_WIDTH-1:0] result_data,
+  input  logic                                  result_valid,
+  input  logic                                  result_uplink,
+  output logic                                  period_released
+);
+
+  localparam int INDEX_BIT = SAMPLE_BUS_WIDTH;
+  localparam logic [1:0] LAST_BEAT = 2'(BS_BEATS - 1);
+
+  logic       unused_in_bits;
+  logic [1:0] expected_index;
+  logic [1:0] expected_next;
+  logic [1:0] incoming_index;
+  logic       transfer;
+  logic       in_sequence;
+  logic       restart;
+  logic       complete;
+  logic       window_expired;
+  logic       discard;
+  logic       accepting_next;
+  logic       admissible_next;
+  logic       ready_next;
+
+  assign unused_in_bits = ^in_data[BEAT_WIDTH-1:INDEX_BIT+2];
+
+  // Beat sequencing
+  assign transfer = in_valid & in_ready;
+  assign incoming_index = in_data[INDEX_BIT +: 2];
+  assign in_sequence = incoming_index == expected_index;
+  assign restart = !in_sequence & (incoming_index == 2'd0);
+  assign complete = transfer & in_sequence & (expected_index == LAST_BEAT);
+  assign window_expired = window_last & in_ready;
+
+  always_comb begin
+    expected_next = expected_index;
+    if (transfer & in_sequence) begin
+      expected_next = expected_index + 2'd1;
+    end else if (transfer & restart) begin
+      expected_next = 2'd1;
+    end
+    discard = window_expired & (expected_next != 2'd0);
+    if (discard) begin
+      expected_next = 2'd0;
+    end
+  end
+
+  // Ready for the next edge
+  assign accepting_next = input_open | (closing_window & !window_expired & (expected_next != 2'd0));
+  assign admissible_next = admit_allowed & !complete & !period_admitted;
+  assign ready_next = accepting_next & ((expected_next != LAST_BEAT) | admissible_next);
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      expected_index <= 2'd0;
+      in_ready <= 1'b0;
+      beat_valid <= 1'b0;
+      period_admitted <= 1'b0;
+      dropped_event <= 1'b0;
+      partial_events <= 2'd0;
+    end else begin
+      expected_index <= expected_next;
+      in_ready <= ready_next;
+      beat_valid <= transfer & (in_sequence | restart);
+      period_admitted <= complete;
+      dropped_event <= transfer & !in_sequence & !restart;
+      partial_events <= 2'(transfer & restart) + 2'(discard);
+    end
+  end
+
+  // Port register
+  always_ff @(posedge core_clk) begin
+    if (transfer & (in_sequence | restart)) begin
+      beat_index <= incoming_index;
+      beat_data <= in_data[SAMPLE_BUS_WIDTH-1:0];
+    end
+  end
+
+  assign input_closed = (expected_index == 2'd0) & !in_ready;
+
+  // Result buffer
+  logic [SAMPLE_BUS_WIDTH-1:0] entry [OUTPUT_PERIODS][BS_BEATS];
+  logic                        write_pointer;
+  logic                        read_pointer;
+  logic [1:0]                  entry_count;
+  logic [1:0]                  head_beat;
+  logic                        incoming;
+  logic                        load_allowed;
+  logic                        from_buffer;
+  logic                        bypass;
+  logic                        head_done;
+  logic [SAMPLE_BUS_WIDTH-1:0] out_samples;
+  logic [1:0]                  out_index;
+  logic                        out_loaded;
+
+  assign incoming = result_valid & result_uplink;
+  assign load_allowed = !out_valid | out_ready;
+  assign from_buffer = load_allowed & (entry_count != 2'd0);
+  assign bypass = load_allowed & (entry_count == 2'd0) & incoming;
+  assign head_done = from_buffer & (head_beat == LAST_BEAT);
+
+  always_ff @(posedge buffer_clock) begin
+    if (incoming) begin
+      for (int beat = 0; beat < BS_BEATS; beat++) begin
+        entry[write_pointer][beat] <= result_data[beat];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      entry_count <= 2'd0;
+      head_beat <= 2'd0;
+      period_released <= 1'b0;
+    end else begin
+      if (incoming) begin
+        write_pointer <= !write_pointer;
+      end
+      if (head_done) begin
+        read_pointer <= !read_pointer;
+      end
+      entry_count <= entry_count + 2'(incoming) - 2'(head_done);
+      if (bypass) begin
+        head_beat <= 2'd1;
+      end else if (from_buffer) begin
+        head_beat <= head_beat + 2'd1;
+      end
+      period_released <= head_done;
+    end
+  end
+
+  // Output register
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      out_loaded <= 1'b0;
+    end else if (load_allowed) begin
+      out_loaded <= from_buffer | bypass;
+    end
+  end
+
+  // The data register loads whenever the beat moves on, and out_ready only
+  // drives the enable. A load with nothing to send leaves valid low.
+  always_ff @(posedge core_clk) begin
+    if (load_allowed) begin
+      if (entry_count != 2'd0) begin
+        out_samples <= entry[read_pointer][head_beat];
+        out_index <= head_beat;
+      end else begin
+        out_samples <= result_data[0];
+        out_index <= 2'd0;
+      end
+    end
+  end
+
+  assign out_valid = out_loaded;
+  assign out_data = {{(BEAT_WIDTH-INDEX_BIT-2){1'b0}}, out_index, out_samples};
+
+endmodule

@@ -1,0 +1,110 @@
+// Output rounding beside one slice. All four lane results of the slice are
+// rounded as sat12((a + h) >>> s) through the single register stage at E42,
+// right at the slice pins. The sum is formed as (a >>> s) plus bit s - 1 of a,
+// with the overflow test beside the shifter.
+module output_rounding
+  import emulator_pkg::*;
+(
+  input  logic                             core_clk,
+  input  logic                             clock,
+  input  logic                             reset,
+
+  // Shift, written together with CONTROL
+  input  logic                             shift_load,
+  input  logic [4:0]                       shift_value,
+
+  // Slice results
+  input  logic [LANES*RESULT_WIDTH-1:0]    result_data,
+  input  logic                             result_valid,
+  input  logic                             result_uplink,
+
+  // Rounded samples, lane l in bits 24l+23:24l
+  output logic [SAMPLE_BUS_WIDTH-1:0]      rounded_data,
+  output logic                             rounded_valid,
+  output logic                             rounded_uplink
+);
+
+  localparam int HIGH_BITS = ACCUMULATOR_WIDTH - SAMPLE_WIDTH + 1;
+  localparam logic [SAMPLE_WIDTH-1:0] MAXIMUM = {1'b0, {(SAMPLE_WIDTH-1){1'b1}}};
+  localparam logic [SAMPLE_WIDTH-1:0] MINIMUM = {1'b1, {(SAMPLE_WIDTH-1){1'b0}}};
+
+  // The shift copy runs on the free clock because a CONTROL write can come
+  // while the rounding clock is off.
+  logic [4:0] shift;
+
+  always_ff @(posedge core_clk) begin
+    if (shift_load) begin
+      shift <= shift_value;
+    end
+  end
+
+  // Bits 31:s+11 of a must all equal the sign for a >>> s to fit twelve bits.
+  logic [HIGH_BITS-1:0] high_mask;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < HIGH_BITS; bit_index++) begin
+      high_mask[bit_index] = bit_index >= int'(shift);
+    end
+  end
+
+  // Shifting 2a by s leaves a >>> s above the round bit, and one shifter
+  // serves both. We register the shifted window at E42 and do the increment
+  // and saturation after it, because the path from the slice pins has only
+  // the 511 ps that the slice leaves outside.
+  typedef struct packed {
+    logic                    overflow;
+    logic                    negative;
+    logic [SAMPLE_WIDTH:0]   window;
+  } shifted_t;
+
+  function automatic shifted_t shift_value_down(input logic [ACCUMULATOR_WIDTH-1:0] value);
+    shifted_t                   shifted;
+    logic [ACCUMULATOR_WIDTH:0] doubled;
+    doubled = {value, 1'b0};
+    shifted.window = (SAMPLE_WIDTH + 1)'($signed(doubled) >>> shift);
+    shifted.negative = value[ACCUMULATOR_WIDTH-1];
+    shifted.overflow = |((value[ACCUMULATOR_WIDTH-1:SAMPLE_WIDTH-1] ^
+                          {HIGH_BITS{value[ACCUMULATOR_WIDTH-1]}}) & high_mask);
+    return shifted;
+  endfunction
+
+  function automatic logic [SAMPLE_WIDTH-1:0] saturate(input shifted_t shifted);
+    logic [SAMPLE_WIDTH-1:0] sum;
+    logic [SAMPLE_WIDTH-1:0] result;
+    sum = shifted.window[SAMPLE_WIDTH:1] + SAMPLE_WIDTH'(shifted.window[0]);
+    if (shifted.overflow) begin
+      result = shifted.negative ? MINIMUM : MAXIMUM;
+    end else if (!shifted.window[SAMPLE_WIDTH] & sum[SAMPLE_WIDTH-1]) begin
+      result = MAXIMUM;
+    end else begin
+      result = sum;
+    end
+    return result;
+  endfunction
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      rounded_valid <= 1'b0;
+    end else begin
+      rounded_valid <= result_valid;
+    end
+  end
+
+  // The slice holds its result until the next one, and the stage registers
+  // simply load on each gated edge.
+  shifted_t [2*LANES-1:0] stage;
+
+  always_ff @(posedge clock) begin
+    rounded_uplink <= result_uplink;
+    for (int part = 0; part < 2 * LANES; part++) begin
+      stage[part] <= shift_value_down(result_data[part*ACCUMULATOR_WIDTH +: ACCUMULATOR_WIDTH]);
+    end
+  end
+
+  always_comb begin
+    for (int part = 0; part < 2 * LANES; part++) begin
+      rounded_data[part*SAMPLE_WIDTH +: SAMPLE_WIDTH] = saturate(stage[part]);
+    end
+  end
+
+endmodule

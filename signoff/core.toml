@@ -1,0 +1,154 @@
+include = "signoff/core.limits.toml"
+design = "designs/core.json"
+
+# The slice's views; an early run before they are all written names another folder.
+[vars]
+slice_views = "build/slice/views"
+
+[files]
+synth = "build/core/synth/emulator_core.v"
+odb = "build/core/6_final.odb"
+gds = "build/core/6_final.gds"
+
+[platform]
+lef = [
+  "build/kit/asap7/lef/asap7_tech_1x_201209.lef",
+  "build/kit/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "build/kit/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "build/kit/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+gds = [
+  "build/kit/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
+  "build/kit/asap7/gds/asap7sc7p5t_28_R_220121a.gds",
+  "build/kit/asap7/gds/asap7sc7p5t_28_SL_220121a.gds",
+]
+
+[[corner]]
+name = "SS"
+role = "slow"
+lib = [
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_SS_nldm_*.lib",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_SS_nldm_*.lib",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_SS_nldm_*.lib",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_SS_nldm_*.lib",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_*.lib",
+]
+
+[[corner]]
+name = "TT"
+role = "typical"
+lib = [
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_TT_nldm_*.lib",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_TT_nldm_*.lib",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_TT_nldm_*.lib",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_TT_nldm_*.lib",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_*.lib",
+]
+
+[[corner]]
+name = "FF"
+role = "fast"
+lib = [
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_FF_nldm_*.lib",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_FF_nldm_*.lib",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_FF_nldm_*.lib",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_FF_nldm_*.lib",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_FF_nldm_*.lib",
+]
+
+# Memories
+# The kit's memories have one typical view, used at every corner.
+[[macro]]
+name = "fakeram_256x64"
+lef = "build/kit/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "build/kit/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "build/kit/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/kit/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "build/kit/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/kit/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+# Hardened slice, from its own build
+[[macro]]
+name = "emulator_slice"
+lef = "$slice_views/emulator_slice.lef"
+gds = "build/slice/6_final.gds"
+lib = { slow = "$slice_views/emulator_slice_ss.lib", typical = "$slice_views/emulator_slice_tt.lib", fast = "$slice_views/emulator_slice_ff.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/core_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/core_shift.sdc"]
+
+[timing]
+max_slew_ns = 0.25
+max_fanout = 32
+
+# Ports that the specification gives no budget in func
+# Scan ports are quiet while scan_en is held, and keep the shift share of
+# 30% outside. The clock and reset pins take the drive of the other ports.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "core_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[power]
+macro_mw = { fakeram_256x64 = 1.2, fakeregfile_64x64 = 0.8, fakeregfile_128x64 = 0.8 }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement, and scan_en only shifts"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "outside pins, asserted asynchronously and released through a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_ring.request"]
+reason = "four-phase register request into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_ring.acknowledge"]
+reason = "four-phase acknowledge back into ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["sweep_active"]
+reason = "core reset state into ring_clk, held from the reset to the end of the sweep, at least 12 ring cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_address", "access_data", "u_register_ring.request_write"]
+reason = "address, data and direction are held while the request is up, and core_clk uses them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_ring.read_result"]
+reason = "read data is held while the acknowledge is up, and ring_clk takes it only behind the synchronized acknowledge"
