@@ -50,10 +50,12 @@ SINK_READY = 0
 SINK_PERIODIC_STALL = 1
 SINK_STALL = 2
 SINK_HOLD = 3
+SINK_STALL_LAST = 4
 
 RESET_AT_TRANSFER = 0x1
 RESET_AFTER_TRANSFER = 0x2
 RESET_HOLD = 0x4
+RESET_GLITCH = 0x8
 
 FRAME_FORWARD = 0
 FRAME_ANSWER = 1
@@ -516,6 +518,12 @@ def backpressure():
     case.sink("user", SINK_STALL, 300)
     case.wait_done()
 
+    # Each user beat held until the next result arrives
+    case.sink("user", SINK_STALL_LAST, 40)
+    case.pace("bs", 12)
+    case.wait_done()
+    case.sink("user", SINK_READY)
+
     # Partial period from a source that stops after beat 1
     case.release("bs", case.bs_period()[:2])
     case.strobe(True)
@@ -541,6 +549,12 @@ def backpressure():
     case.wait_outputs(case.model.slot + 10)
     case.sink("bs", SINK_STALL, 250)
     case.wait_done()
+
+    # Beat 3 of each period held until the next result arrives
+    case.sink("bs", SINK_STALL_LAST, 40)
+    case.pace("user", 12)
+    case.wait_done()
+    case.sink("bs", SINK_READY)
     case.check_counters()
     case.end()
     return case
@@ -583,6 +597,24 @@ def resets():
     case.op(OP_RING_RESET, 0, 3)
     case.enumerate(0x21)
     case.read(em.REGISTER_CONTROL)
+    case.wait_done()
+    case.check_counters()
+
+    # Core reset shorter than a clock period, with every gate closed
+    # Both coefficient pages hold sets from slot 96 on, so the zero outputs up
+    # to the first set after the reset, and its long delays, check the sweep.
+    case.send_snapshot(case.snapshot(1024), exact=True)
+    case.wait_snapshot()
+    case.pace("bs", 110)
+    case.wait_done()
+    case.wait_cycles(300)
+    case.core_reset(0, RESET_GLITCH)
+    case.op(OP_CHECK_SWEEP)
+    case.op(OP_RING_WAIT_CLEAR)
+    case.write(em.REGISTER_CONTROL, control(13))
+    case.read(em.REGISTER_STATUS)
+    case.pace("bs", 130)
+    case.send_snapshot(case.snapshot(1024, (120, 255)), at=10)
     case.wait_done()
     case.check_counters()
     case.end()

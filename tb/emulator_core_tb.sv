@@ -55,11 +55,13 @@ module emulator_core_tb;
   localparam int SINK_PERIODIC_STALL = 1;
   localparam int SINK_STALL = 2;
   localparam int SINK_HOLD = 3;
+  localparam int SINK_STALL_LAST = 4;
 
   // Core reset flags
   localparam int RESET_AT_TRANSFER = 'h1;
   localparam int RESET_AFTER_TRANSFER = 'h2;
   localparam int RESET_HOLD = 'h4;
+  localparam int RESET_GLITCH = 'h8;
 
   // Ring frames
   localparam int FRAME_FORWARD = 0;
@@ -89,6 +91,8 @@ module emulator_core_tb;
   localparam int SWEEP_READY_MIN = 260;
   localparam int SWEEP_READY_MAX = 266;
   localparam int LATENCY_BOUND = 49;
+  localparam int LATENCY_DOWNLINK = 44;
+  localparam int LATENCY_UPLINK = 47;
   localparam int INTERVAL_BOUND = SLOT_CYCLES;
   localparam int BUSY_WINDOW_RING_CYCLES = 16;
   localparam int CORE_RESET_SEEN_CYCLES = 90;
@@ -285,10 +289,15 @@ module emulator_core_tb;
   function automatic bit sink_ready(input int port);
     case (sink_mode[port])
       SINK_PERIODIC_STALL: return (cycle % sink_parameter[port]) != 0;
-      SINK_STALL: return cycle >= sink_until[port];
+      SINK_STALL, SINK_STALL_LAST: return cycle >= sink_until[port];
       SINK_HOLD: return 1'b0;
       default: return 1'b1;
     endcase
+  endfunction
+
+  function automatic bit last_beat_offered(input int port);
+    if (port == OUT_BS) return bs_out_valid && bs_out_data[97:96] == 2'd3;
+    return user_out_valid;
   endfunction
 
   function automatic string port_name(input int port);
@@ -324,6 +333,11 @@ module emulator_core_tb;
       source = int'(tag[23:0]);
       latency = cycle - sent_cycle[port == OUT_USER ? IN_BS : IN_USER][source];
       if (latency > latency_max[port]) latency_max[port] = latency;
+      if (latency != (port == OUT_USER ? LATENCY_DOWNLINK : LATENCY_UPLINK)) begin
+        fail($sformatf("%s: period of input beat %0d left after %0d cycles, the pipeline takes %0d",
+                       port_name(port), source, latency,
+                       port == OUT_USER ? LATENCY_DOWNLINK : LATENCY_UPLINK));
+      end
     end
     if (tag[TAG_DATA] && tag[TAG_STEADY]) begin
       if (period_first_cycle[port] - previous_first_cycle[port] > interval_max) begin
@@ -407,6 +421,13 @@ module emulator_core_tb;
     snapshot_data = snapshot_valid ? snapshot_beats[sent[IN_SNAPSHOT]][127:0] : {4{32'h0F1E_2D3C}};
     snapshot_last = snapshot_valid && snapshot_beats[sent[IN_SNAPSHOT]][128];
 
+    // The stall starts while the beat is on offer, so that it stays in the
+    // output register. Its ready cycle must not start another one.
+    for (int port = 0; port < 2; port++) begin
+      if (sink_mode[port] == SINK_STALL_LAST && cycle > sink_until[port] && last_beat_offered(port)) begin
+        sink_until[port] = cycle + sink_parameter[port];
+      end
+    end
     bs_out_ready = sink_ready(OUT_BS);
     user_out_ready = sink_ready(OUT_USER);
   end
@@ -443,6 +464,22 @@ module emulator_core_tb;
     core_assert_cycle = cycle;
     stop_sources();
     if (read_pending) read_maybe_dropped = 1'b1;
+  endtask
+
+  // The pin falls after a falling edge and rises before the next rising edge,
+  // so only the synchronizer's asynchronous reset sees it.
+  task automatic core_reset_glitch();
+    @(negedge core_clk);
+    #(period_ns / 8.0);
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_assert_cycle = cycle;
+    stop_sources();
+    if (read_pending) read_maybe_dropped = 1'b1;
+    #(period_ns / 4.0);
+    core_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_release_cycle = cycle;
   endtask
 
   task automatic core_reset_release();
@@ -900,12 +937,16 @@ module emulator_core_tb;
       OP_SINK: begin
         sink_mode[arg0] = int'(arg1);
         sink_parameter[arg0] = int'(arg2);
-        sink_until[arg0] = cycle + int'(arg2);
+        sink_until[arg0] = int'(arg1) == SINK_STALL_LAST ? cycle : cycle + int'(arg2);
       end
       OP_CORE_RESET: begin
         core_reset_hold = int'(arg1);
-        core_reset_assert(arg0, int'(arg2));
-        if ((arg0 & RESET_HOLD) == 0) core_reset_release();
+        if ((arg0 & RESET_GLITCH) != 0) begin
+          core_reset_glitch();
+        end else begin
+          core_reset_assert(arg0, int'(arg2));
+          if ((arg0 & RESET_HOLD) == 0) core_reset_release();
+        end
       end
       OP_CORE_RELEASE: core_reset_release();
       OP_RING_RESET: begin
