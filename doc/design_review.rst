@@ -25,8 +25,8 @@ DR-3  serious  Traffic before two snapshots arrive. The         A valid flag per
                interpolator reads banks that nothing wrote.     set is computed until one snapshot is pending,
                                                                 and the first serves as A and B.
 DR-4  serious  Steady UL at one period per 35 cycles. A result  Two periods of buffering per output port, and  ``workload``,
-               leaves up to 47 cycles after admission, so one   admission against credits that include slots   ``backpressure``
-               buffered period gives an interval of 47 or an    in flight.
+               leaves up to 48 cycles after admission, so one   admission against credits that include slots   ``backpressure``
+               buffered period gives an interval of 48 or an    in flight.
                overwritten result.
 DR-5  serious  A second strobe during the 8,960-cycle drain     A requested-direction register written by      ``switch``
                requests DL again. Comparing it with the running every strobe, compared again at the end of the
@@ -51,8 +51,12 @@ DR-9  minor    The source sends beats 0 to 2 and restarts with  Any beat 0 start
 DR-10 serious  First BS beat after an idle gap, slice 3. To     A free-clock sample bus register at the top    ``idle``, placed timing
                open the slice gate in time, the enable flop     (E1) between the port registers and the
                next to slice 3 would need bs_in_valid from the  slices. The enable is set from the registered
-               west pin (420 ps input delay) across 400 um of   valid. Latency grows by one cycle to 44 in DL
-               die in the same cycle.                           and 47 in UL, within the bound of 49.
+               west pin (420 ps input delay) across 400 um of   valid. Latency grows by one cycle (44 in DL 
+               die in the same cycle.                           and 47 in UL before DR-11).
+DR-11 serious  Placed core, result path. The round increment    The rounding takes two registers (E42 and E43) ``workload`` (exact
+               and saturation after the E42 register, then a    beside its slice, and the ports hold their     latencies), placed timing
+               wire of up to 400 um to the port at the die      buffers, output registers and credits at the
+               edge, arrived 1,558 ps after the edge (-692 ps). die edge. Latency is 45 in DL and 48 in UL.
 ===== ======== ================================================ ============================================== ==========================
 
 Second review

@@ -70,3 +70,34 @@ A slice input or output gets 45% of the 0.930 ns period inside the slice
 and 55% (511 ps) outside. ``clock_enable`` gets 140 ps outside, because it
 feeds the clock gate at the root of the slice tree, and its top register
 stands next to the slice pin.
+
+Core port timing
+----------------
+
+The BS port (``u_bs_port``) and the user port (``u_user_port``) each contain
+everything that their pins touch, so each module can be placed whole in its
+edge column. Every input pin of a port ends at flops in that column, and
+every output pin starts at a flop there, apart from the reset gating of the
+valid and ready outputs.
+
+=================== ================================================================
+path                structure
+=================== ================================================================
+input beat          the port register loads the pins on every edge, and only the
+                    sequencing flops see ``*_in_valid``
+``*_out_ready``     the valid, full and credit flops of the two-beat output stage
+                    and the four copies of its read select, and nothing else
+output beat         one of the two stage registers, through a 2:1 select driven by
+                    the read-select copy beside that sample's pins
+result samples      bare wire from the second rounding register (E43) beside each
+                    slice to the result buffer and the output stage, a full cycle
+                    for up to 400 um
+result flags        from ``u_rounding0`` for the BS port and from ``u_rounding3``
+                    for the user port, the rounding units nearest each column
+=================== ================================================================
+
+The snapshot store loads its port register on every edge in the same way,
+so ``snapshot_valid`` reaches only the link's counters and flags. The
+sample bus register beside each slice selects between the two port
+registers with a direction flop of its own, so the select stands beside
+the slice and the buses from both edges are bare wire.

@@ -134,17 +134,23 @@ E5 - E36  read data registered after the stream select
 E6 - E38  two multiplier stages
 E8 - E39  accumulation, the last at E39
 E40, E41  DL reduction (UL results pass the same two registers)
-E42       top rounding register (shift and overflow test before it)
-E43       output register, valid (round increment and saturation
+E42       first rounding register (shift and overflow test before it)
+E43       second rounding register (round increment and saturation
           before it)
-E44       DL transfer (user side)
-E44 - E47 UL transfers of BS beats 0 to 3
+E44       output register at the port, valid
+E45       DL transfer (user side)
+E45 - E48 UL transfers of BS beats 0 to 3
 ========= ==================================================
 
-The measured latency is 44 cycles in DL and 47 in UL, a margin of 5 and 2
-cycles. The rounding is split around the E42 register because a whole
-rounding after the slice's result pins does not fit the 511 ps that the
-top has on that path. The sample bus register at E1 is one cycle more than the first
+The measured latency is 45 cycles in DL and 48 in UL, a margin of 4 and 1
+cycles. The rounding takes two registers beside its slice. A whole rounding
+after the slice's result pins does not fit the 511 ps that the top has on
+that path, and the increment and saturation (about 450 ps at SS) cannot
+share a cycle with the wire to a port either, because a port can be up to
+about 400 um away at the far die edge. The first register therefore takes
+the shift and the overflow test, the second the increment and saturation,
+and only wire runs from the second to the port buffers and output
+registers. The sample bus register at E1 is one cycle more than the first
 plan. It lets the enable of a gated slice be set from a registered valid
 one cycle ahead, so no path runs from an input pin across the die into a
 clock gate within one cycle. Every wire across the die (broadcast,
@@ -158,8 +164,17 @@ output port delivers one period each 35 cycles when its input keeps up.
 Each output port buffers two periods. A slot is admitted only against an
 output credit, and the credit count includes slots in flight, so
 back-pressure stalls admission and never overwrites a result. A UL result
-leaves up to 47 cycles after admission, more than one period, which is why
+leaves up to 48 cycles after admission, more than one period, which is why
 two periods are needed for the full rate.
+
+Behind the buffer, each port has an output stage of two beat registers at
+its pins. The buffer moves a beat into the stage whenever the stage has a
+free register, as a registered flag tells it, and the sink's ready only
+decides which register drives the pins and when a beat leaves. A period's
+credit returns when its last beat is presented at the pins, as with a
+single output register. Each credit therefore still stands for at most one
+buffered period, and the stage's second register only holds what the
+buffer would otherwise have held.
 
 Coefficient updates
 -------------------

@@ -1,8 +1,9 @@
 // Base-station port in the west column. Input beats are checked against the
 // next expected index, and the beat that completes a period is admitted in
-// its transfer cycle. The ready register therefore offers such a beat only
-// when the scheduler has promised a slot for it. Uplink results wait in a buffer of two
-// periods and leave in order as beats 0 to 3 through the output register.
+// its transfer cycle, so the ready register offers such a beat only when the
+// scheduler has promised a slot for it. Uplink results wait in a buffer of two
+// periods and leave in order as beats 0 to 3 through a two-beat output stage
+// at the pins, which is the only logic that out_ready reaches.
 module bs_port
   import emulator_pkg::*;
 (
@@ -46,6 +47,7 @@ module bs_port
 
   localparam int INDEX_BIT = SAMPLE_BUS_WIDTH;
   localparam logic [1:0] LAST_BEAT = 2'(BS_BEATS - 1);
+  localparam int SAMPLES = SAMPLE_BUS_WIDTH / COMPLEX_WIDTH;
 
   logic       unused_in_bits;
   logic [1:0] expected_index;
@@ -107,12 +109,11 @@ module bs_port
     end
   end
 
-  // Port register
+  // Port register. It loads on every edge, and beat_valid marks a stored
+  // beat, so that the late in_valid drives no enable along the column.
   always_ff @(posedge core_clk) begin
-    if (transfer & (in_sequence | restart)) begin
-      beat_index <= incoming_index;
-      beat_data <= in_data[SAMPLE_BUS_WIDTH-1:0];
-    end
+    beat_index <= incoming_index;
+    beat_data <= in_data[SAMPLE_BUS_WIDTH-1:0];
   end
 
   assign input_closed = (expected_index == 2'd0) & !in_ready;
@@ -124,18 +125,29 @@ module bs_port
   logic [1:0]                  entry_count;
   logic [1:0]                  head_beat;
   logic                        incoming;
-  logic                        load_allowed;
   logic                        from_buffer;
   logic                        bypass;
   logic                        head_done;
-  logic [SAMPLE_BUS_WIDTH-1:0] out_samples;
-  logic [1:0]                  out_index;
-  logic                        out_loaded;
+  logic                        push;
+  logic [SAMPLE_BUS_WIDTH-1:0] push_samples;
+  logic [1:0]                  push_index;
 
+  // Output stage. The arrays are packed so that synthesis keeps two plain
+  // registers instead of a memory with its own read select.
+  logic [1:0][SAMPLE_BUS_WIDTH-1:0] stage_samples;
+  logic [1:0][1:0]                  stage_index;
+  logic [SAMPLES-1:0]               stage_read;
+  logic                             stage_write;
+  logic                             stage_full;
+  logic                             out_loaded;
+  logic                             taken;
+  logic                             next_last;
+
+  // Buffer reads see only the registered stage_full
   assign incoming = result_valid & result_uplink;
-  assign load_allowed = !out_valid | out_ready;
-  assign from_buffer = load_allowed & (entry_count != 2'd0);
-  assign bypass = load_allowed & (entry_count == 2'd0) & incoming;
+  assign from_buffer = !stage_full & (entry_count != 2'd0);
+  assign bypass = !stage_full & (entry_count == 2'd0) & incoming;
+  assign push = from_buffer | bypass;
   assign head_done = from_buffer & (head_beat == LAST_BEAT);
 
   always_ff @(posedge buffer_clock) begin
@@ -152,7 +164,6 @@ module bs_port
       read_pointer <= 1'b0;
       entry_count <= 2'd0;
       head_beat <= 2'd0;
-      period_released <= 1'b0;
     end else begin
       if (incoming) begin
         write_pointer <= !write_pointer;
@@ -166,34 +177,71 @@ module bs_port
       end else if (from_buffer) begin
         head_beat <= head_beat + 2'd1;
       end
-      period_released <= head_done;
     end
   end
 
-  // Output register
-  always_ff @(posedge core_clk) begin
-    if (reset) begin
-      out_loaded <= 1'b0;
-    end else if (load_allowed) begin
-      out_loaded <= from_buffer | bypass;
+  // An empty buffer passes beat 0 of an arriving result straight on.
+  always_comb begin
+    if (entry_count != 2'd0) begin
+      push_samples = entry[read_pointer][head_beat];
+      push_index = head_beat;
+    end else begin
+      push_samples = result_data[0];
+      push_index = 2'd0;
     end
   end
 
-  // The data register loads whenever the beat moves on, and out_ready only
-  // drives the enable. A load with nothing to send leaves valid low.
+  // A beat always goes into the register that is not on the pins, so the
+  // data flops load on push alone and out_ready reaches only the control
+  // flops below.
   always_ff @(posedge core_clk) begin
-    if (load_allowed) begin
-      if (entry_count != 2'd0) begin
-        out_samples <= entry[read_pointer][head_beat];
-        out_index <= head_beat;
-      end else begin
-        out_samples <= result_data[0];
-        out_index <= 2'd0;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (push & (stage_write == 1'(slot))) begin
+        stage_samples[slot] <= push_samples;
+        stage_index[slot] <= push_index;
       end
     end
   end
 
+  // A period's credit returns when its last beat reaches the pins, as with
+  // a single output register, so the credits still bound the buffer alone.
+  assign taken = out_loaded & out_ready;
+  assign next_last = stage_index[!stage_read[SAMPLES-1]] == LAST_BEAT;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      stage_write <= 1'b0;
+      stage_full <= 1'b0;
+      out_loaded <= 1'b0;
+      period_released <= 1'b0;
+    end else begin
+      if (push) begin
+        stage_write <= !stage_write;
+      end
+      out_loaded <= stage_full | push | (out_loaded & !out_ready);
+      stage_full <= out_loaded & !out_ready & (stage_full | push);
+      period_released <= (head_done & (!out_loaded | out_ready)) | (taken & stage_full & next_last);
+    end
+  end
+
+  // Read select, one copy beside the pins of each sample, so that no single
+  // flop drives the whole column. Keep stops synthesis from merging them.
+  for (genvar sample = 0; sample < SAMPLES; sample++) begin : gen_read_select
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (reset) begin
+        stage_read[sample] <= 1'b0;
+      end else if (taken) begin
+        stage_read[sample] <= !stage_read[sample];
+      end
+    end
+
+    assign out_data[sample*COMPLEX_WIDTH +: COMPLEX_WIDTH] =
+        stage_samples[stage_read[sample]][sample*COMPLEX_WIDTH +: COMPLEX_WIDTH];
+  end
+
   assign out_valid = out_loaded;
-  assign out_data = {{(BEAT_WIDTH-INDEX_BIT-2){1'b0}}, out_index, out_samples};
+  assign out_data[BEAT_WIDTH-1:SAMPLE_BUS_WIDTH] =
+      {{(BEAT_WIDTH-INDEX_BIT-2){1'b0}}, stage_index[stage_read[SAMPLES-1]]};
 
 endmodule

@@ -112,7 +112,7 @@ module emulator_core
   logic                                    bs_period_admitted;
   logic                                    bs_period_released;
   logic                                    bs_dropped;
-  logic [1:0]                              partial_periods;
+  logic [1:0]                              bs_partial_periods;
   logic                                    user_beat_valid;
   logic [SAMPLE_BUS_WIDTH-1:0]             user_beat_data;
   logic                                    user_period_admitted;
@@ -238,7 +238,7 @@ module emulator_core
     .beat_data      (bs_beat_data),
     .period_admitted(bs_period_admitted),
     .dropped_event  (bs_dropped),
-    .partial_events (partial_periods),
+    .partial_events (bs_partial_periods),
     .result_data    (rounded_data),
     .result_valid   (rounded_valid[0]),
     .result_uplink  (rounded_uplink[0]),
@@ -267,8 +267,8 @@ module emulator_core
     .period_admitted(user_period_admitted),
     .dropped_event  (user_dropped),
     .result_data    (user_results),
-    .result_valid   (rounded_valid[0]),
-    .result_uplink  (rounded_uplink[0]),
+    .result_valid   (rounded_valid[SLICES-1]),
+    .result_uplink  (rounded_uplink[SLICES-1]),
     .period_released(user_period_released)
   );
 
@@ -493,11 +493,12 @@ module emulator_core
     .rounded_uplink(rounded_uplink[3])
   );
 
-  // All slices deliver the results of a slot in the same cycle, and the ports
-  // take the flags of slice 0.
+  // All slices deliver the results of a slot in the same cycle. Each port
+  // takes the flags of the rounding unit nearest its column, slice 0 for the
+  // BS port and slice 3 for the user port.
   logic unused_rounded_flags;
 
-  assign unused_rounded_flags = ^{rounded_valid[SLICES-1:1], rounded_uplink[SLICES-1:1]};
+  assign unused_rounded_flags = ^{rounded_valid[SLICES-2:1], rounded_uplink[SLICES-2:1]};
 
   // Coefficient updates
   snapshot_store u_snapshot_store (
@@ -574,7 +575,7 @@ module emulator_core
     .read_data          (read_data),
     .bs_dropped         (bs_dropped),
     .user_dropped       (user_dropped),
-    .partial_periods    (partial_periods),
+    .partial_periods    (bs_partial_periods),
     .snapshot_error     (snapshot_error),
     .snapshot_underrun  (snapshot_underrun),
     .running_uplink     (running_uplink),

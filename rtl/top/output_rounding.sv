@@ -1,7 +1,8 @@
 // Output rounding beside one slice. All four lane results of the slice are
-// rounded as sat12((a + h) >>> s) through the single register stage at E42,
-// right at the slice pins. The sum is formed as (a >>> s) plus bit s - 1 of a,
-// with the overflow test beside the shifter.
+// rounded as sat12((a + h) >>> s) over two register stages. The first (E42)
+// takes the shifted window and the overflow test straight from the slice pins,
+// and the second (E43) adds the round bit and saturates, so the rounded samples
+// leave on bare wires for the ports at the die edges.
 module output_rounding
   import emulator_pkg::*;
 (
@@ -29,9 +30,11 @@ module output_rounding
   localparam logic [SAMPLE_WIDTH-1:0] MINIMUM = {1'b1, {(SAMPLE_WIDTH-1){1'b0}}};
 
   // The shift copy runs on the free clock because a CONTROL write can come
-  // while the rounding clock is off.
+  // while the rounding clock is off. Each unit keeps its own copy beside its
+  // shifter, so keep stops synthesis from merging the four.
   logic [4:0] shift;
 
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (shift_load) begin
       shift <= shift_value;
@@ -48,9 +51,7 @@ module output_rounding
   end
 
   // Shifting 2a by s leaves a >>> s above the round bit, and one shifter
-  // serves both. We register the shifted window at E42 and do the increment
-  // and saturation after it, because the path from the slice pins has only
-  // the 511 ps that the slice leaves outside.
+  // serves both.
   typedef struct packed {
     logic                    overflow;
     logic                    negative;
@@ -82,28 +83,33 @@ module output_rounding
     return result;
   endfunction
 
+  // Valid and direction
+  logic stage_valid;
+  logic stage_uplink;
+
   always_ff @(posedge clock) begin
     if (reset) begin
+      stage_valid <= 1'b0;
       rounded_valid <= 1'b0;
     end else begin
-      rounded_valid <= result_valid;
+      stage_valid <= result_valid;
+      rounded_valid <= stage_valid;
     end
   end
 
-  // The slice holds its result until the next one, and the stage registers
-  // simply load on each gated edge.
+  always_ff @(posedge clock) begin
+    stage_uplink <= result_uplink;
+    rounded_uplink <= stage_uplink;
+  end
+
+  // Both stages simply load on each gated edge, because the slice holds its
+  // result until the next one and the ports take the samples only with valid.
   shifted_t [2*LANES-1:0] stage;
 
   always_ff @(posedge clock) begin
-    rounded_uplink <= result_uplink;
     for (int part = 0; part < 2 * LANES; part++) begin
       stage[part] <= shift_value_down(result_data[part*ACCUMULATOR_WIDTH +: ACCUMULATOR_WIDTH]);
-    end
-  end
-
-  always_comb begin
-    for (int part = 0; part < 2 * LANES; part++) begin
-      rounded_data[part*SAMPLE_WIDTH +: SAMPLE_WIDTH] = saturate(stage[part]);
+      rounded_data[part*SAMPLE_WIDTH +: SAMPLE_WIDTH] <= saturate(stage[part]);
     end
   end
 

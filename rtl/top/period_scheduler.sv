@@ -54,8 +54,8 @@ module period_scheduler
   localparam logic [1:0] CREDITS = 2'(OUTPUT_PERIODS);
 
   // A slot stays in flight from its sample bus cycle (E1) to its output
-  // register (E43), with one cycle of margin.
-  localparam int FLIGHT_CYCLES = 44;
+  // register (E44), with one cycle of margin.
+  localparam int FLIGHT_CYCLES = 45;
   localparam int FLIGHT_WIDTH = $clog2(FLIGHT_CYCLES + 1);
 
   logic                     slot_event;
@@ -163,12 +163,8 @@ module period_scheduler
   assign uplink_in_flight = uplink_flight != '0;
 
   // Sample bus registers
-  logic [LANES-1:0]            lane_load;
-  logic [SAMPLE_BUS_WIDTH-1:0] bus_data;
-
-  // The port registers hold their beats and the direction changes only after
-  // a drain, and the data copies simply load each cycle.
-  assign bus_data = running_uplink ? user_beat_data : bs_beat_data;
+  logic [LANES-1:0]  lane_load;
+  logic [SLICES-1:0] bus_uplink;
 
   always_comb begin
     lane_load = '0;
@@ -181,7 +177,12 @@ module period_scheduler
   end
 
   // One copy stands beside each slice, and keep stops synthesis from merging
-  // the copies.
+  // the copies. Each copy selects with a direction flop of its own, so the
+  // select stands beside the slice and the buses from both die edges are bare
+  // wire. The copy lags running_uplink by one cycle, which is safe because
+  // the new side transfers its first beat two cycles after a switch at the
+  // earliest. A port register holds its beat for one cycle only, and the
+  // data copies load on every edge.
   for (genvar k = 0; k < SLICES; k++) begin : gen_sample_bus
     (* keep *)
     always_ff @(posedge core_clk) begin
@@ -204,7 +205,8 @@ module period_scheduler
 
     (* keep *)
     always_ff @(posedge core_clk) begin
-      sample_data[k] <= bus_data;
+      bus_uplink[k] <= running_uplink;
+      sample_data[k] <= bus_uplink[k] ? user_beat_data : bs_beat_data;
     end
   end
 

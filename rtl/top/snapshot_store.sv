@@ -107,12 +107,12 @@ module snapshot_store
     end
   end
 
+  // The port register loads on every edge, and beat_write marks a beat to
+  // write, so that the late snapshot_valid drives no enable of these flops.
   always_ff @(posedge core_clk) begin
-    if (transfer & !dropping) begin
-      beat_data <= snapshot_data;
-      beat_word <= word;
-      beat_bank <= role_write;
-    end
+    beat_data <= snapshot_data;
+    beat_word <= word;
+    beat_bank <= role_write;
     write_data <= beat_data;
     write_word <= beat_word;
     write_bank <= beat_bank;

@@ -1,7 +1,8 @@
 // User port in the east column. A user period is one beat with index 0, and
 // each accepted beat either completes a period and is admitted in its
 // transfer cycle or is dropped. Downlink results wait in a buffer of two
-// periods, and an empty buffer passes a result straight to the output register.
+// periods, and an empty buffer passes a result straight to a two-beat output
+// stage at the pins, which is the only logic that out_ready reaches.
 module user_port
   import emulator_pkg::*;
 (
@@ -40,6 +41,7 @@ module user_port
 );
 
   localparam int INDEX_BIT = SAMPLE_BUS_WIDTH;
+  localparam int SAMPLES = SAMPLE_BUS_WIDTH / COMPLEX_WIDTH;
 
   logic unused_in_bits;
   logic transfer;
@@ -67,11 +69,10 @@ module user_port
     end
   end
 
-  // Port register
+  // Port register. It loads on every edge, and beat_valid marks a stored
+  // beat, so that the late in_valid drives no enable along the column.
   always_ff @(posedge core_clk) begin
-    if (complete) begin
-      beat_data <= in_data[SAMPLE_BUS_WIDTH-1:0];
-    end
+    beat_data <= in_data[SAMPLE_BUS_WIDTH-1:0];
   end
 
   assign input_closed = !in_ready;
@@ -82,18 +83,31 @@ module user_port
   logic                        read_pointer;
   logic [1:0]                  entry_count;
   logic                        incoming;
-  logic                        load_allowed;
   logic                        from_buffer;
   logic                        bypass;
   logic                        stored;
-  logic [SAMPLE_BUS_WIDTH-1:0] out_samples;
-  logic                        out_loaded;
+  logic                        push;
+  logic [SAMPLE_BUS_WIDTH-1:0] push_samples;
 
+  // Output stage. The array is packed so that synthesis keeps two plain
+  // registers instead of a memory with its own read select.
+  logic [1:0][SAMPLE_BUS_WIDTH-1:0] stage_samples;
+  logic [SAMPLES-1:0]               stage_read;
+  logic                             stage_write;
+  logic                             stage_full;
+  logic                             out_loaded;
+  logic                             taken;
+
+  // The credit flop is fed from out_ready, and keep gives it this module's
+  // name, which the placement holds in the east column.
+  (* keep *) logic released;
+
+  // Buffer reads see only the registered stage_full
   assign incoming = result_valid & !result_uplink;
-  assign load_allowed = !out_valid | out_ready;
-  assign from_buffer = load_allowed & (entry_count != 2'd0);
-  assign bypass = load_allowed & (entry_count == 2'd0) & incoming;
+  assign from_buffer = !stage_full & (entry_count != 2'd0);
+  assign bypass = !stage_full & (entry_count == 2'd0) & incoming;
   assign stored = incoming & !bypass;
+  assign push = from_buffer | bypass;
 
   always_ff @(posedge buffer_clock) begin
     if (stored) begin
@@ -106,7 +120,6 @@ module user_port
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       entry_count <= 2'd0;
-      period_released <= 1'b0;
     end else begin
       if (stored) begin
         write_pointer <= !write_pointer;
@@ -115,32 +128,60 @@ module user_port
         read_pointer <= !read_pointer;
       end
       entry_count <= entry_count + 2'(stored) - 2'(from_buffer);
-      period_released <= from_buffer | bypass;
     end
   end
 
-  // Output register
-  always_ff @(posedge core_clk) begin
-    if (reset) begin
-      out_loaded <= 1'b0;
-    end else if (load_allowed) begin
-      out_loaded <= from_buffer | bypass;
-    end
-  end
+  assign push_samples = (entry_count != 2'd0) ? entry[read_pointer] : result_data;
 
-  // The data register loads whenever the beat moves on, and out_ready only
-  // drives the enable. A load with nothing to send leaves valid low.
+  // A beat always goes into the register that is not on the pins, so the
+  // data flops load on push alone and out_ready reaches only the control
+  // flops below.
   always_ff @(posedge core_clk) begin
-    if (load_allowed) begin
-      if (entry_count != 2'd0) begin
-        out_samples <= entry[read_pointer];
-      end else begin
-        out_samples <= result_data;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (push & (stage_write == 1'(slot))) begin
+        stage_samples[slot] <= push_samples;
       end
     end
   end
 
+  // A period's credit returns when its beat reaches the pins, as with a
+  // single output register, so the credits still bound the buffer alone.
+  assign taken = out_loaded & out_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      stage_write <= 1'b0;
+      stage_full <= 1'b0;
+      out_loaded <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      if (push) begin
+        stage_write <= !stage_write;
+      end
+      out_loaded <= stage_full | push | (out_loaded & !out_ready);
+      stage_full <= out_loaded & !out_ready & (stage_full | push);
+      released <= (push & (!out_loaded | out_ready)) | (taken & stage_full);
+    end
+  end
+
+  // Read select, one copy beside the pins of each sample, so that no single
+  // flop drives the whole column. Keep stops synthesis from merging them.
+  for (genvar sample = 0; sample < SAMPLES; sample++) begin : gen_read_select
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (reset) begin
+        stage_read[sample] <= 1'b0;
+      end else if (taken) begin
+        stage_read[sample] <= !stage_read[sample];
+      end
+    end
+
+    assign out_data[sample*COMPLEX_WIDTH +: COMPLEX_WIDTH] =
+        stage_samples[stage_read[sample]][sample*COMPLEX_WIDTH +: COMPLEX_WIDTH];
+  end
+
+  assign period_released = released;
   assign out_valid = out_loaded;
-  assign out_data = {{(BEAT_WIDTH-SAMPLE_BUS_WIDTH){1'b0}}, out_samples};
+  assign out_data[BEAT_WIDTH-1:SAMPLE_BUS_WIDTH] = '0;
 
 endmodule
