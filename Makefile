@@ -149,3 +149,8 @@ clean-synth:
 	rm -rf build/slice/synth build/core/synth
 
 -include flow/pnr.mk
+
+# Continuous integration, the test command of the README
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,114 @@
+# Core floorplan settings
+
+# Outline
+#
+# The four slices (each 99.90 by 200.07 um) stand in one row with 10 um
+# channels, between an 18 um BS column in the west and an 18 um user column
+# in the east, and between a 45 um south band and a 40 um north band:
+#   width   18 + 4 x 99.90 + 3 x 10 + 18 = 465.6 um
+#   height  45 + 200.07 + 40             = 285.07 um
+# The core is inset 1.08 um on every side for the pins and rounded to the
+# site grid, 463.428 by 282.96 um (8,582 sites by 1,048 rows), which makes
+# the die 465.588 by 285.12 um.
+set core_width 463.428
+set core_height 282.96
+set core_margin_x 1.08
+set core_margin_y 1.08
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Slices and snapshot banks
+set slice_master emulator_slice
+set slice_pattern {u_slice(\d+)}
+set west_column_width 18.0
+set channel_width 10.0
+set south_band_height 45.0
+set snapshot_master fakeregfile_128x64
+set snapshot_pair_gap 12.0
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+
+# Pins, as {side start end pattern...}, in um along the edge from its south
+# or west end. The valid and ready pins of the BS and user sides stand at the
+# foot of their edges, nearest the reset synchronizer and the scheduler.
+set pin_groups {
+  {left 4.0 14.0 bs_in_valid bs_in_ready bs_out_valid bs_out_ready}
+  {left 16.0 150.0 bs_in_data* bs_out_data*}
+  {right 4.0 14.0 user_in_valid user_in_ready user_out_valid user_out_ready}
+  {right 16.0 150.0 user_in_data* user_out_data*}
+  {top 160.0 306.0 snapshot_* tdd_*}
+  {bottom 200.0 229.0 core_rst_n scan_en scan_in*}
+  {bottom 236.0 266.0 scan_out* ring_*}
+}
+set clock_port core_clk
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5_width 0.12
+set strap_m5_spacing 0.072
+set strap_m5_pitch 5.4
+set strap_m5_offset 1.0
+set strap_m6_width 0.288
+set strap_m6_spacing 0.096
+set strap_m6_pitch 5.4
+set strap_m6_offset 0.513
+set strap_m7_width 0.544
+set strap_m7_spacing 0.544
+set strap_m7_pitch 10.8
+set strap_m7_offset 2.0
+set strap_m8_width 1.6
+set strap_m8_spacing 1.6
+set strap_m8_pitch 25.0
+set strap_m8_offset 5.0
+set strap_m9_width 1.6
+set strap_m9_spacing 1.6
+set strap_m9_pitch 25.0
+set strap_m9_offset 5.0
+set supply_pin_layer M9
+
+# Scan
+set scan_exclude {u_*sync*}
+set scan_enable_port scan_en
+
+# Placement
+set placement_density 0.60
+set cell_padding 0
+# Repair buffers on wires across a slice land over it, and the nearest rows
+# can be half a slice away.
+set max_displacement {120 120}
+
+# Region guides, as {unit x0 y0 x1 y1 flops ports}, in um on the die
+#
+# The port registers of the BS and user sides stand at the die edge, in the
+# lower half of the columns beside slices 0 and 3, next to their pins and
+# the south band. The result buffers behind them are left to global
+# placement, which puts them along the rounding in the south band.
+# Synthesis names the user port register after the wire in the scheduler,
+# hence *.user_beat_*.
+set region_guides {
+  {bs_port 1.08 1.08 15.876 151.2 {bs_* *.bs_beat_*} {bs_*}}
+  {user_port 449.766 1.08 464.508 151.2 {user_* *.user_beat_*} {user_*}}
+}
+
+# Layout picture, flops coloured by unit
+set picture_groups {
+  {u_bs_port.* bs_*}
+  {u_user_port.* user_*}
+  u_snapshot_store.*
+  {u_interpolator.* tap_* set_*}
+  coef_*
+  {u_period_scheduler.* u_direction_control.* slot_*}
+  sample_*
+  {rounded_data* u_rounding*}
+  {u_register_ring.* u_register_file.* access_*}
+  u_clock_control.*
+}

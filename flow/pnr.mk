@@ -1,0 +1,104 @@
+# Floorplan, power grid, placement and slice views
+
+PNR_KIT ?= build/kit/asap7
+PNR_THREADS := 6
+OPENROAD ?= openroad
+OPENROAD_RUN = $(OPENROAD) -threads $(PNR_THREADS) -no_init -no_splash -exit
+
+# A failed stage shows the end of its log
+run_stage = $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+
+SLICE_NETLIST ?= build/slice/synth/emulator_slice.v
+SLICE_SDC ?= constraints/slice_func.sdc
+CORE_NETLIST ?= build/core/synth/emulator_core.v
+CORE_SDC ?= constraints/core_func.sdc
+
+SLICE_DIR := build/slice
+CORE_DIR := build/core
+SLICE_VIEWS := $(SLICE_DIR)/views
+
+SLICE_ENV = LEVEL=slice DESIGN=emulator_slice KIT=$(PNR_KIT) RESULTS=$(SLICE_DIR) \
+  SETTINGS=flow/slice_floorplan.tcl NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC) \
+  MACRO_LEFS="$(PNR_KIT)/lef/fakeram_256x64.lef $(PNR_KIT)/lef/fakeregfile_64x64.lef" \
+  MACRO_LIBS="$(PNR_KIT)/lib/NLDM/fakeram_256x64.lib $(PNR_KIT)/lib/NLDM/fakeregfile_64x64.lib"
+
+CORE_ENV = LEVEL=core DESIGN=emulator_core KIT=$(PNR_KIT) RESULTS=$(CORE_DIR) \
+  SETTINGS=flow/core_floorplan.tcl NETLIST=$(CORE_NETLIST) SDC=$(CORE_SDC) \
+  MACRO_LEFS="$(SLICE_VIEWS)/emulator_slice.lef $(PNR_KIT)/lef/fakeregfile_128x64.lef" \
+  MACRO_LIBS="$(SLICE_VIEWS)/emulator_slice_ss.lib $(PNR_KIT)/lib/NLDM/fakeregfile_128x64.lib"
+
+.PHONY: slice-floorplan slice-pdn slice-place slice-views core-floorplan core-pdn core-place \
+  pnr check-floorplan clean-pnr
+
+slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
+slice-pdn: $(SLICE_DIR)/2_pdn.odb
+slice-place: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/reports/3_place.png
+slice-views: $(SLICE_VIEWS)/emulator_slice.lef $(SLICE_VIEWS)/emulator_slice_ss.lib \
+  $(SLICE_VIEWS)/emulator_slice_tt.lib $(SLICE_VIEWS)/emulator_slice_ff.lib
+core-floorplan: $(CORE_DIR)/2_floorplan.odb
+core-pdn: $(CORE_DIR)/2_pdn.odb
+core-place: $(CORE_DIR)/3_place.odb $(CORE_DIR)/reports/3_place.png
+pnr: slice-place slice-views core-place
+
+# Slice
+$(SLICE_DIR)/2_floorplan.odb: $(SLICE_NETLIST) flow/floorplan.tcl flow/slice_floorplan.tcl
+	@mkdir -p $(SLICE_DIR)/logs
+	$(call run_stage,$(SLICE_ENV) $(OPENROAD_RUN) flow/floorplan.tcl,$(SLICE_DIR)/logs/2_floorplan.log)
+	@test -f $@
+
+$(SLICE_DIR)/2_pdn.odb: $(SLICE_DIR)/2_floorplan.odb flow/pdn.tcl flow/slice_floorplan.tcl
+	$(call run_stage,$(SLICE_ENV) $(OPENROAD_RUN) flow/pdn.tcl,$(SLICE_DIR)/logs/2_pdn.log)
+	@test $@ -nt $<
+
+$(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_pdn.odb $(SLICE_SDC) flow/place.tcl flow/slice_floorplan.tcl
+	$(call run_stage,$(SLICE_ENV) $(OPENROAD_RUN) flow/place.tcl,$(SLICE_DIR)/logs/3_place.log)
+	@test $@ -nt $<
+
+# One session a corner, so that each view gets its own corner's arcs
+$(SLICE_VIEWS)/emulator_slice.lef $(SLICE_VIEWS)/emulator_slice_ss.lib &: $(SLICE_DIR)/3_place.odb \
+  $(SLICE_SDC) flow/abstract.tcl
+	@mkdir -p $(SLICE_VIEWS)
+	$(call run_stage,$(SLICE_ENV) CORNER=ss $(OPENROAD_RUN) flow/abstract.tcl,$(SLICE_DIR)/logs/views_ss.log)
+	@test $(SLICE_VIEWS)/emulator_slice.lef -nt $< && test $(SLICE_VIEWS)/emulator_slice_ss.lib -nt $<
+
+$(SLICE_VIEWS)/emulator_slice_%.lib: $(SLICE_DIR)/3_place.odb $(SLICE_SDC) flow/abstract.tcl
+	@mkdir -p $(SLICE_VIEWS)
+	$(call run_stage,$(SLICE_ENV) CORNER=$* $(OPENROAD_RUN) flow/abstract.tcl,$(SLICE_DIR)/logs/views_$*.log)
+	@test $@ -nt $<
+
+# Core
+$(CORE_DIR)/2_floorplan.odb: $(CORE_NETLIST) $(SLICE_VIEWS)/emulator_slice.lef flow/floorplan.tcl \
+  flow/core_floorplan.tcl
+	@mkdir -p $(CORE_DIR)/logs
+	$(call run_stage,$(CORE_ENV) $(OPENROAD_RUN) flow/floorplan.tcl,$(CORE_DIR)/logs/2_floorplan.log)
+	@test -f $@
+
+$(CORE_DIR)/2_pdn.odb: $(CORE_DIR)/2_floorplan.odb flow/pdn.tcl flow/core_floorplan.tcl
+	$(call run_stage,$(CORE_ENV) $(OPENROAD_RUN) flow/pdn.tcl,$(CORE_DIR)/logs/2_pdn.log)
+	@test $@ -nt $<
+
+$(CORE_DIR)/3_place.odb: $(CORE_DIR)/2_pdn.odb $(CORE_SDC) $(SLICE_VIEWS)/emulator_slice_ss.lib flow/place.tcl \
+  flow/core_floorplan.tcl
+	$(call run_stage,$(CORE_ENV) $(OPENROAD_RUN) flow/place.tcl,$(CORE_DIR)/logs/3_place.log)
+	@test $@ -nt $<
+
+# Layout pictures
+KLAYOUT ?= klayout
+picture = QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r flow/picture.py \
+  -rd boxes=$(1)/reports/3_place_boxes.txt -rd image=$(1)/reports/3_place.png -rd width=$(2) -rd height=$(3)
+
+$(SLICE_DIR)/reports/3_place.png: $(SLICE_DIR)/3_place.odb flow/picture.py
+	$(call picture,$(SLICE_DIR),400,800)
+
+$(CORE_DIR)/reports/3_place.png: $(CORE_DIR)/3_place.odb flow/picture.py
+	$(call picture,$(CORE_DIR),1000,640)
+
+# Floorplan targets
+check-floorplan: $(SLICE_DIR)/3_place.odb $(CORE_DIR)/3_place.odb
+	$(OPENROAD) -python -no_splash scripts/check_floorplan.py \
+	  --slice $(SLICE_DIR)/3_place.odb --slice-settings flow/slice_floorplan.tcl \
+	  --core $(CORE_DIR)/3_place.odb --core-settings flow/core_floorplan.tcl
+
+clean-pnr:
+	rm -rf $(SLICE_DIR)/2_*.odb $(SLICE_DIR)/3_*.odb $(SLICE_VIEWS) $(SLICE_DIR)/logs $(SLICE_DIR)/reports \
+	  $(CORE_DIR)/2_*.odb $(CORE_DIR)/3_*.odb $(CORE_DIR)/logs $(CORE_DIR)/reports

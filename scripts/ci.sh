@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# Steps of the CI test run; each must pass. Ends with a count of the steps.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-7}
+work=build/ci
+mkdir -p "$work"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" > "$work/$name.log" 2>&1; then
+    tail -n 3 "$work/$name.log"
+    echo "--- $name passed"
+    passed=$((passed + 1))
+  else
+    tail -n 40 "$work/$name.log"
+    echo "--- $name FAILED (log $work/$name.log)"
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+# The verdict line of a signoff run must be PARTIAL or better
+signoff_step() {
+  local log=$1
+  shift
+  signoff "$@" > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
+}
+
+step kit make test-kit
+step synth make synth check-withdrawn
+step reset_x tests/reset_x/run.sh
+
+# Function checks at both levels, side by side
+collect() {
+  wait "$1"
+  local status=$?
+  cat "$2"
+  return $status
+}
+
+signoff_step "$work/core-function.out" run signoff/core.toml --only lock,design,bench,coverage,mutants \
+  -j "$jobs" --out "$work/core-function" > /dev/null 2>&1 &
+core_function=$!
+step slice-function signoff_step "$work/slice-function.out" run signoff/slice.toml \
+  --only lock,design,bench,coverage,mutants -j "$jobs" --out "$work/slice-function"
+step core-function collect "$core_function" "$work/core-function.out"
+
+# The slice, the main partition, through placement
+step slice-place make slice-place
+step slice-early signoff_step "$work/slice-early.out" run signoff/slice.toml --early build/slice/3_place.odb \
+  -j "$jobs" --out "$work/slice-early"
+step core-early make early-core
+step slice-floorplan make check-floorplan-slice
+
+echo "ci: $passed passed, $failed failed"
+if [ $failed -ne 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+  exit 1
+fi
