@@ -151,6 +151,11 @@ clean-synth:
 -include flow/pnr.mk
 
 # Continuous integration, the test command of the README
-.PHONY: ci
+.PHONY: ci check-floorplan-slice
 ci:
 	scripts/ci.sh
+
+# CI places the slice alone, so only its floorplan is checked there
+check-floorplan-slice: build/slice/3_place.odb
+	openroad -python -no_splash scripts/check_floorplan.py \
+	  --slice build/slice/3_place.odb --slice-settings flow/slice_floorplan.tcl

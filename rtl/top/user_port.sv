@@ -177,7 +177,8 @@ module user_port
     end
 
     assign out_data[sample*COMPLEX_WIDTH +: COMPLEX_WIDTH] =
-        stage_samples[stage_read[sample]][sample*COMPLEX_WIDTH +: COMPLEX_WIDTH];
+        stage_read[sample] ? stage_samples[1][sample*COMPLEX_WIDTH +: COMPLEX_WIDTH]
+                         : stage_samples[0][sample*COMPLEX_WIDTH +: COMPLEX_WIDTH];
   end
 
   assign period_released = released;

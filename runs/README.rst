@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at
+placement, SS corner, ideal clocks, 5% OCV and 28 ps of setup
+uncertainty, so hold, overflow and DRC are not measured yet. Area is the
+standard-cell area without macros, fill or taps.
+
+========================== ======== ===== ======== ========== ===== ======== ==== ========= ==========================
+run                        level    stage WNS (ps) TNS (ps)   hold  overflow DRC  area um2  record
+========================== ======== ===== ======== ========== ===== ======== ==== ========= ==========================
+first slice placement      slice    place -3.4     -33.2      n/a   n/a      n/a  4,197     placement.rst
+first core placement       core     place -692.4   -168,102   n/a   n/a      n/a  n/a       placement.rst
+ports and rounding rework  core     place -28.3    -92.8      n/a   n/a      n/a  n/a       placement.rst
+commit 87e5c1f             slice    place -3.4     -33.2      n/a   n/a      n/a  4,197     placement.rst
+commit 87e5c1f             core     place -34.7    -43.3      n/a   n/a      n/a  4,250     placement.rst
+========================== ======== ===== ======== ========== ===== ======== ==== ========= ==========================
+
+Pictures of the placed levels from the commit 87e5c1f run are
+``slice_place.png`` and ``core_place.png``.

@@ -16,21 +16,21 @@ routing, GDS and a whole sign-off run are still open (see Status).
 
 ## Targets and results
 
-Figures come from commit `COMMIT` unless the row says otherwise. Timing
+Placement figures come from a clean-checkout run of commit 87e5c1f (runs/placement.rst); bench, coverage and mutant figures from CI steps on the same commit. Timing
 at placement is with ideal clocks at SS with 5% OCV and 28 ps setup
 uncertainty; it is not sign-off timing.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock | 1.0752 GHz (0.930 ns) | slice placed WNS PLACE_SLICE_WNS ps, core placed WNS PLACE_CORE_WNS ps | runs/placement.rst |
+| core clock | 1.0752 GHz (0.930 ns) | placed WNS -3.4 ps (slice) and -34.7 ps (core), TNS -33.2 and -43.3 ps | runs/placement.rst |
 | latency, last input beat to zero-delay output | at most 49 cycles | 45 (DL), 48 (UL) | bench `workload`, `FIGURE latency_cycles 48` |
 | output interval | 35 cycles | 35 | bench `workload`, `FIGURE sample_interval_cycles 35` |
 | bench | every run passes | 10 of 10 runs pass at both levels | `signoff run --only lock,design,bench` |
 | coverage | 90% lines and branches | core 99.5% / 99.1%, slice 100% / 100% | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 | core 29 of 30 and 16 of 20, slice 30 of 30 and 18 of 20 | `signoff run --only mutants` |
-| cells as placed | about 115,000 (25,000 a slice, 15,000 top) | SLICE_CELLS a slice, CORE_CELLS at the top | runs/placement.rst |
-| slice utilization | 54% | SLICE_UTIL | scripts/check_floorplan.py |
-| channels between slices | at most 12 um | 10 um | flow/core_floorplan.tcl |
+| cells as placed | about 115,000 (25,000 a slice, 15,000 top) | 39,627 a slice and 42,707 at the top, with taps and scan ties (about 170,000 in all without them) | runs/placement.rst |
+| slice utilization | 54% | 54.4% (99.90 x 197.91 um core) | scripts/check_floorplan.py |
+| channels between slices | at most 12 um | 9.99 um (core 463.43 x 282.96 um) | scripts/check_floorplan.py |
 | withdrawn 256x128 memory | in no netlist or layout | absent from both netlists and placed databases | flow/check_withdrawn.sh |
 | SLVT share | at most 25% of cells | 0% (no SLVT used yet) | synthesis maps LVT and RVT only |
 | idle power | at most 15% of full load | not measured yet | open |
@@ -52,7 +52,7 @@ Closed:
 Open:
 - Clock trees, routing, GDS, scan stitching, and a whole `signoff run` at
   both levels. Every open sign-off item is listed in signoff/pending.
-- The cell count is well above the plan's estimate; see runs/placement.rst.
+- The cell count is well above the plan's estimate (runs/placement.rst).
 - Idle power, IR drop and flat timing scripts.
 
 ## Using it
