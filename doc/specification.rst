@@ -372,8 +372,11 @@ Slice
 
 The macros of a slice take 6,554 um2 (eight delay lines of 16.72 by
 42.0 um and four coefficient banks of 8.36 by 28.0 um). With about
-3,500 um2 of cells at 54%, the slice core is about 18,600 um2, or 95 by
-198 um. The eight delay-line macros stand in two columns of four along the
+the 4,124 um2 of cells measured after the first placement (with scan, taps,
+repair buffers and an allowance for the clock tree) at 54%, the slice core
+is 19,770 um2. Four 42 um lanes with an 18.9 um south strip and an 11 um
+north strip set its height at 197.91 um, so it is 99.90 um wide, and the
+die adds 1.08 um above and below for the pins. The eight delay-line macros stand in two columns of four along the
 west and east edges. The west column is mirrored so that every pin edge
 faces the lane logic between them. Lane l sits between its two macros at
 the same height, with its coefficient bank beside it. A south strip holds
@@ -385,7 +388,7 @@ slice routes on M1 to M6 and has its supply pins on M6.
 Core
 ~~~~
 
-The core is about 446 by 285 um (1.56 to 1). The four slices stand in one
+The core is 463.43 by 282.96 um (1.64 to 1), from 18 + 4 x 99.90 + 3 x 10 + 18 um across and 45 + 200.07 + 40 um high. The four slices stand in one
 row, slice 0 in the west, with 10 um channels. An 18 um west column holds
 the BS ports, an 18 um east column the user ports, a 40 um north band the
 snapshot port, the six snapshot register files, the interpolator and the

@@ -22,6 +22,10 @@ foreach lib $::env(MACRO_LIBS) {
 read_sdc $::env(SDC)
 source $kit/setRC.tcl
 
+# The functional SDC holds the scan enable at 0, and repair skips a constant
+# net. It is released here, so that its tree to every scan flop is buffered.
+unset_case_analysis [get_ports $scan_enable_port]
+
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
 # Ties
@@ -199,6 +203,13 @@ global_placement -timing_driven -density $placement_density -pad_left $cell_padd
 estimate_parasitics -placement
 
 # Electrical repair and legalization
+#
+# Legalization moves the buffers that repair put over a macro, which can
+# leave a slew too slow, so the electrical repair runs twice.
+repair_design -slew_margin 10 -cap_margin 10
+join_fences
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 join_fences
 detailed_placement -max_displacement $max_displacement
