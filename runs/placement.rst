@@ -75,6 +75,20 @@ The worst path is the snapshot port's ready output, whose register is
 ANDed with the released reset state before the pin. It is left for the
 clock-tree stage, where the port budget counts from the real clock arrival.
 
+Commit 2ec2a8b
+--------------
+
+The functional SDC holds ``scan_en`` at 0, and repair skips a constant
+net, so the scan-enable net to more than 4,000 scan flops was left
+unbuffered with a slew of 141 ns. The placement script now releases that
+case analysis before repair, and runs the electrical repair once more after
+legalization. From a clean checkout::
+
+   slice  worst slack max -3.8   tns max -21.5
+   core   worst slack max -2.7   tns max -7.6
+
+The global-route estimate shows no overflow at either level.
+
 Cell counts
 -----------
 

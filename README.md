@@ -16,13 +16,13 @@ routing, GDS and a whole sign-off run are still open (see Status).
 
 ## Targets and results
 
-Placement figures come from a clean-checkout run of commit 87e5c1f (runs/placement.rst); bench, coverage and mutant figures from CI steps on the same commit. Timing
+Placement figures come from a clean-checkout run of commit 2ec2a8b (runs/placement.rst); bench, coverage and mutant figures from the CI steps on 87e5c1f and 2ec2a8b, which gave the same values. Timing
 at placement is with ideal clocks at SS with 5% OCV and 28 ps setup
 uncertainty; it is not sign-off timing.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock | 1.0752 GHz (0.930 ns) | placed WNS -3.4 ps (slice) and -34.7 ps (core), TNS -33.2 and -43.3 ps | runs/placement.rst |
+| core clock | 1.0752 GHz (0.930 ns) | placed WNS -3.8 ps (slice) and -2.7 ps (core), TNS -21.5 and -7.6 ps | runs/placement.rst |
 | latency, last input beat to zero-delay output | at most 49 cycles | 45 (DL), 48 (UL) | bench `workload`, `FIGURE latency_cycles 48` |
 | output interval | 35 cycles | 35 | bench `workload`, `FIGURE sample_interval_cycles 35` |
 | bench | every run passes | 10 of 10 runs pass at both levels | `signoff run --only lock,design,bench` |
