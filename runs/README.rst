@@ -15,7 +15,7 @@ ports and rounding rework  core     place -28.3    -92.8      n/a   n/a      n/a
 commit 87e5c1f             slice    place -3.4     -33.2      n/a   n/a      n/a  4,197     placement.rst
 commit 87e5c1f             core     place -34.7    -43.3      n/a   n/a      n/a  4,250     placement.rst
 commit 2ec2a8b             slice    place -3.8     -21.5      n/a   0        n/a  n/a       placement.rst
-commit 2ec2a8b             core     place -2.7     -7.6       n/a   0        n/a  n/a       placement.rst
+commit 2ec2a8b             core     place -2.7     -7.6       n/a   447      n/a  n/a       placement.rst
 ========================== ======== ===== ======== ========== ===== ======== ==== ========= ==========================
 
 Pictures of the placed levels from the commit 2ec2a8b run are

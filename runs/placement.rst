@@ -87,7 +87,9 @@ legalization. From a clean checkout::
    slice  worst slack max -3.8   tns max -21.5
    core   worst slack max -2.7   tns max -7.6
 
-The global-route estimate shows no overflow at either level.
+The global-route estimate at the end of placement shows no overflow in the
+slice and 447 in the core (351 on M3 and 96 on M6), which the routing
+stage must clear first.
 
 Cell counts
 -----------
