@@ -29,7 +29,7 @@ uncertainty; it is not sign-off timing.
 | coverage | 90% lines and branches | core 99.5% / 99.1%, slice 100% / 100% | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 | core 29 of 30 and 16 of 20, slice 30 of 30 and 18 of 20 | `signoff run --only mutants` |
 | cells as placed | about 115,000 (25,000 a slice, 15,000 top) | 39,627 a slice and 42,707 at the top, with taps and scan ties (about 170,000 in all without them) | runs/placement.rst |
-| slice utilization | 54% | 54.4% (99.90 x 197.91 um core) | scripts/check_floorplan.py |
+| slice utilization | 54% | 54.6% (99.90 x 197.91 um core) | scripts/check_floorplan.py |
 | channels between slices | at most 12 um | 9.99 um (core 463.43 x 282.96 um) | scripts/check_floorplan.py |
 | withdrawn 256x128 memory | in no netlist or layout | absent from both netlists and placed databases | flow/check_withdrawn.sh |
 | SLVT share | at most 25% of cells | 0% (no SLVT used yet) | synthesis maps LVT and RVT only |
