@@ -167,14 +167,16 @@ back-pressure stalls admission and never overwrites a result. A UL result
 leaves up to 48 cycles after admission, more than one period, which is why
 two periods are needed for the full rate.
 
-Behind the buffer, each port has an output stage of two beat registers at
-its pins. The buffer moves a beat into the stage whenever the stage has a
-free register, as a registered flag tells it, and the sink's ready only
-decides which register drives the pins and when a beat leaves. A period's
-credit returns when its last beat is presented at the pins, as with a
-single output register. Each credit therefore still stands for at most one
-buffered period, and the stage's second register only holds what the
-buffer would otherwise have held.
+Behind the buffer, each port has an output stage of two beat registers.
+The pin register drives the data pins directly, and a spare register holds
+a beat that arrives while the pin beat waits for ready. The buffer moves a
+beat into the stage whenever the stage has a free register, as a registered
+flag tells it. The spare register loads on that move alone, and the sink's
+ready only decides when the pin register takes the next beat, from the
+spare register or straight from the buffer. A period's credit returns when
+its last beat is presented at the pins, as with a single output register.
+Each credit therefore still stands for at most one buffered period, and the
+spare register only holds what the buffer would otherwise have held.
 
 Coefficient updates
 -------------------
@@ -281,10 +283,40 @@ Both resets, ``core_rst_n`` and ``ring_rst_n``, are active low, asserted
 asynchronously and released through a two-flop synchronizer in their own
 domain. Every other flop has a synchronous reset or none.
 
-No port accepts a transfer while the logic behind it is in reset. Each
-``*_ready`` output is its register ANDed with the released state of its
-domain's reset synchronizer, which falls asynchronously with the reset
-pin, and each ``*_valid`` output is cleared the same way.
+No port accepts a transfer while the logic behind it is in reset. Every
+output pin is driven by a register placed beside it, and the only logic
+allowed after that register is the reset gate of the ready and valid
+outputs. Each ``*_ready`` and ``*_valid`` output is its register ANDed with
+a release flop of its port group, placed beside the group's pins. The
+release flop is cleared asynchronously by the reset pin and takes the
+output of its domain's synchronizer as D, so the outputs fall with the pin
+and are released one cycle after the synchronizer. The ready and valid
+registers are still held in reset in that cycle, so the extra cycle never
+shows at the pins. No reset net therefore runs across the die to an output
+within one cycle. The release flops count as synchronizer stages and stay
+out of the scan chains.
+
+======================= ================================= =============================
+output                  driving register                  reset gate
+======================= ================================= =============================
+``bs_in_ready``         ``bs_in_ready_register``          ``u_reset_sync_bs_out``
+``bs_out_valid``        ``bs_out_valid_register``         ``u_reset_sync_bs_out``
+``bs_out_data[97:0]``   BS pin register (``bs_port``)     none
+``user_in_ready``       ``in_ready`` (``user_port``)      ``u_reset_sync_user_out``
+``user_out_valid``      ``out_loaded`` (``user_port``)    ``u_reset_sync_user_out``
+``user_out_data[95:0]`` user pin register (``user_port``) none
+``snapshot_ready``      ``snapshot_ready_register``       ``u_reset_sync_snapshot_out``
+``ring_out_valid``      ``ring_out_valid_register``       ``u_reset_sync_ring_out``
+``ring_out_data``       ``ring_out_data`` (ring stage)    none
+``scan_out[15:0]``      last scan flop of a slice chain   none
+``scan_out[19:16]``     last flop of a top-level chain    none
+======================= ================================= =============================
+
+The bits above 97 of ``bs_out_data`` and above 95 of ``user_out_data`` are
+tied to zero. The top-level chains are stitched after placement, so the
+synthesized netlist still ties ``scan_out[19:16]`` low.
+``scripts/output_drivers.py`` lists the driver of every output bit in a
+netlist and fails on any other structure.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -338,7 +370,32 @@ enable comes from a top register placed next to that slice. The top raises
 it one cycle before the slice needs its clock, on a registered input valid,
 a slot in flight or a coefficient write, and holds it 8 cycles after. The
 top gates its snapshot store, interpolator, crossbar, rounding and output
-buffers in the same way. A snapshot beat passes a free-clock register and
+buffers in the same way.
+
+Every need reaches ``clock_control`` as a single flop of the unit that
+raises it, with no logic after it, because several of them cross the die
+to enable registers beside the slices. The needs are ORed only in
+``clock_control``. A flag that used to be a reduction of other registers
+(the crossbar's write enables, the interpolator's pipeline, the flight
+counters) is now registered from the next values of those registers, so it
+is high in exactly the same cycles as before.
+
+================== ======================================= ========================
+need               flop                                    branches
+================== ======================================= ========================
+BS beat stored     ``bs_beat_valid`` (``bs_port``)         slice
+user beat stored   ``user_beat_valid`` (``user_port``)     slice
+drain slot         ``drain_start`` (scheduler)             slice
+DL slot in flight  ``downlink_in_flight`` (scheduler)      slice, rounding, user buffer
+UL slot in flight  ``uplink_in_flight`` (scheduler)        slice, rounding, BS buffer
+interpolation      ``busy`` (``interpolator``)             slice, north
+coefficient write  ``busy`` (``coefficient_crossbar``)     slice, north
+snapshot write     ``write_busy`` (``snapshot_store``)     north
+step               ``step_request`` (scheduler)            north
+set start          ``set_start`` (``snapshot_store``)      north
+================== ======================================= ========================
+
+A snapshot beat passes a free-clock register and
 is written into its bank two cycles after its transfer. The port registers of every interface, with their valid and
 ready logic, the sample bus register, the scheduler, the register file,
 the core side of the crossing and the gate control run on the free clock,

@@ -1,8 +1,10 @@
 // Clock enables and resets for the slices and the top's gated branches. Every
-// enable is a register set one cycle ahead from registered need signals, held
-// for 8 cycles after the last need, and forced on through the reset, the
-// sweep and the 8 cycles after it so that synchronous resets reach gated
-// flops. The slice enable and reset registers are kept one per slice.
+// enable is a register set one cycle ahead from the need flags, held for 8
+// cycles after the last need, and forced on through the reset, the sweep and
+// the 8 cycles after it so that synchronous resets reach gated flops. Each
+// need flag is a register of the unit it comes from and is combined only
+// here, because some of them cross the die. The slice enable and reset
+// registers are kept one per slice.
 module clock_control
   import emulator_pkg::*;
 (
@@ -11,14 +13,17 @@ module clock_control
   input  logic              sweep_active,
   input  logic              scan_en,
 
-  // Needs
-  input  logic              beat_pending,
+  // Needs, each a register of its unit
+  input  logic              bs_beat_pending,
+  input  logic              user_beat_pending,
   input  logic              drain_pending,
   input  logic              downlink_in_flight,
   input  logic              uplink_in_flight,
-  input  logic              coefficient_busy,
+  input  logic              interpolator_busy,
+  input  logic              crossbar_busy,
   input  logic              snapshot_busy,
   input  logic              step_pending,
+  input  logic              set_pending,
 
   // Slices
   output logic [SLICES-1:0] slice_clock_enable,
@@ -45,6 +50,7 @@ module clock_control
 
   logic                  reset;
   logic                  in_flight;
+  logic                  coefficient_busy;
   logic [BRANCHES-1:0]   need;
   logic [BRANCHES-1:0]   enable_next;
   logic [HOLD_WIDTH-1:0] hold [BRANCHES];
@@ -55,11 +61,13 @@ module clock_control
 
   assign reset = !core_reset_n;
   assign in_flight = downlink_in_flight | uplink_in_flight;
+  assign coefficient_busy = interpolator_busy | crossbar_busy;
 
   // Needs per branch
-  assign need[BRANCH_SLICE] = beat_pending | drain_pending | in_flight | coefficient_busy;
+  assign need[BRANCH_SLICE] = bs_beat_pending | user_beat_pending | drain_pending | in_flight |
+                              coefficient_busy;
   assign need[BRANCH_ROUNDING] = in_flight;
-  assign need[BRANCH_NORTH] = snapshot_busy | step_pending | coefficient_busy;
+  assign need[BRANCH_NORTH] = snapshot_busy | step_pending | set_pending | coefficient_busy;
   assign need[BRANCH_BS_BUFFER] = uplink_in_flight;
   assign need[BRANCH_USER_BUFFER] = downlink_in_flight;
 

@@ -31,27 +31,27 @@ module coefficient_crossbar
   logic [3:0] bs;
   logic [2:0] tap;
 
+  logic [SLICES-1:0] downlink_hit;
+  logic [SLICES-1:0] uplink_hit;
+
   assign {user, bs, tap} = tap_number;
 
   for (genvar k = 0; k < SLICES; k++) begin : gen_write_port
-    logic downlink_hit;
-    logic uplink_hit;
-
-    assign downlink_hit = tap_valid & (user == 2'(k));
-    assign uplink_hit = tap_valid & (bs[3:2] == 2'(k));
+    assign downlink_hit[k] = tap_valid & (user == 2'(k));
+    assign uplink_hit[k] = tap_valid & (bs[3:2] == 2'(k));
 
     always_ff @(posedge clock) begin
       if (reset) begin
         coef_dl_enable[k] <= 1'b0;
         coef_ul_enable[k] <= 1'b0;
       end else begin
-        coef_dl_enable[k] <= downlink_hit;
-        coef_ul_enable[k] <= uplink_hit;
+        coef_dl_enable[k] <= downlink_hit[k];
+        coef_ul_enable[k] <= uplink_hit[k];
       end
     end
 
     always_ff @(posedge clock) begin
-      if (downlink_hit | uplink_hit) begin
+      if (downlink_hit[k] | uplink_hit[k]) begin
         coef_data[k] <= tap_entry;
         coef_tap[k] <= tap;
         coef_page[k] <= tap_page;
@@ -63,6 +63,14 @@ module coefficient_crossbar
     end
   end
 
-  assign busy = |{coef_dl_enable, coef_ul_enable};
+  // Busy is a register of its own, set from the next values of the enables,
+  // so that no reduction of the enables crosses the die to the clock control.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= |{downlink_hit, uplink_hit};
+    end
+  end
 
 endmodule

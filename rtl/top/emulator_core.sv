@@ -188,13 +188,42 @@ module emulator_core
   logic [4:0]                              shift_value;
   logic [2:0]                              interpolation_log2;
 
-  // Ready and valid outputs fall with the reset pin
-  assign bs_in_ready = bs_in_ready_register & core_reset_n;
-  assign bs_out_valid = bs_out_valid_register & core_reset_n;
-  assign user_in_ready = user_in_ready_register & core_reset_n;
-  assign user_out_valid = user_out_valid_register & core_reset_n;
-  assign snapshot_ready = snapshot_ready_register & core_reset_n;
-  assign ring_out_valid = ring_out_valid_register & ring_reset_n;
+  // Ready and valid outputs fall with the reset pin. Each port group has a
+  // release flop of its own beside its pins, cleared by the pin and set one
+  // cycle after the synchronizer, so no reset net crosses the die to an
+  // output. The ready and valid registers are still in reset then, so the
+  // extra cycle is never seen on the pins.
+  reset_release #(.WIDTH(2)) u_reset_sync_bs_out (
+    .clock               (core_clk),
+    .reset_n_in          (core_rst_n),
+    .reset_n_synchronized(core_reset_n),
+    .data_in             ({bs_in_ready_register, bs_out_valid_register}),
+    .data_out            ({bs_in_ready, bs_out_valid})
+  );
+
+  reset_release #(.WIDTH(2)) u_reset_sync_user_out (
+    .clock               (core_clk),
+    .reset_n_in          (core_rst_n),
+    .reset_n_synchronized(core_reset_n),
+    .data_in             ({user_in_ready_register, user_out_valid_register}),
+    .data_out            ({user_in_ready, user_out_valid})
+  );
+
+  reset_release #(.WIDTH(1)) u_reset_sync_snapshot_out (
+    .clock               (core_clk),
+    .reset_n_in          (core_rst_n),
+    .reset_n_synchronized(core_reset_n),
+    .data_in             (snapshot_ready_register),
+    .data_out            (snapshot_ready)
+  );
+
+  reset_release #(.WIDTH(1)) u_reset_sync_ring_out (
+    .clock               (ring_clk),
+    .reset_n_in          (ring_rst_n),
+    .reset_n_synchronized(ring_reset_n),
+    .data_in             (ring_out_valid_register),
+    .data_out            (ring_out_valid)
+  );
 
   // Clock enables and slice resets
   clock_control u_clock_control (
@@ -202,13 +231,16 @@ module emulator_core
     .core_reset_n      (core_reset_n),
     .sweep_active      (sweep_active),
     .scan_en           (scan_en),
-    .beat_pending      (bs_beat_valid | user_beat_valid),
+    .bs_beat_pending   (bs_beat_valid),
+    .user_beat_pending (user_beat_valid),
     .drain_pending     (drain_start),
     .downlink_in_flight(downlink_in_flight),
     .uplink_in_flight  (uplink_in_flight),
-    .coefficient_busy  (interpolator_busy | crossbar_busy),
+    .interpolator_busy (interpolator_busy),
+    .crossbar_busy     (crossbar_busy),
     .snapshot_busy     (snapshot_busy),
-    .step_pending      (step_request | set_start),
+    .step_pending      (step_request),
+    .set_pending       (set_start),
     .slice_clock_enable(slice_clock_enable),
     .slice_reset_n     (slice_reset_n),
     .north_clock       (north_clock),
@@ -612,5 +644,34 @@ module emulator_core
 
   assign unused_scan_in = ^scan_in[CORE_SCAN_CHAINS-1:SLICES*SLICE_SCAN_CHAINS];
   assign scan_out[CORE_SCAN_CHAINS-1:SLICES*SLICE_SCAN_CHAINS] = '0;
+
+endmodule
+
+// Reset gate for a group of ready and valid outputs, placed beside its pins
+module reset_release #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clock,
+  input  logic             reset_n_in,
+  input  logic             reset_n_synchronized,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic released;
+
+  // Keep stops synthesis from merging the flops of different groups. The
+  // flop asserts with the pin and takes the synchronizer's output as D, so it
+  // is a further synchronizer stage and must stay out of the scan chains.
+  (* keep *)
+  always_ff @(posedge clock or negedge reset_n_in) begin
+    if (!reset_n_in) begin
+      released <= 1'b0;
+    end else begin
+      released <= reset_n_synchronized;
+    end
+  end
+
+  assign data_out = data_in & {WIDTH{released}};
 
 endmodule

@@ -181,6 +181,14 @@ module interpolator
                   interpolate(a_entry[5][SAMPLE_WIDTH-1:0], product_i)};
   end
 
-  assign busy = running | (|valid) | tap_valid;
+  // Busy is registered from the next values of running, valid and tap_valid,
+  // so it is high in the same cycles as their OR would be.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= set_start | running | (|valid);
+    end
+  end
 
 endmodule

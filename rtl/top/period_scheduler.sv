@@ -140,11 +140,14 @@ module period_scheduler
     end
   end
 
-  // Slots in flight, for the clock gates
+  // Slots in flight, for the clock gates. Each flag is a register that is
+  // high exactly while its count is not zero, because it crosses the die.
   always_ff @(posedge core_clk) begin
     if (reset) begin
       downlink_flight <= '0;
       uplink_flight <= '0;
+      downlink_in_flight <= 1'b0;
+      uplink_in_flight <= 1'b0;
     end else begin
       if (slot_event & !event_uplink) begin
         downlink_flight <= FLIGHT_WIDTH'(FLIGHT_CYCLES);
@@ -156,11 +159,10 @@ module period_scheduler
       end else if (uplink_flight != '0) begin
         uplink_flight <= uplink_flight - 1'b1;
       end
+      downlink_in_flight <= (slot_event & !event_uplink) | (downlink_flight > FLIGHT_WIDTH'(1));
+      uplink_in_flight <= (slot_event & event_uplink) | (uplink_flight > FLIGHT_WIDTH'(1));
     end
   end
-
-  assign downlink_in_flight = downlink_flight != '0;
-  assign uplink_in_flight = uplink_flight != '0;
 
   // Sample bus registers
   logic [LANES-1:0]  lane_load;

@@ -97,13 +97,17 @@ module snapshot_store
   logic [1:0]                        write_bank;
   logic                              write_valid;
 
+  // Write busy is registered for the clock control, and is high exactly
+  // when beat_write or write_valid is.
   always_ff @(posedge core_clk) begin
     if (reset) begin
       beat_write <= 1'b0;
       write_valid <= 1'b0;
+      write_busy <= 1'b0;
     end else begin
       beat_write <= transfer & !dropping;
       write_valid <= beat_write;
+      write_busy <= (transfer & !dropping) | beat_write;
     end
   end
 
@@ -117,8 +121,6 @@ module snapshot_store
     write_word <= beat_word;
     write_bank <= beat_bank;
   end
-
-  assign write_busy = beat_write | write_valid;
 
   // Roles at each step
   logic       interval_end;

@@ -89,14 +89,14 @@ module user_port
   logic                        push;
   logic [SAMPLE_BUS_WIDTH-1:0] push_samples;
 
-  // Output stage. The array is packed so that synthesis keeps two plain
-  // registers instead of a memory with its own read select.
-  logic [1:0][SAMPLE_BUS_WIDTH-1:0] stage_samples;
-  logic [SAMPLES-1:0]               stage_read;
-  logic                             stage_write;
+  // Output stage. The pin register holds the beat on the pins, and the spare
+  // register holds a beat that arrives while the pin beat waits.
+  logic [SAMPLE_BUS_WIDTH-1:0]      spare_samples;
   logic                             stage_full;
   logic                             out_loaded;
   logic                             taken;
+  logic                             pin_load;
+  logic                             stage_full_next;
 
   // The credit flop is fed from out_ready, and keep gives it this module's
   // name, which the placement holds in the east column.
@@ -133,52 +133,56 @@ module user_port
 
   assign push_samples = (entry_count != 2'd0) ? entry[read_pointer] : result_data;
 
-  // A beat always goes into the register that is not on the pins, so the
-  // data flops load on push alone and out_ready reaches only the control
-  // flops below.
+  // The spare register loads on push alone, so out_ready reaches only the
+  // control flops and the pin register.
   always_ff @(posedge core_clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      if (push & (stage_write == 1'(slot))) begin
-        stage_samples[slot] <= push_samples;
-      end
+    if (push & out_loaded) begin
+      spare_samples <= push_samples;
     end
   end
 
   // A period's credit returns when its beat reaches the pins, as with a
   // single output register, so the credits still bound the buffer alone.
   assign taken = out_loaded & out_ready;
+  assign pin_load = !out_loaded | out_ready;
+  assign stage_full_next = out_loaded & !out_ready & (stage_full | push);
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
-      stage_write <= 1'b0;
       stage_full <= 1'b0;
       out_loaded <= 1'b0;
       released <= 1'b0;
     end else begin
-      if (push) begin
-        stage_write <= !stage_write;
-      end
       out_loaded <= stage_full | push | (out_loaded & !out_ready);
-      stage_full <= out_loaded & !out_ready & (stage_full | push);
-      released <= (push & (!out_loaded | out_ready)) | (taken & stage_full);
+      stage_full <= stage_full_next;
+      released <= (push & pin_load) | (taken & stage_full);
     end
   end
 
-  // Read select, one copy beside the pins of each sample, so that no single
-  // flop drives the whole column. Keep stops synthesis from merging them.
-  for (genvar sample = 0; sample < SAMPLES; sample++) begin : gen_read_select
+  // Pin register. Each sample has its own copy of the spare flag as its
+  // select, so that no single flop drives the whole column, and keep stops
+  // synthesis from merging the copies.
+  for (genvar sample = 0; sample < SAMPLES; sample++) begin : gen_pin_register
+    logic                     spare_selected;
+    logic [COMPLEX_WIDTH-1:0] pin_sample;
+
     (* keep *)
     always_ff @(posedge core_clk) begin
       if (reset) begin
-        stage_read[sample] <= 1'b0;
-      end else if (taken) begin
-        stage_read[sample] <= !stage_read[sample];
+        spare_selected <= 1'b0;
+      end else begin
+        spare_selected <= stage_full_next;
       end
     end
 
-    assign out_data[sample*COMPLEX_WIDTH +: COMPLEX_WIDTH] =
-        stage_read[sample] ? stage_samples[1][sample*COMPLEX_WIDTH +: COMPLEX_WIDTH]
-                         : stage_samples[0][sample*COMPLEX_WIDTH +: COMPLEX_WIDTH];
+    always_ff @(posedge core_clk) begin
+      if (pin_load & (spare_selected | push)) begin
+        pin_sample <= spare_selected ? spare_samples[sample*COMPLEX_WIDTH +: COMPLEX_WIDTH]
+                                     : push_samples[sample*COMPLEX_WIDTH +: COMPLEX_WIDTH];
+      end
+    end
+
+    assign out_data[sample*COMPLEX_WIDTH +: COMPLEX_WIDTH] = pin_sample;
   end
 
   assign period_released = released;
