@@ -283,14 +283,28 @@ Both resets, ``core_rst_n`` and ``ring_rst_n``, are active low, asserted
 asynchronously and released through a two-flop synchronizer in their own
 domain. Every other flop has a synchronous reset or none.
 
+The core synchronizer drives one plain register per unit of the top
+(``bs_port_reset_n``, ``sweep_reset_n``, ``clock_control_reset_n`` and so
+on), and each unit takes its synchronous reset from its own register, placed
+among its loads. Every unit therefore sees the reset assert and release in
+the same cycle, one cycle after the synchronizer, and no synchronous reset
+path crosses the die from the synchronizer. The slice resets are registered
+from ``clock_control_reset_n`` beside each slice and once more inside it, so
+a slice leaves reset two cycles after the top's units. Synthesis removes the
+registers of ``u_rounding1`` and ``u_rounding2`` because their reset only
+clears valid flags that nothing reads.
+
 No port accepts a transfer while the logic behind it is in reset. Every
 output pin is driven by a register placed beside it, and the only logic
 allowed after that register is the reset gate of the ready and valid
 outputs. Each ``*_ready`` and ``*_valid`` output is its register ANDed with
 a release flop of its port group, placed beside the group's pins. The
-release flop is cleared asynchronously by the reset pin and takes the
-output of its domain's synchronizer as D, so the outputs fall with the pin
-and are released one cycle after the synchronizer. The ready and valid
+release flop is cleared asynchronously by the reset pin. In the core domain
+it takes its unit's reset register ANDed with the synchronizer's output as
+D, so the outputs fall with the pin and are released one cycle after their
+unit. The AND keeps the flop cleared after a pin pulse shorter than one
+cycle, which the unit's register only sees at the next edge. The ring group
+takes the ring synchronizer's output as D. The ready and valid
 registers are still held in reset in that cycle, so the extra cycle never
 shows at the pins. No reset net therefore runs across the die to an output
 within one cycle. The release flops count as synchronizer stages and stay
@@ -324,7 +338,7 @@ Core reset alone
 Every ``core_clk`` flop returns to its reset value. All delay lines and
 coefficient banks are then swept with zeros in 256 cycles, since the
 memories power up random. The input ports stay not ready until the sweep
-ends, 260 cycles after the synchronized reset releases. All snapshot
+ends, 260 cycles after the units' reset registers release. All snapshot
 banks become empty, the direction returns to DL, the registers return to
 their reset values and the counters clear. Output beats waiting in the
 core are lost.
@@ -417,6 +431,129 @@ three chains of its own ``core_clk`` flops on ports 16 to 18 and one of
 opened by ``scan_en``. The reset synchronizers and crossing synchronizers
 stay out of the chains. The chains are stitched by location after
 placement.
+
+Planned size
+------------
+
+The first estimate put the core at about 115,000 standard cells, 25,000 in
+each slice and 15,000 at the top. Synthesis of the RTL of commit c0df67d
+(``make synth``, statistics in ``build/slice/synth/reports/stat.txt`` and
+``build/core/synth/reports/stat.txt``) gives more at both levels, and
+nearly twice the estimate at the top. We now plan on the synthesized counts.
+
+=================================== ============== ===========
+level                               first estimate synthesized
+=================================== ============== ===========
+slice                               25,000         30,544
+top                                 15,000         28,551
+whole core (four slices and top)    115,000        150,727
+=================================== ============== ===========
+
+These are standard cells of the flat netlists. The Yosys statistics list 12
+more cells in a slice (its memories) and 10 more at the top (the six
+snapshot banks and the four slices), which are macros. The sign-off
+ceilings on synthesized cells (key ``cells`` in
+``signoff/slice.limits.toml`` and ``signoff/core.limits.toml``) leave room
+above these counts.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+To see where the cells go, ``scripts/unit_cells.py`` synthesizes each level
+again with the steps and libraries of ``flow/synth.tcl``, but keeps every
+unit one level below the level's top as a module of its own and flattens
+everything below it into the unit. It then counts the cells of each unit
+and puts the flat count from ``make synth`` beside their sum. The tables
+are regenerated from a checkout with::
+
+    make synth
+    TMPDIR=/tmp python3 scripts/unit_cells.py
+
+which writes ``build/unit-cells/slice.txt`` and
+``build/unit-cells/core.txt`` from two Yosys runs on two threads.
+``tests/cases/unit_cells/run.sh`` shows the script stopping on a statistics
+line it cannot parse, a missing source and a missing Liberty file.
+
+Note that keeping the units apart costs cells, because synthesis can no
+longer optimize across their ports and ABC maps each unit alone. The sums
+come out 7.2% above the flat count in a slice and 11.6% above it at the
+top. Most of the extra cells are NAND2, AOI21 and OAI21 gates where the
+flat netlists use AO21 and AND gates. The flop counts agree in the slice
+and differ by 16 at the top. A unit's count is therefore best read as its
+share of the level, and the flat counts above stay the planned size.
+
+In a slice the four lanes hold 83% of the cells and the reduction 15%. A
+lane is mostly its complex multiplier (four 12 by 12 products in two
+stages) and its two accumulators, and the reduction adds the four lane
+accumulators in two register stages. The table below was generated by
+``python3 scripts/unit_cells.py`` (``build/unit-cells/slice.txt``).
+
+=================== ======================= ====== ===== ===== =========== ======
+unit                module                   cells share flops clock gates macros
+=================== ======================= ====== ===== ===== =========== ======
+u_lane0             lane                     6,766 20.7%   378           0      3
+u_lane1             lane                     6,766 20.7%   378           0      3
+u_lane2             lane                     6,766 20.7%   378           0      3
+u_lane3             lane                     6,766 20.7%   378           0      3
+u_reduction         slice_reduction          5,033 15.4%   516           0      0
+u_coefficient_write slice_coefficient_write    442  1.3%    46           0      0
+u_sequencer         slice_sequencer            179  0.5%    46           0      0
+(own logic)         emulator_slice              27  0.1%     5           1      0
+
+total, units kept                           32,745       2,125           1     12
+total, flat                                 30,544       2,125           1     12
+=================== ======================= ====== ===== ===== =========== ======
+
+At the top, the four rounding units hold 14,552 of the 31,851 cells (46%).
+Each one shifts, rounds and saturates the eight I and Q results of its
+slice with a shift of 0 to 31 in two register stages, which takes eight
+wide shifters with their overflow tests and rounding adders. The BS port
+follows with 16%, and most of its 1,082 flops hold the two-period buffer of
+UL results and the output stage. With the interpolator (11%), the user port
+(8%) and the period scheduler (6%) these units hold 87% of the top. The
+snapshot store, crossbar, register file, ring, control and reset logic
+share the other 13%. In the table the four slices count as macros of the
+top's own logic. The table below was generated by
+``python3 scripts/unit_cells.py`` (``build/unit-cells/core.txt``).
+
+========================= ==================== ====== ===== ===== =========== ======
+unit                      module                cells share flops clock gates macros
+========================= ==================== ====== ===== ===== =========== ======
+u_bs_port                 bs_port               5,125 16.1% 1,082           0      0
+u_rounding0               output_rounding       3,638 11.4%   225           0      0
+u_rounding1               output_rounding       3,638 11.4%   225           0      0
+u_rounding2               output_rounding       3,638 11.4%   225           0      0
+u_rounding3               output_rounding       3,638 11.4%   225           0      0
+u_interpolator            interpolator          3,498 11.0%   386           0      0
+u_user_port               user_port             2,576  8.1%   493           0      0
+u_period_scheduler        period_scheduler      2,035  6.4%   465           0      0
+u_snapshot_store          snapshot_store        1,506  4.7%   308           0      6
+u_coefficient_crossbar    coefficient_crossbar    857  2.7%   177           0      0
+u_register_file           register_file           832  2.6%    88           0      0
+u_register_ring           register_ring           496  1.6%   102           0      0
+u_direction_control       direction_control       144  0.5%    19           0      0
+u_clock_control           clock_control           138  0.4%    35           7      0
+u_reset_sync_bs_out       reset_release             6  0.0%     1           0      0
+u_reset_sync_user_out     reset_release             6  0.0%     1           0      0
+u_reset_sync_core         reset_synchronizer        5  0.0%     2           0      0
+u_reset_sync_ring         reset_synchronizer        5  0.0%     2           0      0
+u_reset_sync_ring_out     reset_release             4  0.0%     1           0      0
+u_reset_sync_snapshot_out reset_release             4  0.0%     1           0      0
+(own logic)               emulator_core            62  0.2%    10           0      4
+
+total, units kept                              31,851       4,073           7     10
+total, flat                                    28,551       4,057           7     10
+========================= ==================== ====== ===== ===== =========== ======
+
+Cells added in layout
+~~~~~~~~~~~~~~~~~~~~~
+
+Scan flops take the place of the flops, and layout adds port buffers,
+clock-tree buffers, hold and repair buffers, and tap and fill cells. The
+first full pass to GDS (``runs/route.rst``) routed 37,022 standard cells in
+a slice and 36,076 at the top, without taps and fill, so 184,164 in the
+whole core. That is roughly a fifth more than the synthesized counts in a
+slice and a quarter more at the top.
 
 Floorplan
 ---------

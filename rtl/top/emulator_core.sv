@@ -47,7 +47,6 @@ module emulator_core
   // Reset synchronizers
   logic core_reset_n;
   logic ring_reset_n;
-  logic core_reset;
   logic ring_reset;
 
   reset_synchronizer u_reset_sync_core (
@@ -62,13 +61,95 @@ module emulator_core
     .reset_n_out(ring_reset_n)
   );
 
-  assign core_reset = !core_reset_n;
   assign ring_reset = !ring_reset_n;
 
-  // Zero sweep. The slices sweep for 256 cycles from one cycle after the
-  // synchronizer releases, and we keep the ports closed for 260 to leave a
-  // margin. The flag also carries the core's reset state to the ring side
-  // and is set by the reset itself.
+  // Unit resets
+  // Each unit of the top takes its synchronous reset from a register of its
+  // own, placed among its loads, so that no reset path crosses the die from
+  // the synchronizer in one cycle. The registers share one D and are kept
+  // apart in synthesis, so every unit sees the reset in the same cycle, one
+  // after the synchronizer. The slice resets are registered from the
+  // clock_control copy and again inside the slice, so the slices still
+  // release two cycles after the top's units, as they did before.
+  logic              sweep_reset_n;
+  logic              bs_port_reset_n;
+  logic              user_port_reset_n;
+  logic              direction_reset_n;
+  logic              scheduler_reset_n;
+  logic              clock_control_reset_n;
+  logic              snapshot_store_reset_n;
+  logic              interpolator_reset_n;
+  logic              crossbar_reset_n;
+  logic              register_file_reset_n;
+  logic              ring_core_reset_n;
+  logic [SLICES-1:0] rounding_reset_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    sweep_reset_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    bs_port_reset_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    user_port_reset_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    direction_reset_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    scheduler_reset_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    clock_control_reset_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    snapshot_store_reset_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    interpolator_reset_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    crossbar_reset_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    register_file_reset_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    ring_core_reset_n <= core_reset_n;
+  end
+
+  for (genvar k = 0; k < SLICES; k++) begin : gen_rounding_reset
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      rounding_reset_n[k] <= core_reset_n;
+    end
+  end
+
+  // Zero sweep. The slices sweep for 256 cycles, starting two cycles after
+  // the top's units leave reset, and we keep the ports closed for 260 to
+  // leave a margin. The flag also carries the core's reset state to the
+  // ring side and is set by the reset itself.
   localparam int SWEEP_HOLD_CYCLES = SWEEP_CYCLES + 4;
   localparam int SWEEP_WIDTH = $clog2(SWEEP_HOLD_CYCLES);
 
@@ -76,7 +157,7 @@ module emulator_core
   logic [SWEEP_WIDTH-1:0] sweep_count;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (!sweep_reset_n) begin
       sweep_active <= 1'b1;
       sweep_count <= '0;
     end else if (sweep_active) begin
@@ -190,13 +271,18 @@ module emulator_core
 
   // Ready and valid outputs fall with the reset pin. Each port group has a
   // release flop of its own beside its pins, cleared by the pin and set one
-  // cycle after the synchronizer, so no reset net crosses the die to an
-  // output. The ready and valid registers are still in reset then, so the
-  // extra cycle is never seen on the pins.
+  // cycle after its unit's reset register, so no reset net crosses the die
+  // to an output. The ready and valid registers are still in reset then, so
+  // the extra cycle is never seen on the pins.
+  // The synchronizer's output is ANDed in as well. A pin pulse shorter than
+  // one cycle clears the release flop, but the unit's reset register only
+  // asserts at the next edge, and without the AND the flop would set again
+  // at that edge while the ready and valid registers still hold their old
+  // values.
   reset_release #(.WIDTH(2)) u_reset_sync_bs_out (
     .clock               (core_clk),
     .reset_n_in          (core_rst_n),
-    .reset_n_synchronized(core_reset_n),
+    .reset_n_synchronized(core_reset_n & bs_port_reset_n),
     .data_in             ({bs_in_ready_register, bs_out_valid_register}),
     .data_out            ({bs_in_ready, bs_out_valid})
   );
@@ -204,7 +290,7 @@ module emulator_core
   reset_release #(.WIDTH(2)) u_reset_sync_user_out (
     .clock               (core_clk),
     .reset_n_in          (core_rst_n),
-    .reset_n_synchronized(core_reset_n),
+    .reset_n_synchronized(core_reset_n & user_port_reset_n),
     .data_in             ({user_in_ready_register, user_out_valid_register}),
     .data_out            ({user_in_ready, user_out_valid})
   );
@@ -212,7 +298,7 @@ module emulator_core
   reset_release #(.WIDTH(1)) u_reset_sync_snapshot_out (
     .clock               (core_clk),
     .reset_n_in          (core_rst_n),
-    .reset_n_synchronized(core_reset_n),
+    .reset_n_synchronized(core_reset_n & snapshot_store_reset_n),
     .data_in             (snapshot_ready_register),
     .data_out            (snapshot_ready)
   );
@@ -228,7 +314,7 @@ module emulator_core
   // Clock enables and slice resets
   clock_control u_clock_control (
     .core_clk          (core_clk),
-    .core_reset_n      (core_reset_n),
+    .core_reset_n      (clock_control_reset_n),
     .sweep_active      (sweep_active),
     .scan_en           (scan_en),
     .bs_beat_pending   (bs_beat_valid),
@@ -253,7 +339,7 @@ module emulator_core
   bs_port u_bs_port (
     .core_clk       (core_clk),
     .buffer_clock   (bs_buffer_clock),
-    .reset          (core_reset),
+    .reset          (!bs_port_reset_n),
     .in_data        (bs_in_data),
     .in_valid       (bs_in_valid),
     .in_ready       (bs_in_ready_register),
@@ -284,7 +370,7 @@ module emulator_core
   user_port u_user_port (
     .core_clk       (core_clk),
     .buffer_clock   (user_buffer_clock),
-    .reset          (core_reset),
+    .reset          (!user_port_reset_n),
     .in_data        (user_in_data),
     .in_valid       (user_in_valid),
     .in_ready       (user_in_ready_register),
@@ -307,7 +393,7 @@ module emulator_core
   // Direction and admission
   direction_control u_direction_control (
     .core_clk         (core_clk),
-    .reset            (core_reset),
+    .reset            (!direction_reset_n),
     .sweep_active     (sweep_active),
     .tdd_strobe       (tdd_strobe),
     .tdd_uplink       (tdd_uplink),
@@ -327,7 +413,7 @@ module emulator_core
 
   period_scheduler u_period_scheduler (
     .core_clk              (core_clk),
-    .reset                 (core_reset),
+    .reset                 (!scheduler_reset_n),
     .sweep_active          (sweep_active),
     .bs_beat_valid         (bs_beat_valid),
     .bs_beat_index         (bs_beat_index),
@@ -388,7 +474,7 @@ module emulator_core
   output_rounding u_rounding0 (
     .core_clk      (core_clk),
     .clock         (rounding_clock[0]),
-    .reset         (core_reset),
+    .reset         (!rounding_reset_n[0]),
     .shift_load    (shift_load),
     .shift_value   (shift_value),
     .result_data   (result_data[0]),
@@ -430,7 +516,7 @@ module emulator_core
   output_rounding u_rounding1 (
     .core_clk      (core_clk),
     .clock         (rounding_clock[1]),
-    .reset         (core_reset),
+    .reset         (!rounding_reset_n[1]),
     .shift_load    (shift_load),
     .shift_value   (shift_value),
     .result_data   (result_data[1]),
@@ -472,7 +558,7 @@ module emulator_core
   output_rounding u_rounding2 (
     .core_clk      (core_clk),
     .clock         (rounding_clock[2]),
-    .reset         (core_reset),
+    .reset         (!rounding_reset_n[2]),
     .shift_load    (shift_load),
     .shift_value   (shift_value),
     .result_data   (result_data[2]),
@@ -514,7 +600,7 @@ module emulator_core
   output_rounding u_rounding3 (
     .core_clk      (core_clk),
     .clock         (rounding_clock[3]),
-    .reset         (core_reset),
+    .reset         (!rounding_reset_n[3]),
     .shift_load    (shift_load),
     .shift_value   (shift_value),
     .result_data   (result_data[3]),
@@ -536,7 +622,7 @@ module emulator_core
   snapshot_store u_snapshot_store (
     .core_clk          (core_clk),
     .north_clock       (north_clock),
-    .reset             (core_reset),
+    .reset             (!snapshot_store_reset_n),
     .sweep_active      (sweep_active),
     .snapshot_data     (snapshot_data),
     .snapshot_valid    (snapshot_valid),
@@ -561,7 +647,7 @@ module emulator_core
 
   interpolator u_interpolator (
     .clock      (north_clock),
-    .reset      (core_reset),
+    .reset      (!interpolator_reset_n),
     .set_start  (set_start),
     .set_step   (set_step),
     .set_log2   (set_log2),
@@ -580,7 +666,7 @@ module emulator_core
 
   coefficient_crossbar u_coefficient_crossbar (
     .clock         (north_clock),
-    .reset         (core_reset),
+    .reset         (!crossbar_reset_n),
     .tap_valid     (tap_valid),
     .tap_number    (tap_number),
     .tap_entry     (tap_entry),
@@ -600,7 +686,7 @@ module emulator_core
   // Registers and the ring
   register_file u_register_file (
     .core_clk           (core_clk),
-    .reset              (core_reset),
+    .reset              (!register_file_reset_n),
     .access_write       (access_write),
     .access_address     (access_address),
     .access_data        (access_data),
@@ -631,7 +717,7 @@ module emulator_core
     .ring_out_data (ring_out_data),
     .ring_out_valid(ring_out_valid_register),
     .core_clk      (core_clk),
-    .core_reset    (core_reset),
+    .core_reset    (!ring_core_reset_n),
     .core_held     (sweep_active),
     .access_write  (access_write),
     .access_address(access_address),
@@ -661,8 +747,8 @@ module reset_release #(
   logic released;
 
   // Keep stops synthesis from merging the flops of different groups. The
-  // flop asserts with the pin and takes the synchronizer's output as D, so it
-  // is a further synchronizer stage and must stay out of the scan chains.
+  // flop asserts with the pin and takes its unit's reset register as D, so
+  // it is a further synchronizer stage and must stay out of the scan chains.
   (* keep *)
   always_ff @(posedge clock or negedge reset_n_in) begin
     if (!reset_n_in) begin
