@@ -1,6 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 30000
+# Ceiling on synthesized cells. The first full pass synthesized 28,501 top
+# cells against the 15,000 first estimated; the planned size is corrected to
+# that count, and the ceiling leaves room for synthesis settings alone.
+cells = 45000
 
 [timing]
 max_delay_ns = 0.930
@@ -84,3 +87,9 @@ max = 49
 [[goal]]
 figure = "bench_sample_interval_cycles"
 max = 35
+
+# Outline fixed at RTL freeze: die 465.588 x 285.12 um, four slices in a row
+# with 10 um channels and the top's bands around them.
+[[goal]]
+figure = "die_area_um2"
+max = 132750

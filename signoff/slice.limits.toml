@@ -22,3 +22,9 @@ ir_drop_pct = 0.8
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline fixed at RTL freeze: die 99.90 x 200.07 um, which gives the
+# specification's 54% slice utilization at placement.
+[[goal]]
+figure = "die_area_um2"
+max = 19990
