@@ -4,20 +4,55 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := synth
 
+BUILD := build
 THREADS := 4
 YOSYS ?= yosys
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
+# Stage stamps
+#
+# A stage depends on a stamp of its inputs instead of on their dates. The
+# stamp lists the SHA-256 of every input file, the stage's command and the
+# stamp of the stage before, and flow/stamp.sh rewrites it only when that
+# content changes. Stamp recipes start with + so that they also run under
+# make -n and make -q, which then tell what a real run would redo. Such a
+# dry run cannot hash a file that an earlier stage has yet to make, so it
+# leaves that stamp as it is. STAMPS=0 goes back to file dates.
+STAMPS := 1
+STAMP_TOOL := flow/stamp.sh
+STAMP_DRY_RUN := $(if $(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS))),-n)
+stamp_of = $(BUILD)/stamps/$(patsubst $(BUILD)/%,%,$(firstword $(1)))
+
+.PHONY: FORCE
+FORCE:
+
+# stamped OUTPUTS, EARLIER_OUTPUT, FILES, COMMAND
+#
+# The stage before is order-only. Input files under the build root are made
+# before they are hashed.
+define stamped
+ifeq ($(STAMPS),1)
+$(1): $(call stamp_of,$(1)) | $(2)
+$(call stamp_of,$(1)): FORCE $(if $(strip $(2)),$(call stamp_of,$(2))) $(filter $(BUILD)/%,$(3))
+	+@$(STAMP_TOOL) $(STAMP_DRY_RUN) $$@ -s '$(strip $(4))' $(addprefix -m ,$(if $(strip $(2)),$(call stamp_of,$(2))) \
+	  $(filter $(BUILD)/%,$(3))) $(filter-out $(BUILD)/%,$(3))
+else
+$(1): $(2) $(3)
+endif
+endef
+
 # Kit copy without the withdrawn memory
-KIT_DIR := build/kit/asap7
-KIT_STAMP := build/kit/asap7.stamp
+KIT_DIR := $(BUILD)/kit/asap7
+KIT_STAMP := $(BUILD)/kit/asap7.stamp
 KIT_LIB_DIR := $(KIT_DIR)/lib/NLDM
+KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
+KIT_COPY := flow/kit.sh $(KIT_DIR)
 
 # Netlists and constraints, also read by flow/pnr.mk
 PNR_KIT := $(KIT_DIR)
-SLICE_NETLIST := build/slice/synth/emulator_slice.v
-CORE_NETLIST := build/core/synth/emulator_core.v
+SLICE_NETLIST := $(BUILD)/slice/synth/emulator_slice.v
+CORE_NETLIST := $(BUILD)/core/synth/emulator_core.v
 SLICE_SDC := constraints/slice_func.sdc
 SLICE_SHIFT_SDC := constraints/slice_shift.sdc
 CORE_SDC := constraints/core_func.sdc
@@ -34,12 +69,21 @@ CORE_SOURCES := $(call design_files,designs/core.json)
 # Kit
 kit: $(KIT_STAMP)
 
-$(KIT_STAMP): flow/kit.sh
-	flow/kit.sh $(KIT_DIR)
+$(eval $(call stamped,$(KIT_STAMP),,flow/kit.sh $(KIT_SOURCE),$(KIT_COPY)))
+$(KIT_STAMP):
+	$(KIT_COPY)
 	touch $@
 
 # Synthesis
-SYNTH_DEPENDS = $(KIT_STAMP) flow/synth.tcl flow/clock_gate_map.v flow/check_withdrawn.sh
+SYNTH_FILES = flow/synth.tcl flow/clock_gate_map.v flow/check_withdrawn.sh \
+  $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v $(FLOW_HOME)/scripts/abc_area.script
+
+# synth_command LEVEL, NETLIST, BLACKBOXES, SOURCES
+synth_command = KIT=$(KIT_DIR) DESIGN=emulator_$(1) NETLIST=$(2).partial REPORTS=$(dir $(2))reports \
+  BLACKBOXES=$(3) PERIOD_PS=930 SOURCES="$(4)" THREADS=$(THREADS) \
+  $(YOSYS) -q -l $(dir $(2))synth.log -c flow/synth.tcl
+SLICE_SYNTH = $(call synth_command,slice,$(SLICE_NETLIST),,$(SLICE_SOURCES))
+CORE_SYNTH = $(call synth_command,core,$(CORE_NETLIST),emulator_slice,$(CORE_SOURCES))
 
 # Total, flop and macro counts from the Yosys statistics
 cell_counts = awk -v level=$(1) '/ cells$$/ && !total { total = $$1 } \
@@ -50,27 +94,25 @@ cell_counts = awk -v level=$(1) '/ cells$$/ && !total { total = $$1 } \
   $(2)/reports/stat.txt | tee $(2)/cells.txt
 
 synth: synth-slice synth-core
-	@cat build/slice/synth/cells.txt build/core/synth/cells.txt
+	@cat $(dir $(SLICE_NETLIST))cells.txt $(dir $(CORE_NETLIST))cells.txt
 
 synth-slice: $(SLICE_NETLIST)
 synth-core: $(CORE_NETLIST)
 
-$(SLICE_NETLIST): $(SYNTH_DEPENDS) designs/slice.json $(SLICE_SOURCES)
+$(eval $(call stamped,$(SLICE_NETLIST),$(KIT_STAMP),designs/slice.json $(SLICE_SOURCES) $(SYNTH_FILES),$(SLICE_SYNTH)))
+$(SLICE_NETLIST):
 	@test -n "$(SLICE_SOURCES)" || { echo "no sources in designs/slice.json" >&2; exit 1; }
 	@mkdir -p $(@D)
-	KIT=$(KIT_DIR) DESIGN=emulator_slice NETLIST=$@.partial REPORTS=$(@D)/reports BLACKBOXES= \
-	  PERIOD_PS=930 SOURCES="$(SLICE_SOURCES)" THREADS=$(THREADS) \
-	  $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
+	$(SLICE_SYNTH)
 	flow/check_withdrawn.sh $@.partial
 	mv $@.partial $@
 	@$(call cell_counts,slice,$(@D))
 
-$(CORE_NETLIST): $(SYNTH_DEPENDS) designs/core.json $(CORE_SOURCES)
+$(eval $(call stamped,$(CORE_NETLIST),$(KIT_STAMP),designs/core.json $(CORE_SOURCES) $(SYNTH_FILES),$(CORE_SYNTH)))
+$(CORE_NETLIST):
 	@test -n "$(CORE_SOURCES)" || { echo "no sources in designs/core.json" >&2; exit 1; }
 	@mkdir -p $(@D)
-	KIT=$(KIT_DIR) DESIGN=emulator_core NETLIST=$@.partial REPORTS=$(@D)/reports BLACKBOXES=emulator_slice \
-	  PERIOD_PS=930 SOURCES="$(CORE_SOURCES)" THREADS=$(THREADS) \
-	  $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
+	$(CORE_SYNTH)
 	flow/check_withdrawn.sh $@.partial
 	mv $@.partial $@
 	@$(call cell_counts,core,$(@D))
@@ -81,7 +123,7 @@ $(CORE_NETLIST): $(SYNTH_DEPENDS) designs/core.json $(CORE_SOURCES)
 KIT_LIBS = $(foreach family,AO OA SIMPLE INVBUF SEQ,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(family)_*VT_SS_nldm_*.lib)) \
   $(wildcard $(KIT_LIB_DIR)/fake*.lib)
 LINK_SCRIPT = $(foreach lib,$(KIT_LIBS),read_liberty -lib $(lib);) read_verilog $(NETLIST); hierarchy -check -top $(TOP)
-LINK_LOG ?= build/kit/link.log
+LINK_LOG ?= $(BUILD)/kit/link.log
 
 link: $(KIT_STAMP)
 	@test -n "$(NETLIST)" -a -n "$(TOP)" || { echo "link: give NETLIST and TOP" >&2; exit 2; }
@@ -91,14 +133,14 @@ link: $(KIT_STAMP)
 
 check-withdrawn: $(SLICE_NETLIST) $(CORE_NETLIST)
 	$(MAKE) --no-print-directory link NETLIST=$(SLICE_NETLIST) TOP=emulator_slice \
-	  LINK_LOG=build/kit/link_slice.log
+	  LINK_LOG=$(BUILD)/kit/link_slice.log
 	$(MAKE) --no-print-directory link NETLIST="$(CORE_NETLIST) $(SLICE_NETLIST)" TOP=emulator_core \
-	  LINK_LOG=build/kit/link_core.log
+	  LINK_LOG=$(BUILD)/kit/link_core.log
 	flow/check_withdrawn.sh $(SLICE_NETLIST) $(CORE_NETLIST)
 
 # Each of these must fail: a netlist with the withdrawn memory, and the
 # check on that netlist and on a file that does not exist.
-KIT_TESTS := build/kit/tests
+KIT_TESTS := $(BUILD)/kit/tests
 WITHDRAWN_CASE := tests/cases/withdrawn_memory.v
 
 test-kit: $(KIT_STAMP)
@@ -120,7 +162,7 @@ test-kit: $(KIT_STAMP)
 	@sed 's/^/  /' $(KIT_TESTS)/check_missing.out
 
 # Sign-off
-SIGNOFF_WORK := build/signoff-work
+SIGNOFF_WORK := $(BUILD)/signoff-work
 
 signoff-validate:
 	$(SIGNOFF) validate signoff/slice.toml
@@ -135,8 +177,8 @@ early-slice: $(SLICE_NETLIST)
 
 # Until every slice view is written, the core's early run takes the slice
 # by its RTL ports alone, because a partial set of views stops the run.
-SLICE_VIEW_FILES := $(addprefix build/slice/views/emulator_slice,.lef _ss.lib _tt.lib _ff.lib)
-EARLY_SLICE_VIEWS = $(if $(filter-out $(wildcard $(SLICE_VIEW_FILES)),$(SLICE_VIEW_FILES)),$(SIGNOFF_WORK)/no-views,build/slice/views)
+SLICE_VIEW_FILES := $(addprefix $(BUILD)/slice/views/emulator_slice,.lef _ss.lib _tt.lib _ff.lib)
+EARLY_SLICE_VIEWS = $(if $(filter-out $(wildcard $(SLICE_VIEW_FILES)),$(SLICE_VIEW_FILES)),$(SIGNOFF_WORK)/no-views,$(BUILD)/slice/views)
 
 early-core: $(CORE_NETLIST)
 	@echo "early-core: slice views from $(EARLY_SLICE_VIEWS)"
@@ -146,20 +188,22 @@ early-core: $(CORE_NETLIST)
 early: early-slice early-core
 
 clean-synth:
-	rm -rf build/slice/synth build/core/synth
+	rm -rf $(dir $(SLICE_NETLIST)) $(dir $(CORE_NETLIST))
 
 -include flow/pnr.mk
 
 # Continuous integration, the test command of the README
+CI_JOBS := 7
+
 .PHONY: ci check-floorplan-slice test-floorplan
 ci:
-	scripts/ci.sh
+	CI_JOBS=$(CI_JOBS) scripts/ci.sh
 
 # CI places the slice alone, so only its floorplan and chains are checked there
-check-floorplan-slice: build/slice/3_place.odb
-	$(if $(SLICE_SCAN_ODB),,$(call stitch_copy,flow/slice_floorplan.tcl,build/slice/3_place.odb,$(FLOORPLAN_WORK)/slice))
+check-floorplan-slice: $(BUILD)/slice/3_place.odb
+	$(if $(SLICE_SCAN_ODB),,$(call stitch_copy,flow/slice_floorplan.tcl,$(BUILD)/slice/3_place.odb,$(FLOORPLAN_WORK)/slice))
 	$(OPENROAD) -python -no_splash -threads $(FLOORPLAN_THREADS) scripts/check_floorplan.py \
-	  --slice build/slice/3_place.odb --slice-settings flow/slice_floorplan.tcl \
+	  --slice $(BUILD)/slice/3_place.odb --slice-settings flow/slice_floorplan.tcl \
 	  $(call scan_arguments,slice,$(SLICE_SCAN_ODB))
 
 # Bad inputs of the chain check, each of which must fail it for its own
@@ -200,15 +244,15 @@ slice_case = $(call chain_check,slice,flow/slice_floorplan.tcl,$(1),$(2))
 core_case = $(call chain_check,core,flow/core_floorplan.tcl,$(1),$(2))
 
 test-floorplan:
-	@for file in build/slice/3_place.odb $(TEST_FLOORPLAN_CORE); do \
+	@for file in $(BUILD)/slice/3_place.odb $(TEST_FLOORPLAN_CORE); do \
 	  test -f $$file || { echo "test-floorplan: $$file is missing" >&2; exit 1; }; done
 	@rm -rf $(FLOORPLAN_TESTS)
 	@mkdir -p $(FLOORPLAN_TESTS)
-	@$(call good_copy,slice,flow/slice_floorplan.tcl,build/slice/3_place.odb,$(SLICE_GOOD))
+	@$(call good_copy,slice,flow/slice_floorplan.tcl,$(BUILD)/slice/3_place.odb,$(SLICE_GOOD))
 	@for edit in broken_link tied_se spare_flop other_clock synchronizer_end; do \
 	  $(call chain_edit,$${edit},$(SLICE_GOOD)); done
 	@cat flow/slice_floorplan.tcl $(FLOORPLAN_CASES)/three_chains.tcl > $(FLOORPLAN_TESTS)/three_chains.tcl
-	@$(call stitch_copy,$(FLOORPLAN_TESTS)/three_chains.tcl,build/slice/3_place.odb,$(FLOORPLAN_TESTS)/three_chains)
+	@$(call stitch_copy,$(FLOORPLAN_TESTS)/three_chains.tcl,$(BUILD)/slice/3_place.odb,$(FLOORPLAN_TESTS)/three_chains)
 	@cat flow/slice_floorplan.tcl $(FLOORPLAN_CASES)/shares.tcl > $(FLOORPLAN_TESTS)/shares.tcl
 	@$(call expect_chain_failure,three_chains,the settings give 3 scan chains,\
 	  $(call chain_check,slice,$(FLOORPLAN_TESTS)/three_chains.tcl,$(FLOORPLAN_TESTS)/three_chains/scan.odb,\
@@ -224,7 +268,7 @@ test-floorplan:
 	@$(call expect_chain_failure,missing_chains,chain file not found,\
 	  $(call slice_case,$(SLICE_GOOD)/scan.odb,$(FLOORPLAN_TESTS)/missing.txt))
 	@$(call expect_chain_failure,unstitched,scan_tie cells are left,\
-	  $(call slice_case,build/slice/3_place.odb,$(SLICE_GOOD)/scan_chains.txt))
+	  $(call slice_case,$(BUILD)/slice/3_place.odb,$(SLICE_GOOD)/scan_chains.txt))
 	@$(call expect_chain_failure,broken_link,chain scan_in.2.: SI of .* is fed by,\
 	  $(call slice_case,$(FLOORPLAN_TESTS)/broken_link.odb,$(SLICE_GOOD)/scan_chains.txt))
 	@$(call expect_chain_failure,tied_se,SE of .* is fed by .* not by port scan_en,\
@@ -248,10 +292,46 @@ else
 endif
 	@echo "test-floorplan: every bad input fails"
 
+# Stage stamps, shown with stub tools in fresh clones of the checkout
+STAMP_TEST := $(BUILD)/stamp-test
+
+.PHONY: test-stamps
+test-stamps:
+	tests/cases/stamps/run.sh $(STAMP_TEST)
+
 # Own checks, scan shift and analysis scripts
+# Output port drivers of the synthesized top
+OUTPUT_DRIVERS_TESTS := $(BUILD)/output-drivers
+.PHONY: output-drivers test-output-drivers
+output-drivers: $(CORE_NETLIST)
+	@mkdir -p $(OUTPUT_DRIVERS_TESTS)
+	$(PYTHON) scripts/output_drivers.py $(CORE_NETLIST) --constants signoff/core.toml \
+	  > $(OUTPUT_DRIVERS_TESTS)/core.txt || { cat $(OUTPUT_DRIVERS_TESTS)/core.txt; exit 1; }
+	@tail -n 1 $(OUTPUT_DRIVERS_TESTS)/core.txt
+
+test-output-drivers:
+	@mkdir -p $(OUTPUT_DRIVERS_TESTS)
+	$(PYTHON) scripts/output_drivers.py tests/cases/output_drivers/registered.v \
+	  --constants tests/cases/output_drivers/constants.toml > $(OUTPUT_DRIVERS_TESTS)/registered.txt
+	@status=0; $(PYTHON) scripts/output_drivers.py tests/cases/output_drivers/extra_gate.v \
+	  --constants tests/cases/output_drivers/constants.toml > $(OUTPUT_DRIVERS_TESTS)/extra_gate.txt \
+	  2> $(OUTPUT_DRIVERS_TESTS)/extra_gate.err || status=$$?; \
+	test $$status -eq 1 && grep -q '^output_drivers: FAIL beat_ready: driven through logic' $(OUTPUT_DRIVERS_TESTS)/extra_gate.err \
+	  || { echo "test-output-drivers: the check passed beat_ready behind an extra gate (exit $$status)" >&2; exit 1; }
+	@echo "test-output-drivers: beat_ready behind an extra gate fails the check as it must"
+
+# Synthesized cells by unit, and the bad inputs of that count
+.PHONY: unit-cells test-unit-cells
+unit-cells: $(SLICE_NETLIST) $(CORE_NETLIST)
+	TMPDIR=/tmp $(PYTHON) scripts/unit_cells.py
+
+test-unit-cells: $(KIT_STAMP)
+	TMPDIR=/tmp tests/cases/unit_cells/run.sh
+
 include flow/checks.mk
 include tests/scan_shift/scan_shift.mk
 include flow/analysis.mk
+-include flow/handoff.mk
 
 # Sign-off of both levels, from a clean checkout to GDS
 #
@@ -260,12 +340,12 @@ include flow/analysis.mk
 # has failed, and the target fails at the end.
 SIGNOFF_THREADS := 8
 .PHONY: gds signoff signoff-slice signoff-core own-checks
-gds: build/slice/6_final.gds build/core/6_final.gds
+gds: $(SLICE_DIR)/6_final.gds $(CORE_DIR)/6_final.gds
 
-signoff-slice: build/slice/6_final.gds $(SLICE_VIEWS)/emulator_slice_tt.lib
+signoff-slice: $(SLICE_DIR)/6_final.gds $(SLICE_VIEWS)/emulator_slice_tt.lib
 	$(SIGNOFF) run signoff/slice.toml -j $(SIGNOFF_THREADS) --record
 
-signoff-core: build/core/6_final.gds
+signoff-core: $(CORE_DIR)/6_final.gds
 	$(SIGNOFF) run signoff/core.toml -j $(SIGNOFF_THREADS) --record
 
 own-checks: checks-slice checks-core scan-shift-slice scan-shift-core flat-timing idle-power

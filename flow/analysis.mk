@@ -1,11 +1,12 @@
 # Flat timing across the hierarchy, and the idle power ratio
 
-ANALYSIS_DIR := build/analysis-work
+BUILD ?= build
+ANALYSIS_DIR := $(BUILD)/analysis-work
 ANALYSIS_JOBS := 4
 ANALYSIS_TIMEOUT := 3600
 PYTHON ?= python3
 OPENROAD ?= openroad
-PNR_KIT ?= build/kit/asap7
+PNR_KIT ?= $(BUILD)/kit/asap7
 
 FLAT_TIMING = JOBS=$(ANALYSIS_JOBS) TIMEOUT=$(ANALYSIS_TIMEOUT) scripts/flat_timing.sh
 IDLE_POWER = $(PYTHON) scripts/idle_power.py --threads $(ANALYSIS_JOBS) --timeout $(ANALYSIS_TIMEOUT)
@@ -14,10 +15,10 @@ IDLE_POWER = $(PYTHON) scripts/idle_power.py --threads $(ANALYSIS_JOBS) --timeou
   test-analysis
 
 # Sign-off's final netlists and parasitics, where {corner} stands for SS, TT or FF
-ANALYSIS_SLICE_NETLIST ?= build/signoff/slice/layout/final.v
-ANALYSIS_CORE_NETLIST ?= build/signoff/core/layout/final.v
-ANALYSIS_SLICE_SPEF ?= build/signoff/slice/parasitics/{corner}.spef
-ANALYSIS_CORE_SPEF ?= build/signoff/core/parasitics/{corner}.spef
+ANALYSIS_SLICE_NETLIST ?= $(BUILD)/signoff/slice/layout/final.v
+ANALYSIS_CORE_NETLIST ?= $(BUILD)/signoff/core/layout/final.v
+ANALYSIS_SLICE_SPEF ?= $(BUILD)/signoff/slice/parasitics/{corner}.spef
+ANALYSIS_CORE_SPEF ?= $(BUILD)/signoff/core/parasitics/{corner}.spef
 
 flat-timing:
 	SLICE_NETLIST=$(ANALYSIS_SLICE_NETLIST) CORE_NETLIST=$(ANALYSIS_CORE_NETLIST) \
@@ -28,8 +29,8 @@ idle-power:
 	  --slice-spef '$(ANALYSIS_SLICE_SPEF)' --core-spef '$(ANALYSIS_CORE_SPEF)' --out $(ANALYSIS_DIR)/power
 
 # Synthesized netlists without parasitics, for figures before layout
-ANALYSIS_SYNTH_SLICE := build/slice/synth/emulator_slice.v
-ANALYSIS_SYNTH_CORE := build/core/synth/emulator_core.v
+ANALYSIS_SYNTH_SLICE := $(BUILD)/slice/synth/emulator_slice.v
+ANALYSIS_SYNTH_CORE := $(BUILD)/core/synth/emulator_core.v
 PRELIMINARY_BENCH := $(ANALYSIS_DIR)/power-preliminary/bench
 
 idle-power-preliminary:
@@ -45,7 +46,7 @@ idle-power-preliminary:
 VIEWS_DIR := $(ANALYSIS_DIR)/views
 VIEWS_SCRIPT := tests/cases/analysis/write_views.tcl
 VIEWS_OPENROAD = timeout $(ANALYSIS_TIMEOUT) $(OPENROAD) -threads 1 -no_init -no_splash -exit
-views_odb = $(firstword $(wildcard build/$(1)/6_final.odb build/$(1)/5_route.odb build/$(1)/4_cts.odb))
+views_odb = $(firstword $(wildcard $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/5_3_eco.odb $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/4_cts.odb))
 
 # write_views LEVEL, MACRO_LIBS
 define write_views
@@ -66,7 +67,7 @@ endef
 
 analysis-views:
 	$(call write_views,slice,$(PNR_KIT)/lib/NLDM/fakeram_256x64.lib $(PNR_KIT)/lib/NLDM/fakeregfile_64x64.lib)
-	$(call write_views,core,build/slice/views/emulator_slice_ss.lib $(PNR_KIT)/lib/NLDM/fakeregfile_128x64.lib)
+	$(call write_views,core,$(BUILD)/slice/views/emulator_slice_ss.lib $(PNR_KIT)/lib/NLDM/fakeregfile_128x64.lib)
 
 VIEWS_INPUTS = SLICE_NETLIST=$(VIEWS_DIR)/slice.v CORE_NETLIST=$(VIEWS_DIR)/core.v \
   SLICE_SPEF=$(VIEWS_DIR)/slice.spef CORE_SPEF=$(VIEWS_DIR)/core.spef
@@ -129,3 +130,19 @@ test-analysis:
 	  $(IDLE_POWER) $(PRELIMINARY_INPUTS) --scope emulator_core_tb/no_design --bench-dir $(PRELIMINARY_BENCH) \
 	  --out $(ANALYSIS_TESTS)/power)
 	@echo "test-analysis: every bad input fails"
+
+# Hold buffers of the top's tree stage by endpoint class, at FF alone, SS
+# alone and both, and the bad inputs of that breakdown
+HOLD_DIR := $(BUILD)/hold-work
+HOLD_ODB ?= $(BUILD)/core/4_cts.odb
+.PHONY: hold-buffers test-hold-buffers
+hold-buffers:
+	@test -f $(HOLD_ODB) || { echo "hold-buffers: $(HOLD_ODB) is missing" >&2; exit 1; }
+	@mkdir -p $(HOLD_DIR)
+	@for corners in ff ss "ss ff"; do tag=$$(echo $$corners | tr ' ' _); \
+	  HOLD_ODB=$(HOLD_ODB) CORNERS="$$corners" OUT=$(HOLD_DIR) timeout 1800 $(OPENROAD) -threads 4 -no_init -no_splash -exit \
+	    scripts/hold_buffers.tcl > $(HOLD_DIR)/run_$$tag.log 2>&1 \
+	    || { tail -n 5 $(HOLD_DIR)/run_$$tag.log; exit 1; }; done
+
+test-hold-buffers:
+	HOLD_ODB=$(HOLD_ODB) OUT=$(HOLD_DIR)/tests tests/cases/hold_buffers/run.sh

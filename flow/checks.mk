@@ -1,8 +1,9 @@
 # Layout and netlist checks of the slice and the core
 
+BUILD ?= build
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
-PNR_KIT ?= build/kit/asap7
+PNR_KIT ?= $(BUILD)/kit/asap7
 CHECK_THREADS := 2
 CHECK_TIMEOUT := 300
 DESIGN_CHECKS = $(OPENROAD) -python -no_init -no_splash -threads $(CHECK_THREADS) scripts/design_checks.py
@@ -17,11 +18,11 @@ CHANNEL_MAX_UM := 12
 #   make checks-slice CHECK_ODB=build/slice/3_place.odb CHECK_FINAL_FILES=
 checks-slice: CHECK_LEVEL := slice
 checks-core: CHECK_LEVEL := core
-CHECK_ODB ?= build/$(CHECK_LEVEL)/6_final.odb
-CHECK_NETLIST ?= build/$(CHECK_LEVEL)/synth/emulator_$(CHECK_LEVEL).v
-CHECK_FINAL_FILES ?= $(addprefix build/$(CHECK_LEVEL)/6_final,.v .def .gds)
+CHECK_ODB ?= $(BUILD)/$(CHECK_LEVEL)/6_final.odb
+CHECK_NETLIST ?= $(BUILD)/$(CHECK_LEVEL)/synth/emulator_$(CHECK_LEVEL).v
+CHECK_FINAL_FILES ?= $(addprefix $(BUILD)/$(CHECK_LEVEL)/6_final,.v .def .gds)
 CHECK_SETTINGS ?= flow/slice_floorplan.tcl
-CHECK_DIR = build/$(CHECK_LEVEL)/checks
+CHECK_DIR = $(BUILD)/$(CHECK_LEVEL)/checks
 
 .PHONY: checks-slice checks-core test-checks
 
@@ -53,10 +54,10 @@ checks-slice checks-core: checks-%:
 
 # Bad inputs, one or more for each check. The bad databases are made from
 # good ones at run time and stay under the work folder.
-CHECK_TESTS := build/checks-work/tests
+CHECK_TESTS := $(BUILD)/checks-work/tests
 CHECK_CASES := tests/cases/checks
-TEST_SLICE_ODB ?= build/slice/3_place.odb
-TEST_CORE_ODB ?= build/core/3_place.odb
+TEST_SLICE_ODB ?= $(BUILD)/slice/3_place.odb
+TEST_CORE_ODB ?= $(BUILD)/core/3_place.odb
 
 # A test passes when the check fails for the reason given
 expect_fail = \

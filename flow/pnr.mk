@@ -1,40 +1,52 @@
-# Floorplan, power grid, placement and slice views
+# Floorplan, power grid, placement, routing, GDS and slice views
 
-PNR_KIT ?= build/kit/asap7
+BUILD ?= build
+PNR_KIT ?= $(BUILD)/kit/asap7
 PNR_THREADS := 6
 OPENROAD ?= openroad
 OPENROAD_RUN = THREADS=$(PNR_THREADS) $(OPENROAD) -threads $(PNR_THREADS) -no_init -no_splash -exit
 
 # Detailed routing is most of a level's run time and runs alone, so it
-# takes more threads
+# takes more threads. The ECO stage routes again and takes as many.
 ROUTE_THREADS := 12
 OPENROAD_ROUTE = THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) -no_init -no_splash -exit
+
+STREAM := flow/stream.sh
+STREAM_FILES = $(STREAM) $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
 
 # A failed stage shows the end of its log
 run_stage = $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
 
-SLICE_NETLIST ?= build/slice/synth/emulator_slice.v
+SLICE_NETLIST ?= $(BUILD)/slice/synth/emulator_slice.v
 SLICE_SDC ?= constraints/slice_func.sdc
-CORE_NETLIST ?= build/core/synth/emulator_core.v
+SLICE_SHIFT_SDC ?= constraints/slice_shift.sdc
+CORE_NETLIST ?= $(BUILD)/core/synth/emulator_core.v
 CORE_SDC ?= constraints/core_func.sdc
+CORE_SHIFT_SDC ?= constraints/core_shift.sdc
 
-SLICE_DIR := build/slice
-CORE_DIR := build/core
+SLICE_DIR := $(BUILD)/slice
+CORE_DIR := $(BUILD)/core
 SLICE_VIEWS := $(SLICE_DIR)/views
+SLICE_SETTINGS := flow/slice_floorplan.tcl
+CORE_SETTINGS := flow/core_floorplan.tcl
 
 SLICE_ENV = LEVEL=slice DESIGN=emulator_slice KIT=$(PNR_KIT) RESULTS=$(SLICE_DIR) \
-  SETTINGS=flow/slice_floorplan.tcl NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC) \
+  SETTINGS=$(SLICE_SETTINGS) NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC) \
   MACRO_LEFS="$(PNR_KIT)/lef/fakeram_256x64.lef $(PNR_KIT)/lef/fakeregfile_64x64.lef" \
   MACRO_LIBS="$(PNR_KIT)/lib/NLDM/fakeram_256x64.lib $(PNR_KIT)/lib/NLDM/fakeregfile_64x64.lib"
 
 CORE_ENV = LEVEL=core DESIGN=emulator_core KIT=$(PNR_KIT) RESULTS=$(CORE_DIR) \
-  SETTINGS=flow/core_floorplan.tcl NETLIST=$(CORE_NETLIST) SDC=$(CORE_SDC) \
+  SETTINGS=$(CORE_SETTINGS) NETLIST=$(CORE_NETLIST) SDC=$(CORE_SDC) \
   MACRO_LEFS="$(SLICE_VIEWS)/emulator_slice.lef $(PNR_KIT)/lef/fakeregfile_128x64.lef" \
   MACRO_LIBS="$(SLICE_VIEWS)/emulator_slice_ss.lib $(SLICE_VIEWS)/emulator_slice_ff.lib \
   $(PNR_KIT)/lib/NLDM/fakeregfile_128x64.lib"
 
+# Slice views that the core's stages read
+CORE_SLICE_LEF := $(SLICE_VIEWS)/emulator_slice.lef
+CORE_SLICE_LIBS := $(SLICE_VIEWS)/emulator_slice_ss.lib $(SLICE_VIEWS)/emulator_slice_ff.lib
+
 .PHONY: slice-floorplan slice-pdn slice-place slice-views core-floorplan core-pdn core-place slice-cts core-cts \
-  slice-route core-route slice-final core-final \
+  slice-route core-route slice-eco core-eco slice-final core-final \
   pnr check-floorplan clean-pnr
 
 slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
@@ -47,114 +59,117 @@ core-pdn: $(CORE_DIR)/2_pdn.odb
 core-place: $(CORE_DIR)/3_place.odb $(CORE_DIR)/reports/3_place.png
 slice-cts: $(SLICE_DIR)/4_cts.odb
 core-cts: $(CORE_DIR)/4_cts.odb
-slice-route: $(SLICE_DIR)/5_route.odb
-core-route: $(CORE_DIR)/5_route.odb
+slice-route slice-eco: $(SLICE_DIR)/5_3_eco.odb
+core-route core-eco: $(CORE_DIR)/5_3_eco.odb
 slice-final: $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/reports/6_final.png
 core-final: $(CORE_DIR)/6_final.gds $(CORE_DIR)/reports/6_final.png
 pnr: slice-place slice-views core-place
 
+# stage OUTPUTS, EARLIER_OUTPUT, FILES, COMMAND, LOG
+#
+# The stage's stamp stands for the database of the stage before, which is
+# not hashed because that takes seconds for the routed core. Every output
+# must be newer than that database when the command is done. A stage with
+# one output gets a plain rule, because a dry run of GNU make 4.4 does not
+# pass the remake of a grouped target on to the targets after it.
+define stage
+$(call stamped,$(1),$(2),$(3),$(4))
+$(1) $(if $(word 2,$(1)),&:,:)
+	@mkdir -p $(sort $(dir $(1) $(5)))
+	$(call run_stage,$(strip $(4)),$(5))
+	@$(foreach output,$(1),test $(output) -nt $(firstword $(2)) && )true
+endef
+
 # Slice
-$(SLICE_DIR)/2_floorplan.odb: $(SLICE_NETLIST) flow/floorplan.tcl flow/slice_floorplan.tcl
-	@mkdir -p $(SLICE_DIR)/logs
-	$(call run_stage,$(SLICE_ENV) $(OPENROAD_RUN) flow/floorplan.tcl,$(SLICE_DIR)/logs/2_floorplan.log)
-	@test -f $@
+$(eval $(call stage,$(SLICE_DIR)/2_floorplan.odb,$(SLICE_NETLIST),$(SLICE_NETLIST) $(SLICE_SETTINGS) flow/floorplan.tcl,\
+  $(SLICE_ENV) $(OPENROAD_RUN) flow/floorplan.tcl,$(SLICE_DIR)/logs/2_floorplan.log))
 
-$(SLICE_DIR)/2_pdn.odb: $(SLICE_DIR)/2_floorplan.odb flow/pdn.tcl flow/slice_floorplan.tcl
-	$(call run_stage,$(SLICE_ENV) $(OPENROAD_RUN) flow/pdn.tcl,$(SLICE_DIR)/logs/2_pdn.log)
-	@test $@ -nt $<
+$(eval $(call stage,$(SLICE_DIR)/2_pdn.odb,$(SLICE_DIR)/2_floorplan.odb,$(SLICE_SETTINGS) flow/pdn.tcl,\
+  $(SLICE_ENV) $(OPENROAD_RUN) flow/pdn.tcl,$(SLICE_DIR)/logs/2_pdn.log))
 
-$(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_pdn.odb $(SLICE_SDC) flow/place.tcl flow/slice_floorplan.tcl
-	$(call run_stage,$(SLICE_ENV) $(OPENROAD_RUN) flow/place.tcl,$(SLICE_DIR)/logs/3_place.log)
-	@test $@ -nt $<
+$(eval $(call stage,$(SLICE_DIR)/3_place.odb,$(SLICE_DIR)/2_pdn.odb,$(SLICE_SETTINGS) $(SLICE_SDC) flow/place.tcl,\
+  $(SLICE_ENV) $(OPENROAD_RUN) flow/place.tcl,$(SLICE_DIR)/logs/3_place.log))
 
-$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb $(SLICE_SDC) flow/cts.tcl flow/scan.tcl flow/balance.tcl flow/libraries.tcl \
-  flow/slice_floorplan.tcl
-	$(call run_stage,$(SLICE_ENV) $(OPENROAD_RUN) flow/cts.tcl,$(SLICE_DIR)/logs/4_cts.log)
-	@test $@ -nt $<
+$(eval $(call stage,$(SLICE_DIR)/4_cts.odb,$(SLICE_DIR)/3_place.odb,\
+  $(SLICE_SETTINGS) $(SLICE_SDC) flow/cts.tcl flow/scan.tcl flow/balance.tcl flow/libraries.tcl,\
+  $(SLICE_ENV) $(OPENROAD_RUN) flow/cts.tcl,$(SLICE_DIR)/logs/4_cts.log))
 
-$(SLICE_DIR)/5_1_global_route.odb: $(SLICE_DIR)/4_cts.odb flow/global_route.tcl
-	$(call run_stage,$(SLICE_ENV) $(OPENROAD_RUN) flow/global_route.tcl,$(SLICE_DIR)/logs/5_1_global_route.log)
-	@test $@ -nt $<
+$(eval $(call stage,$(SLICE_DIR)/5_1_global_route.odb,$(SLICE_DIR)/4_cts.odb,\
+  $(SLICE_SETTINGS) $(SLICE_SDC) flow/global_route.tcl flow/libraries.tcl,\
+  $(SLICE_ENV) $(OPENROAD_RUN) flow/global_route.tcl,$(SLICE_DIR)/logs/5_1_global_route.log))
 
-$(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/5_1_global_route.odb flow/detail_route.tcl
-	$(call run_stage,$(SLICE_ENV) $(OPENROAD_ROUTE) flow/detail_route.tcl,$(SLICE_DIR)/logs/5_2_detail_route.log)
-	@test $@ -nt $<
+# Detailed routing and the ECO, in one session (flow/detail_route.tcl)
+$(eval $(call stage,$(SLICE_DIR)/5_3_eco.odb,$(SLICE_DIR)/5_1_global_route.odb,\
+  $(SLICE_SETTINGS) $(SLICE_SDC) flow/detail_route.tcl flow/eco.tcl flow/libraries.tcl,\
+  $(SLICE_ENV) $(OPENROAD_ROUTE) flow/detail_route.tcl,$(SLICE_DIR)/logs/5_2_detail_route.log))
 
-$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def &: $(SLICE_DIR)/5_route.odb flow/final.tcl
-	$(call run_stage,$(SLICE_ENV) $(OPENROAD_RUN) flow/final.tcl,$(SLICE_DIR)/logs/6_final.log)
-	@test $(SLICE_DIR)/6_final.def -nt $<
+$(eval $(call stage,$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def,$(SLICE_DIR)/5_3_eco.odb,\
+  $(SLICE_SETTINGS) $(SLICE_SDC) flow/final.tcl flow/libraries.tcl,\
+  $(SLICE_ENV) $(OPENROAD_RUN) flow/final.tcl,$(SLICE_DIR)/logs/6_final.log))
 
-$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def flow/stream.sh
-	$(call run_stage,$(SLICE_ENV) flow/stream.sh $(SLICE_DIR) emulator_slice $(PNR_KIT),$(SLICE_DIR)/logs/6_stream.log)
+$(eval $(call stage,$(SLICE_DIR)/6_final.gds,$(SLICE_DIR)/6_final.odb,$(STREAM_FILES),\
+  $(SLICE_ENV) $(STREAM) $(SLICE_DIR) emulator_slice $(PNR_KIT),$(SLICE_DIR)/logs/6_stream.log))
 
 # One session a corner, so that each view gets its own corner's arcs
-$(SLICE_VIEWS)/emulator_slice.lef $(SLICE_VIEWS)/emulator_slice_ss.lib &: $(SLICE_DIR)/6_final.odb \
-  $(SLICE_SDC) flow/abstract.tcl
-	@mkdir -p $(SLICE_VIEWS)
-	$(call run_stage,$(SLICE_ENV) CORNER=ss $(OPENROAD_RUN) flow/abstract.tcl,$(SLICE_DIR)/logs/views_ss.log)
-	@test $(SLICE_VIEWS)/emulator_slice.lef -nt $< && test $(SLICE_VIEWS)/emulator_slice_ss.lib -nt $<
+$(eval $(call stage,$(SLICE_VIEWS)/emulator_slice.lef $(SLICE_VIEWS)/emulator_slice_ss.lib,$(SLICE_DIR)/6_final.odb,\
+  $(SLICE_SDC) flow/abstract.tcl,\
+  $(SLICE_ENV) CORNER=ss $(OPENROAD_RUN) flow/abstract.tcl,$(SLICE_DIR)/logs/views_ss.log))
 
-$(SLICE_VIEWS)/emulator_slice_%.lib: $(SLICE_DIR)/6_final.odb $(SLICE_SDC) flow/abstract.tcl
-	@mkdir -p $(SLICE_VIEWS)
-	$(call run_stage,$(SLICE_ENV) CORNER=$* $(OPENROAD_RUN) flow/abstract.tcl,$(SLICE_DIR)/logs/views_$*.log)
-	@test $@ -nt $<
+$(foreach corner,tt ff,$(eval $(call stage,$(SLICE_VIEWS)/emulator_slice_$(corner).lib,$(SLICE_DIR)/6_final.odb,\
+  $(SLICE_SDC) flow/abstract.tcl,\
+  $(SLICE_ENV) CORNER=$(corner) $(OPENROAD_RUN) flow/abstract.tcl,$(SLICE_DIR)/logs/views_$(corner).log)))
 
 # Core
-$(CORE_DIR)/2_floorplan.odb: $(CORE_NETLIST) $(SLICE_VIEWS)/emulator_slice.lef flow/floorplan.tcl \
-  flow/core_floorplan.tcl
-	@mkdir -p $(CORE_DIR)/logs
-	$(call run_stage,$(CORE_ENV) $(OPENROAD_RUN) flow/floorplan.tcl,$(CORE_DIR)/logs/2_floorplan.log)
-	@test -f $@
+$(eval $(call stage,$(CORE_DIR)/2_floorplan.odb,$(CORE_NETLIST),\
+  $(CORE_NETLIST) $(CORE_SLICE_LEF) $(CORE_SETTINGS) flow/floorplan.tcl,\
+  $(CORE_ENV) $(OPENROAD_RUN) flow/floorplan.tcl,$(CORE_DIR)/logs/2_floorplan.log))
 
-$(CORE_DIR)/2_pdn.odb: $(CORE_DIR)/2_floorplan.odb flow/pdn.tcl flow/core_floorplan.tcl
-	$(call run_stage,$(CORE_ENV) $(OPENROAD_RUN) flow/pdn.tcl,$(CORE_DIR)/logs/2_pdn.log)
-	@test $@ -nt $<
+$(eval $(call stage,$(CORE_DIR)/2_pdn.odb,$(CORE_DIR)/2_floorplan.odb,$(CORE_SETTINGS) flow/pdn.tcl,\
+  $(CORE_ENV) $(OPENROAD_RUN) flow/pdn.tcl,$(CORE_DIR)/logs/2_pdn.log))
 
-$(CORE_DIR)/3_place.odb: $(CORE_DIR)/2_pdn.odb $(CORE_SDC) $(SLICE_VIEWS)/emulator_slice_ss.lib flow/place.tcl \
-  flow/core_floorplan.tcl
-	$(call run_stage,$(CORE_ENV) $(OPENROAD_RUN) flow/place.tcl,$(CORE_DIR)/logs/3_place.log)
-	@test $@ -nt $<
+$(eval $(call stage,$(CORE_DIR)/3_place.odb,$(CORE_DIR)/2_pdn.odb,\
+  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/place.tcl,\
+  $(CORE_ENV) $(OPENROAD_RUN) flow/place.tcl,$(CORE_DIR)/logs/3_place.log))
 
-$(CORE_DIR)/4_cts.odb: $(CORE_DIR)/3_place.odb $(CORE_SDC) $(SLICE_VIEWS)/emulator_slice_ff.lib flow/cts.tcl \
-  flow/scan.tcl flow/balance.tcl flow/libraries.tcl flow/core_floorplan.tcl
-	$(call run_stage,$(CORE_ENV) $(OPENROAD_RUN) flow/cts.tcl,$(CORE_DIR)/logs/4_cts.log)
-	@test $@ -nt $<
+$(eval $(call stage,$(CORE_DIR)/4_cts.odb,$(CORE_DIR)/3_place.odb,\
+  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/cts.tcl flow/scan.tcl flow/balance.tcl flow/libraries.tcl,\
+  $(CORE_ENV) $(OPENROAD_RUN) flow/cts.tcl,$(CORE_DIR)/logs/4_cts.log))
 
-$(CORE_DIR)/5_1_global_route.odb: $(CORE_DIR)/4_cts.odb flow/global_route.tcl
-	$(call run_stage,$(CORE_ENV) $(OPENROAD_RUN) flow/global_route.tcl,$(CORE_DIR)/logs/5_1_global_route.log)
-	@test $@ -nt $<
+$(eval $(call stage,$(CORE_DIR)/5_1_global_route.odb,$(CORE_DIR)/4_cts.odb,\
+  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/global_route.tcl flow/libraries.tcl,\
+  $(CORE_ENV) $(OPENROAD_RUN) flow/global_route.tcl,$(CORE_DIR)/logs/5_1_global_route.log))
 
-$(CORE_DIR)/5_route.odb: $(CORE_DIR)/5_1_global_route.odb flow/detail_route.tcl
-	$(call run_stage,$(CORE_ENV) $(OPENROAD_ROUTE) flow/detail_route.tcl,$(CORE_DIR)/logs/5_2_detail_route.log)
-	@test $@ -nt $<
+# Detailed routing and the ECO, in one session (flow/detail_route.tcl)
+$(eval $(call stage,$(CORE_DIR)/5_3_eco.odb,$(CORE_DIR)/5_1_global_route.odb,\
+  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/detail_route.tcl flow/eco.tcl flow/libraries.tcl,\
+  $(CORE_ENV) $(OPENROAD_ROUTE) flow/detail_route.tcl,$(CORE_DIR)/logs/5_2_detail_route.log))
 
-$(CORE_DIR)/6_final.odb $(CORE_DIR)/6_final.def &: $(CORE_DIR)/5_route.odb flow/final.tcl
-	$(call run_stage,$(CORE_ENV) $(OPENROAD_RUN) flow/final.tcl,$(CORE_DIR)/logs/6_final.log)
-	@test $(CORE_DIR)/6_final.def -nt $<
+$(eval $(call stage,$(CORE_DIR)/6_final.odb $(CORE_DIR)/6_final.def,$(CORE_DIR)/5_3_eco.odb,\
+  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/final.tcl flow/libraries.tcl,\
+  $(CORE_ENV) $(OPENROAD_RUN) flow/final.tcl,$(CORE_DIR)/logs/6_final.log))
 
-$(CORE_DIR)/6_final.gds: $(CORE_DIR)/6_final.def $(SLICE_DIR)/6_final.gds flow/stream.sh
-	$(call run_stage,$(CORE_ENV) flow/stream.sh $(CORE_DIR) emulator_core $(PNR_KIT) $(SLICE_DIR)/6_final.gds,\
-	  $(CORE_DIR)/logs/6_stream.log)
+# The stream reads the slice LEF for its layer map and merges the slice GDS
+$(eval $(call stage,$(CORE_DIR)/6_final.gds,$(CORE_DIR)/6_final.odb,$(STREAM_FILES) $(CORE_SLICE_LEF) $(SLICE_DIR)/6_final.gds,\
+  $(CORE_ENV) $(STREAM) $(CORE_DIR) emulator_core $(PNR_KIT) $(SLICE_DIR)/6_final.gds,$(CORE_DIR)/logs/6_stream.log))
 
 # Layout pictures
 KLAYOUT ?= klayout
 picture = QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r flow/picture.py \
   -rd boxes=$(1)/reports/3_place_boxes.txt -rd image=$(1)/reports/3_place.png -rd width=$(2) -rd height=$(3)
-
-$(SLICE_DIR)/reports/3_place.png: $(SLICE_DIR)/3_place.odb flow/picture.py
-	$(call picture,$(SLICE_DIR),400,800)
-
-$(CORE_DIR)/reports/3_place.png: $(CORE_DIR)/3_place.odb flow/picture.py
-	$(call picture,$(CORE_DIR),1000,640)
-
 gds_picture = QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r flow/gds_picture.py \
   -rd gds=$(1)/6_final.gds -rd image=$(1)/reports/6_final.png -rd width=$(2) -rd height=$(3)
 
-$(SLICE_DIR)/reports/6_final.png: $(SLICE_DIR)/6_final.gds flow/gds_picture.py
-	$(call gds_picture,$(SLICE_DIR),400,800)
+$(eval $(call stage,$(SLICE_DIR)/reports/3_place.png,$(SLICE_DIR)/3_place.odb,flow/picture.py,\
+  $(call picture,$(SLICE_DIR),400,800),$(SLICE_DIR)/logs/3_place_picture.log))
 
-$(CORE_DIR)/reports/6_final.png: $(CORE_DIR)/6_final.gds flow/gds_picture.py
-	$(call gds_picture,$(CORE_DIR),1000,640)
+$(eval $(call stage,$(CORE_DIR)/reports/3_place.png,$(CORE_DIR)/3_place.odb,flow/picture.py,\
+  $(call picture,$(CORE_DIR),1000,640),$(CORE_DIR)/logs/3_place_picture.log))
+
+$(eval $(call stage,$(SLICE_DIR)/reports/6_final.png,$(SLICE_DIR)/6_final.gds,flow/gds_picture.py,\
+  $(call gds_picture,$(SLICE_DIR),400,800),$(SLICE_DIR)/logs/6_final_picture.log))
+
+$(eval $(call stage,$(CORE_DIR)/reports/6_final.png,$(CORE_DIR)/6_final.gds,flow/gds_picture.py,\
+  $(call gds_picture,$(CORE_DIR),1000,640),$(CORE_DIR)/logs/6_final_picture.log))
 
 # Floorplan targets
 #
@@ -162,7 +177,7 @@ $(CORE_DIR)/reports/6_final.png: $(CORE_DIR)/6_final.gds flow/gds_picture.py
 # the clock tree stage would stitch them. A later database already holds its
 # chains and is checked as it is, with for example
 #   make check-floorplan-slice SLICE_SCAN_ODB=build/slice/4_cts.odb
-FLOORPLAN_WORK := build/check-floorplan
+FLOORPLAN_WORK := $(BUILD)/check-floorplan
 FLOORPLAN_THREADS := 4
 SLICE_SCAN_ODB ?=
 CORE_SCAN_ODB ?=
@@ -175,7 +190,7 @@ stitch_copy = rm -rf $(3) && mkdir -p $(3) && \
 
 # scan_arguments LEVEL, LATER_DATABASE
 scan_arguments = --$(1)-scan $(or $(2),$(FLOORPLAN_WORK)/$(1)/scan.odb) \
-  --$(1)-chains $(if $(2),build/$(1)/scan_chains.txt,$(FLOORPLAN_WORK)/$(1)/scan_chains.txt)
+  --$(1)-chains $(if $(2),$(BUILD)/$(1)/scan_chains.txt,$(FLOORPLAN_WORK)/$(1)/scan_chains.txt)
 
 check-floorplan: $(SLICE_DIR)/3_place.odb $(CORE_DIR)/3_place.odb
 	$(if $(SLICE_SCAN_ODB),,$(call stitch_copy,flow/slice_floorplan.tcl,$(SLICE_DIR)/3_place.odb,$(FLOORPLAN_WORK)/slice))

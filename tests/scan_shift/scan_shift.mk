@@ -1,27 +1,28 @@
 # Scan shift simulation at both levels
 
+BUILD ?= build
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-SCAN_SHIFT_WORK := build/scan-shift
+SCAN_SHIFT_WORK := $(BUILD)/scan-shift
 SCAN_SHIFT_STAGE ?= 4_cts
-SCAN_SHIFT_MODELS := $(or $(KIT_DIR),build/kit/asap7)/verilog/stdcell
+SCAN_SHIFT_MODELS := $(or $(KIT_DIR),$(BUILD)/kit/asap7)/verilog/stdcell
 SCAN_SHIFT_OPENROAD = timeout 900 $(OPENROAD) -threads 2 -no_init -no_splash -exit
 SCAN_SHIFT_RUN = $(PYTHON) tests/scan_shift/run.py --models $(SCAN_SHIFT_MODELS) --jobs 2 --timeout 1800
 
 # Databases and chain files of the layout flow. The final stage writes its
 # own netlist, and the earlier ones get one written here.
-SCAN_SHIFT_SLICE_DB ?= build/slice/$(SCAN_SHIFT_STAGE).odb
-SCAN_SHIFT_CORE_DB ?= build/core/$(SCAN_SHIFT_STAGE).odb
+SCAN_SHIFT_SLICE_DB ?= $(BUILD)/slice/$(SCAN_SHIFT_STAGE).odb
+SCAN_SHIFT_CORE_DB ?= $(BUILD)/core/$(SCAN_SHIFT_STAGE).odb
 ifeq ($(SCAN_SHIFT_STAGE),6_final)
-SCAN_SHIFT_SLICE_NETLIST ?= build/slice/6_final.v
-SCAN_SHIFT_CORE_NETLIST ?= build/core/6_final.v
+SCAN_SHIFT_SLICE_NETLIST ?= $(BUILD)/slice/6_final.v
+SCAN_SHIFT_CORE_NETLIST ?= $(BUILD)/core/6_final.v
 else
 SCAN_SHIFT_SLICE_NETLIST ?= $(SCAN_SHIFT_WORK)/slice/$(SCAN_SHIFT_STAGE).v
 SCAN_SHIFT_CORE_NETLIST ?= $(SCAN_SHIFT_WORK)/core/$(SCAN_SHIFT_STAGE).v
 endif
-SCAN_SHIFT_SLICE_CHAINS ?= build/slice/scan_chains.txt
-SCAN_SHIFT_CORE_CHAINS ?= build/core/scan_chains.txt
+SCAN_SHIFT_SLICE_CHAINS ?= $(BUILD)/slice/scan_chains.txt
+SCAN_SHIFT_CORE_CHAINS ?= $(BUILD)/core/scan_chains.txt
 
 SCAN_SHIFT_CASES := $(notdir $(basename $(wildcard tests/cases/scan_shift/*.case)))
 

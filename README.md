@@ -81,8 +81,9 @@ Open (every sign-off miss is listed in signoff/pending with its figure):
 - The post-route ECO stage failed (runs/route.rst), so routed hold is
   repaired only by the margins of the tree and global-route stages.
 - The cell count is well above the plan's estimate.
-- Builds are redone by file date, not content, so a fresh checkout
-  rebuilds every stage.
+- A build root made before the stage stamps has none, so its first run
+  redoes every stage once. A dry run cannot foresee the core stages that
+  new slice views will redo, because it does not write the views.
 
 ## Using it
 
@@ -112,6 +113,12 @@ bad-input tests (`make test-checks`, `make test-floorplan`,
 `make test-scan-shift`, `make test-analysis`). `make signoff` rebuilds both
 levels from a clean checkout to GDS, runs `signoff run` on each with
 `--record`, and then the own checks. It takes several hours.
+
+A stage is redone only when the content of its inputs changes, because
+each stage depends on a stamp under `build/stamps/` with the SHA-256 of its
+input files, its command and the stamp of the stage before. A fresh
+checkout over a kept build folder therefore redoes nothing, `make -n` shows
+what a run would redo, and `make test-stamps` shows this with stub tools.
 
 ## Layout of the repository
 
