@@ -48,6 +48,11 @@ set_input_delay {*}$core_side -max 3000 [get_ports scan_en]
 set_input_delay {*}$core_side -min 0 [get_ports scan_en]
 set_input_delay {*}$ring_side -max 3000 [get_ports scan_en] -add_delay
 set_input_delay {*}$ring_side -min 0 [get_ports scan_en] -add_delay
+# The ring_clk budget on scan_en serves the ring_clk flops only. Against the
+# core_clk flops it launches at the ring tree's mean arrival, about 440 ps
+# ahead of the core tree's, which read as a hold miss of 350 ps at every SE
+# pin. Their hold is checked against the core_clk budget above.
+set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # Functional ports
 set core_inputs [get_ports {bs_in_data* bs_in_valid bs_out_ready user_in_data* user_in_valid

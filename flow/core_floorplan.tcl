@@ -28,7 +28,11 @@ set west_column_width 18.0
 set channel_width 10.0
 set south_band_height 45.0
 set snapshot_master fakeregfile_128x64
-set snapshot_pair_gap 12.0
+# Pairs of snapshot banks, facing across a pin channel, centred at these x
+# (um on the die). Side by side in the middle of the band, the six banks
+# overflowed global routing by 3,537 there.
+set snapshot_pair_centers {125.0 232.8 340.6}
+set snapshot_pair_gap 16.0
 set macro_halo_x 2.16
 set macro_halo_y 1.08
 
@@ -141,17 +145,16 @@ set clock_wire_length 60
 # Repair margins (ps)
 set setup_margin 5
 set hold_margin 10
+set eco_hold_margin 5
 
 # Routing
 # Clock nets stay on M4 and above, whose resistance the tree was built for.
 set min_clock_layer M4
-# The top overflows at global routing with the 3,477 hold buffers of the
-# tree stage, and the extra iterations took over a minute each without
-# clearing it. It is routed anyway so that the first pass reaches GDS, and
-# detailed routing is left to resolve or report what remains.
-set congestion_iterations 10
-set allow_congestion 1
-set global_route_repair 0
+# Global routing must end without overflow, with its repair, before the top
+# goes on to detailed routing.
+set congestion_iterations 30
+set allow_congestion 0
+set global_route_repair 1
 set routing_adjustment 0.25
 set routing_adjustment_bottom 0.40
 set route_end_iteration 40

@@ -271,7 +271,7 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -repair_tns 100
+repair_hold $hold_margin
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 global_connect

@@ -1,4 +1,4 @@
-# Detailed routing and fill
+# Detailed routing, then the post-route ECO in the same session
 
 set_thread_count $::env(THREADS)
 source $::env(SETTINGS)
@@ -12,15 +12,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 check_antennas -report_file $reports/5_antenna.rpt
 
 # Detailed routing
-detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $route_end_iteration -save_guide_updates -verbose 1
+detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 write_db $results/5_2_detail_route.odb
 
-# Fill
-#
-# Fillers only: decap cells put in after routing can break the spacing to
-# the wires above them.
-filler_placement $fill_masters
-global_connect
-check_placement
-
-write_db $results/5_route.odb
+# The router reroutes only the nets that an edit touched when it runs again
+# in the session that routed them. In a new session it assigns tracks to
+# every guide afresh over the existing wires (324,107 violations on the
+# slice), so the ECO stage runs here.
+source flow/eco.tcl

@@ -7,7 +7,7 @@ set kit $::env(KIT)
 set results $::env(RESULTS)
 set reports $results/reports
 
-read_db $results/5_route.odb
+read_db $results/5_3_eco.odb
 read_corner_libraries $kit $::env(MACRO_LIBS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -19,7 +19,7 @@ write_def $results/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $results/6_final.v
 
 # Routed timing from the router's own extraction
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+extract_routed $kit $results/6_final.spef
 report_worst_slack -max -digits 1 > $reports/6_final.rpt
 report_worst_slack -min -digits 1 >> $reports/6_final.rpt
 report_tns -digits 1 >> $reports/6_final.rpt

@@ -112,7 +112,8 @@ if {$level eq "slice"} {
 # The slices stand in one row on the site grid, slice 0 in the west, between
 # the BS column and the user column and between the south and north bands.
 # The snapshot banks sit in the north band against the core edge, in facing
-# pairs so that each pair shares one channel for its pins.
+# pairs so that each pair shares one channel for its pins, and the pairs
+# stand apart along the band.
 if {$level eq "core"} {
   set slices [macros_of $slice_master]
   set slice_width [expr {[[[lindex $slices 0] getMaster] getWidth] / double($dbu)}]
@@ -128,20 +129,15 @@ if {$level eq "core"} {
   set banks [macros_of $snapshot_master]
   set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
   set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
-  set row_width [expr {[llength $banks] * $bank_width + [llength $banks] / 2 * $snapshot_pair_gap}]
-  set x [expr {($die_width - $row_width) / 2}]
   set y [expr {floor(($core_ury - $bank_height) / 0.048 + 1e-6) * 0.048}]
-  set position 0
-  foreach inst $banks {
-    set x [expr {ceil($x / 0.054 - 1e-6) * 0.054}]
-    if {$position % 2 == 0} {
-      place_fixed $inst $x $y MY
-      set x [expr {$x + $bank_width + $snapshot_pair_gap}]
-    } else {
-      place_fixed $inst $x $y R0
-      set x [expr {$x + $bank_width}]
-    }
-    incr position
+  if {[llength $banks] != 2 * [llength $snapshot_pair_centers]} {
+    error "floorplan: [llength $banks] snapshot banks for [llength $snapshot_pair_centers] pair centres"
+  }
+  foreach {west east} $banks centre $snapshot_pair_centers {
+    set x [expr {ceil(($centre - $snapshot_pair_gap / 2 - $bank_width) / 0.054 - 1e-6) * 0.054}]
+    place_fixed $west $x $y MY
+    set x [expr {ceil(($centre + $snapshot_pair_gap / 2) / 0.054 - 1e-6) * 0.054}]
+    place_fixed $east $x $y R0
   }
 }
 

@@ -40,7 +40,7 @@ if {$global_route_repair} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -repair_tns 100
+  repair_hold $hold_margin
   global_route -start_incremental
   detailed_placement -max_displacement $max_displacement
   global_route -end_incremental -congestion_report_file $reports/5_global_route_timing_congestion.rpt

@@ -38,3 +38,32 @@ proc read_corner_libraries {kit macro_libs {corners {ss ff}}} {
 proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 }
+
+# Routed parasitics for timing
+#
+# extract_parasitics annotates nothing without a process corner, and timing
+# then runs on pin loads alone. The SPEF is read back into each corner, as
+# one read serves only the first.
+proc extract_routed {kit spef} {
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner 1
+  }
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Hold repair with the kit's hold buffers
+#
+# The dont-use list bars every *xp* cell, the kit's HB delay cells among
+# them. Hold repair gets them alone: HB4xp67 gives about 34 ps at FF for the
+# 12.8 of a BUFx2, which took chains of seven BUFx2 at the top's inputs.
+proc repair_hold {margin} {
+  set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin -setup_margin 0 -repair_tns 100
+  set_dont_use $hold_cells
+}

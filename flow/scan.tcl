@@ -41,6 +41,27 @@ proc scan_clock_root {iterm} {
   return ""
 }
 
+# Clock group of a register ahead of the tree: the clock gate that drives
+# its clock pin, else the part of the clock region grid it stands in (where
+# the settings give one), else its clock alone
+proc scan_clock_group {inst clock} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      return [[$driver getInst] getName]
+    }
+  }
+  if {![info exists ::clock_region_grid]} {
+    return $clock
+  }
+  lassign $::clock_region_grid columns rows
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [scan_center $inst] x y
+  set column [expr {min($columns - 1, int(($x - [$core xMin]) / (([$core xMax] - [$core xMin]) / double($columns))))}]
+  set row [expr {min($rows - 1, int(($y - [$core yMin]) / (([$core yMax] - [$core yMin]) / double($rows))))}]
+  return "${clock}_${column}_$row"
+}
+
 proc scan_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -133,7 +154,7 @@ proc scan_stitch {chains row_height buffer_master chain_file} {
       error "scan: no clock port reaches [$inst getName]"
     }
     lassign [scan_center $inst] x y
-    dict lappend flops $root [list [$inst getName] $x $y]
+    dict lappend flops $root [list [$inst getName] $x $y [scan_clock_group $inst $root]]
   }
 
   # Chains of each clock, in the order of the settings
@@ -171,6 +192,15 @@ proc scan_stitch {chains row_height buffer_master chain_file} {
       set order [concat \
         [scan_serpentine [lrange $strip 0 [expr {$half - 1}]] $row 1] \
         [scan_serpentine [lrange $strip $half end] $row -1]]
+
+      # Group by group in the order of first visit, so that the chain
+      # changes clock branch only at a group's end. Hopping between gated
+      # branches and regional roots at every flop took 1,453 hold buffers.
+      set groups {}
+      foreach item $order {
+        dict lappend groups [lindex $item 3] $item
+      }
+      set order [concat {*}[dict values $groups]]
 
       # scan_in to the first flop through a buffer at the port, each QN to
       # the next SI

@@ -58,7 +58,9 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap_m5_width 0.12
 set strap_m5_spacing 0.072
-set strap_m5_pitch 5.4
+# M5 straps at half the M6 pitch: at 5.4 um the coefficient banks, with one
+# strap of each rail across their 8.36 um, dropped 0.98% at sign-off.
+set strap_m5_pitch 2.7
 set strap_m5_offset 1.0
 set strap_m6_width 0.288
 set strap_m6_spacing 0.096
@@ -105,6 +107,7 @@ set clock_wire_length 150
 # timing than alone, so the slice keeps more hold margin than the top.
 set setup_margin 5
 set hold_margin 15
+set eco_hold_margin 10
 
 # Routing
 # Clock nets stay on M4 and above, whose resistance the tree was built for.

@@ -1,0 +1,147 @@
+# Post-route ECO: repair on the router's extraction, incremental global
+# route and detailed routing of the nets that the repair touched
+
+source flow/libraries.tcl
+set kit $::env(KIT)
+read_corner_libraries $kit $::env(MACRO_LIBS)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports $scan_enable_port]
+set_propagated_clock [all_clocks]
+source $kit/setRC.tcl
+set_flow_dont_use
+set block [ord::get_db_block]
+
+proc routed_timing {report spef} {
+  extract_routed $::env(KIT) $spef
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set out [open $report w]
+  puts $out "worst slack max [format %.1f $setup]"
+  puts $out "worst slack min [format %.1f $hold]"
+  close $out
+  foreach corner $::flow_corners {
+    set header [open $report a]
+    puts $header "corner $corner"
+    close $header
+    report_checks -path_delay max -corner $corner -format end -group_path_count 1 -digits 1 >> $report
+    report_checks -path_delay min -corner $corner -format end -group_path_count 1 -digits 1 >> $report
+  }
+  report_tns -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -violators >> $report
+  report_checks -path_delay max -group_path_count 5 -format end >> $report
+  report_checks -path_delay min -group_path_count 10 -format end >> $report
+  return [list $setup $hold]
+}
+
+# Pins of every signal net and place and master of every instance
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc inst_places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+  }
+  return $places
+}
+
+# Before
+lassign [routed_timing $reports/5_3_eco_before.rpt $results/5_3_eco_before.spef] setup hold
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "eco: before, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slew_misses slew and $cap_misses capacitance misses"
+
+set pins_before [net_pins $block]
+set places_before [inst_places $block]
+
+# Repair on the router's extraction
+#
+# The incremental global route starts ahead of the repair, so that it sees
+# every change. Its layers and adjustments are those of global routing.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_global_routing_layer_adjustment $min_routing_layer $routing_adjustment_bottom
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+repair_hold $eco_hold_margin
+
+# Legalize the new and resized cells alone
+#
+# Every cell that the repair left as it was is locked, so that legalization
+# moves no routed cell and only the nets of new or resized cells are ripped.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq
+      "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]" &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement $max_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Rip up the nets whose pins changed or moved
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name] ||
+      [dict get $places_before $name] ne "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"} {
+    dict set changed $name 1
+  }
+}
+set ripped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set names {}
+  set touched 0
+  foreach iterm [$net getITerms] {
+    set inst [[$iterm getInst] getName]
+    lappend names "$inst/[[$iterm getMTerm] getName]"
+    if {[dict exists $changed $inst]} {
+      set touched 1
+    }
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $names]} {
+    set touched 1
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr ripped
+  }
+}
+puts "eco: [dict size $changed] instances new, resized or moved, $ripped nets ripped up"
+
+global_route -end_incremental {*}[expr {$allow_congestion ? "-allow_congestion" : ""}] -congestion_report_file $reports/5_3_eco_congestion.rpt
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+# Fill
+filler_placement $fill_masters
+global_connect
+check_placement
+
+# After
+lassign [routed_timing $reports/5_3_eco.rpt $results/5_3_eco.spef] setup hold
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "eco: after, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slew_misses slew and $cap_misses capacitance misses"
+
+write_db $results/5_3_eco.odb
