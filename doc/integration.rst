@@ -1,10 +1,270 @@
 Integration notes
 =================
 
-The core is delivered as ``emulator_core`` with four instances of the
-hardened slice ``emulator_slice`` (``u_slice0`` to ``u_slice3``). This note
-gives the slice boundary, which the top and the slice must agree on, and
-what chip integration needs from the hand-off views.
+The core is delivered as the hard block ``emulator_core``, 465.588 by
+285.12 um, with four instances of the hardened slice ``emulator_slice``
+(``u_slice0`` to ``u_slice3``) inside it. The chip connects its two clocks,
+two resets, the BS, user and snapshot streams, the direction strobe, the
+register ring and 20 scan chains, and feeds it through a flip-chip bump
+array over the block. Ports, beat layouts and registers are described in
+``interface.rst`` and behaviour in ``specification.rst``. This note gives
+what the chip needs on top of that, and then the slice boundary, which the
+top and the slice must agree on.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of the final layout into
+``build/handoff/`` and reads each of them back with a tool that uses it.
+It builds nothing itself. It stops with a message when a final view is
+missing, when the sign-off parasitics are not of the final netlist, or when
+the slice views or the core GDS are older than what they come from. It
+needs ``sta``, ``openroad`` and, in ``$PYTHON_EXE``, a Python with the
+``klayout`` module, and runs up to four of them at once on one thread each.
+
+============================================== ======================================== ======================================
+file                                           content                                  read back by
+============================================== ======================================== ======================================
+``gds/emulator_core.gds``                      layout of the core, slices included      KLayout: one top cell, outline equal
+                                                                                        to the DEF's die, four slices placed
+``gds/emulator_slice.gds``                     layout of a slice                        KLayout: as above
+``lef/emulator_slice.lef``                     abstract of a slice                      OpenROAD ``read_lef``: size, pins
+                                                                                        and their shapes against the DEF
+``lib/emulator_slice_{ss,tt,ff}.lib``          timing model of a slice, one a corner    ``sta``, linking the core's netlist
+``netlist/emulator_{slice,core}.v``            final netlists, without taps and fill    ``sta`` ``link_design``
+``spef/emulator_{slice,core}_{SS,TT,FF}.spef`` parasitics of each level and corner      ``sta`` ``read_spef``, every loaded
+                                                                                        net annotated
+``sdc/emulator_{slice,core}_{func,shift}.sdc`` constraints of each level and mode       ``sta`` ``read_sdc``, ``check_setup``,
+                                                                                        a delay on every port
+``MANIFEST.txt``                               SHA-256 of every view, commit, read-back
+============================================== ======================================== ======================================
+
+The SPEF files are the sign-off run's extraction (OpenROAD
+``extract_parasitics`` with the kit's ``rcx_patterns.rules``). ASAP7 has one
+rule set, so the three corners of a level hold the same values. The memory
+macros come from the kit and are not copied, and the manifest gives the
+SHA-256 of the kit views the hand-off relies on.
+
+The project's SDC files take their port budgets from a procedure of the
+sign-off tool, so the hand-off SDC are written out with those references
+resolved. OpenROAD reads each SDC on the final database with the
+parasitics of all three corners and writes it back with ``write_sdc``. Each
+port delay then names the register nearest the mean clock arrival at every
+corner as its ``-reference_pin``, and the file begins with a line that says
+how it was made. Times are in ps and loads in fF, and a ``set_units`` line
+makes a tool whose first Liberty has other units warn.
+
+``make test-handoff`` damages a copy of each kind of view under
+``build/handoff-test/`` (a truncated Liberty file, GDS and LEF, a SPEF with
+a wrong net name, a netlist without one pin connection, an SDC without one
+delay and one without its clock) and shows that each read-back fails for
+its own reason. It also shows that a missing file, a missing tool, a
+time-out, a tool that stops early, an output line the reader does not know
+and each of the input checks above fail.
+
+Note that a hand-off carries the layout that is in the build folder when it
+runs. The manifest names the commit of the hand-off run, not the commit of
+the RTL the layout was made from. The layout of the first full pass was
+made from the RTL of f1cd625 (``runs/route.rst``), before the output and
+reset registers of c0df67d and 9ba67a3. The hand-off has no abstract or timing model of
+``emulator_core`` itself yet, and the scan chain files described under Scan
+are not part of it.
+
+Clocks
+------
+
+Both clocks come from the chip, and the core has no clock generation of its
+own. Each level builds its own clock trees from its pins.
+
+=========== ========= ============ ================= =====================
+clock       mode      period       pin               mean arrival at the
+                                                     registers, SS/TT/FF
+=========== ========= ============ ================= =====================
+core_clk    func      0.930 ns     south, x 232.812  454 / 341 / 278 ps
+ring_clk    func      20 ns        south, x 239.004  72 / 53 / 42 ps
+both        shift     10 ns        the same pins
+=========== ========= ============ ================= =====================
+
+The arrival figures are the core's sign-off run of the f4eaa9f route
+(``clock_arrival_*`` in ``build/signoff/core/report.json``). They count the
+top's own registers, and the slices' Liberty models carry their own
+insertion delay. ``ring_clk`` is asynchronous to ``core_clk``. The only
+crossing is the register ring's four-phase handshake through two-flop
+synchronizers, so the chip needs no phase relation between them. In shift
+mode the tester drives both pins at 10 ns.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. They may be asserted at
+any time, without a clock, and their release is synchronized inside the
+core by a two-flop synchronizer in each clock domain. The chip therefore
+needs no reset synchronizer of its own for the core. The SDC bounds each
+reset pin to its synchronizers by ``set_max_delay 930`` ps with no hold
+check.
+
+After ``core_rst_n`` rises, the core sweeps zeros through every delay line
+and coefficient bank. The bench measures the input ready outputs rising
+264 ``core_clk`` cycles after the pin is released (``input ready 264 cycles
+after the core reset release`` in the ``workload`` log of commit 9ba67a3).
+Until then every ready output is low, and the ring answers frames for the
+chip with CORE_RESET. Every ready and valid output falls asynchronously
+with its reset pin.
+
+Port budgets
+------------
+
+Each port delay counts from the clock at the register that the SDC names as
+its reference, the one nearest the mean clock arrival of the core's
+registers. The table gives the ``-max`` delays, the time the chip's side of
+the path may use. Every ``-min`` delay is 0, so an input must hold its value
+until the clock reaches that register, and an output may change from then
+on. For example, at SS the core's registers see a ``core_clk`` edge about
+454 ps after it reaches the pin. A BS input must then be stable at its pin
+420 ps after that, 874 ps after the edge at the pin, and a chip register
+whose clock arrives with the core's mean latency has 420 ps for its
+clock-to-output and the wire.
+
+===================================== ======== ============ ========
+ports                                 clock    input        output
+===================================== ======== ============ ========
+``bs_in_*``, ``bs_out_*``             core_clk 420 ps       420 ps
+``user_in_*``, ``user_out_*``         core_clk 400 ps       400 ps
+``snapshot_*``                        core_clk 470 ps       470 ps
+``tdd_strobe``, ``tdd_uplink``        core_clk 510 ps
+``ring_in_*``, ``ring_out_*``         ring_clk 8,000 ps     8,000 ps
+``scan_in[18:0]``, ``scan_out[18:0]`` core_clk 279 ps       279 ps
+``scan_in[19]``, ``scan_out[19]``     ring_clk 6,000 ps     6,000 ps
+``scan_en``                           none     held at 0
+``core_rst_n``, ``ring_rst_n``        none     930 ps bound
+===================================== ======== ============ ========
+
+In shift mode every port gets 3,000 ps outside against the clock of its
+flops, and ``scan_en`` carries that budget against both clocks. The resets
+keep their 930 ps bound. In both modes the SDC assumes a
+``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output, and
+sets a 250 ps transition limit and a fanout limit of 32.
+
+Pins and layers
+---------------
+
+The pins of the core stand on all four edges. Positions below are the
+spans of pin centres along each edge, from its south or west end, in
+``build/core/6_final.def`` of the f4eaa9f route. The floorplan settings in
+``flow/core_floorplan.tcl`` give the ranges the placer may use.
+
+====== ===== ===================================================== ===================
+edge   layer ports                                                 span (um)
+====== ===== ===================================================== ===================
+west   M4    ``bs_in_valid``, ``bs_in_ready``, ``bs_out_valid``,   13.7 to 14.0
+             ``bs_out_ready``
+west   M4    ``bs_out_data``, ``bs_in_data``                       125.4 to 149.9
+east   M4    ``user_in_valid``, ``user_in_ready``,                 13.7 to 14.0
+             ``user_out_valid``, ``user_out_ready``
+east   M4    ``user_in_data``                                      16.1 to 140.6
+east   M4    ``user_out_data``                                     128.3 to 149.9
+north  M5    ``snapshot_*``, ``tdd_strobe``, ``tdd_uplink``        229.2 to 241.9
+south  M5    ``scan_en``, ``scan_in``, ``core_rst_n``              200.0 to 228.9
+south  M5    ``core_clk``                                          232.812
+south  M5    ``ring_*``, ``scan_out``                              236.0 to 266.0
+====== ===== ===================================================== ===================
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the core's grid,
+1.6 um wide, in VDD and VSS pairs every 10 um across the whole die.
+
+Signals are routed on M1 to M7 and the grid uses M1, M2 and M5 to M9, so
+the block leaves no metal layer free over its outline. The chip should
+treat the whole outline as blocked up to M9, with only the bumps above it.
+Inside, a slice routes on M1 to M6 and has its supply pins on M6, and the
+top's M7 straps run over the slices.
+
+Power and bumps
+---------------
+
+The core is fed by its own bump array, 12 columns by 7 rows on a 40 um grid
+centred on the die, so the bump centres stand at x = 12.794 + 40i um and
+y = 22.56 + 40j um. VDD and VSS alternate like a checkerboard with VDD at
+the south-west corner, 42 bumps each. Every bump has a 16 um square pad,
+which lands on every M9 strap of its own net beneath it. Sign-off feeds the
+grid at points 4 um apart along those straps under each pad, and
+``signoff/core.bumps.toml`` lists them, written by
+``scripts/bump_sources.py`` from the core's grid.
+
+The static drop limit of the block is 2.5%, split as 0.8% inside a slice
+and 1.7% at the top (``ir_drop_pct`` in ``signoff/slice.limits.toml`` and
+``signoff/core.limits.toml``). It counts from the bump feed points, which
+sign-off holds ideal, so the drop in the package, the bumps and the chip's
+own distribution is outside this budget.
+
+===== ===== ====== ====== ====================================
+level limit VDD    VSS    source
+===== ===== ====== ====== ====================================
+slice 0.8%  0.852% 0.975% sign-off of the d6e6e0a route (open)
+top   1.7%  1.479% 1.552% sign-off of the f4eaa9f route
+===== ===== ====== ====== ====================================
+
+The core's sign-off power on the workload at TT is 281.8 mW, the slices
+included. It rests on the memories' typical views, so it is an estimate. At
+0.7 V that is about 0.40 A, or 9.6 mA a VDD bump on average.
+
+Scan
+----
+
+The core has 20 scan chains. Chains 0 to 15 pass through the slices, slice
+k on ports 4k to 4k+3, and chains 16 to 19 hold the top's own flops. Every
+scan flop is an SDFH cell, whose only output is QN, so each flop inverts
+the shifted bit and a chain with an odd number of flops returns the
+inverted pattern. The lengths below are those of the f4eaa9f route.
+
+============== ================================ ========= ============== =========
+ports          flops                            clock     length         polarity
+============== ================================ ========= ============== =========
+4k to 4k+2     slice k, its chains 0 to 2       core_clk  531 each       inverted
+4k+3           slice k, its chain 3             core_clk  532            true
+16 to 18       top                              core_clk  1,324 each     true
+19             top                              ring_clk  70             true
+============== ================================ ========= ============== =========
+
+The chains hold 12,542 flops in all. The reset synchronizers, the crossing
+synchronizers and the reset release flops of the output ports stay out of
+them. ``flow/scan.tcl`` stitches each chain by location after placement
+and writes the order of its flops, from ``scan_in`` to ``scan_out``, into
+``build/slice/scan_chains.txt`` and ``build/core/scan_chains.txt``. Pattern
+generation needs these files of the same layout as the netlist.
+
+To shift, hold ``scan_en`` high, which opens every clock gate and selects
+the scan inputs, and drive both clock pins at 10 ns. The scan-shift
+simulation (``make scan-shift-core``) does this with both resets released
+and ``ring_clk`` a quarter period after ``core_clk``, and all 20 chains
+pass on the routed netlist of the f4eaa9f route. Chain 19 is clocked by
+``ring_clk``, so a chip that joins it to a ``core_clk`` chain must put a
+lockup latch between them. In func mode ``scan_en`` must be held low.
+
+Register ring
+-------------
+
+The core is one station of a byte-wide ring on ``ring_clk``. It passes
+``ring_in`` to ``ring_out`` through one register stage and answers only
+frames with its own address, which an ENUMERATE frame gives it after a
+ring reset. The frame format and the register map are in ``interface.rst``
+(Register ring and Registers). A host can check the block by reading
+IDENTIFICATION at 0x00, which returns 0xCE01.
+
+Latencies
+---------
+
+============================================== ========== =================
+quantity                                       core_clk   source
+                                               cycles
+============================================== ========== =================
+last input beat to result, DL                  45         bench ``workload``
+last input beat to last result beat, UL        48         bench ``workload``
+output interval of a port                      35         bench ``workload``
+core reset release to input ready              264        bench ``workload``
+============================================== ========== =================
+
+These are the runs of commit 9ba67a3 described in ``performance.rst``,
+which also gives the gate-level figures and the idle power ratio.
 
 Slice ports
 -----------
@@ -86,9 +346,10 @@ path                structure
 input beat          the port register loads the pins on every edge, and only the
                     sequencing flops see ``*_in_valid``
 ``*_out_ready``     the valid, full and credit flops of the two-beat output stage
-                    and the four copies of its read select, and nothing else
-output beat         one of the two stage registers, through a 2:1 select driven by
-                    the read-select copy beside that sample's pins
+                    and the load enable of its pin register, and nothing else
+output beat         the pin register of the output stage, with no logic after it;
+                    its input selects the spare register or the buffer by a copy
+                    of the spare flag beside each sample's pins
 result samples      bare wire from the second rounding register (E43) beside each
                     slice to the result buffer and the output stage, a full cycle
                     for up to 400 um
