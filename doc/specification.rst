@@ -392,7 +392,11 @@ to enable registers beside the slices. The needs are ORed only in
 ``clock_control``. A flag that used to be a reduction of other registers
 (the crossbar's write enables, the interpolator's pipeline, the flight
 counters) is now registered from the next values of those registers, so it
-is high in exactly the same cycles as before.
+is high in exactly the same cycles as before. The slice branch takes the
+two north coefficient needs in the same way, as one free-clock register
+``coefficient_busy`` in ``emulator_core`` set from the next busy values of
+the interpolator and the crossbar. No gate of the slice enables then has an
+input in the north band, and only the north branch sees the two unit flags.
 
 ================== ======================================= ========================
 need               flop                                    branches
@@ -402,8 +406,9 @@ user beat stored   ``user_beat_valid`` (``user_port``)     slice
 drain slot         ``drain_start`` (scheduler)             slice
 DL slot in flight  ``downlink_in_flight`` (scheduler)      slice, rounding, user buffer
 UL slot in flight  ``uplink_in_flight`` (scheduler)        slice, rounding, BS buffer
-interpolation      ``busy`` (``interpolator``)             slice, north
-coefficient write  ``busy`` (``coefficient_crossbar``)     slice, north
+interpolation      ``busy`` (``interpolator``)             north
+coefficient write  ``busy`` (``coefficient_crossbar``)     north
+coefficient busy   ``coefficient_busy`` (top)              slice
 snapshot write     ``write_busy`` (``snapshot_store``)     north
 step               ``step_request`` (scheduler)            north
 set start          ``set_start`` (``snapshot_store``)      north

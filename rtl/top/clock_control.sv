@@ -3,8 +3,10 @@
 // cycles after the last need, and forced on through the reset, the sweep and
 // the 8 cycles after it so that synchronous resets reach gated flops. Each
 // need flag is a register of the unit it comes from and is combined only
-// here, because some of them cross the die. The slice enable and reset
-// registers are kept one per slice.
+// here, because some of them cross the die. The slice branch takes the two
+// north coefficient flags as one register (coefficient_busy), so none of its
+// gates has north inputs. The slice enable and reset registers are kept one
+// per slice.
 module clock_control
   import emulator_pkg::*;
 (
@@ -21,6 +23,7 @@ module clock_control
   input  logic              uplink_in_flight,
   input  logic              interpolator_busy,
   input  logic              crossbar_busy,
+  input  logic              coefficient_busy,
   input  logic              snapshot_busy,
   input  logic              step_pending,
   input  logic              set_pending,
@@ -50,7 +53,6 @@ module clock_control
 
   logic                  reset;
   logic                  in_flight;
-  logic                  coefficient_busy;
   logic [BRANCHES-1:0]   need;
   logic [BRANCHES-1:0]   enable_next;
   logic [HOLD_WIDTH-1:0] hold [BRANCHES];
@@ -61,13 +63,13 @@ module clock_control
 
   assign reset = !core_reset_n;
   assign in_flight = downlink_in_flight | uplink_in_flight;
-  assign coefficient_busy = interpolator_busy | crossbar_busy;
 
   // Needs per branch
   assign need[BRANCH_SLICE] = bs_beat_pending | user_beat_pending | drain_pending | in_flight |
                               coefficient_busy;
   assign need[BRANCH_ROUNDING] = in_flight;
-  assign need[BRANCH_NORTH] = snapshot_busy | step_pending | set_pending | coefficient_busy;
+  assign need[BRANCH_NORTH] = snapshot_busy | step_pending | set_pending | interpolator_busy |
+                              crossbar_busy;
   assign need[BRANCH_BS_BUFFER] = uplink_in_flight;
   assign need[BRANCH_USER_BUFFER] = downlink_in_flight;
 

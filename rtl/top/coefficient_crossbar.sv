@@ -24,7 +24,8 @@ module coefficient_crossbar
   output logic [SLICES-1:0]           coef_ul_enable,
   output logic [SLICES-1:0][1:0]      coef_ul_lane,
   output logic [SLICES-1:0][1:0]      coef_ul_stream,
-  output logic                        busy
+  output logic                        busy,
+  output logic                        busy_next
 );
 
   logic [1:0] user;
@@ -65,11 +66,13 @@ module coefficient_crossbar
 
   // Busy is a register of its own, set from the next values of the enables,
   // so that no reduction of the enables crosses the die to the clock control.
+  assign busy_next = |{downlink_hit, uplink_hit};
+
   always_ff @(posedge clock) begin
     if (reset) begin
       busy <= 1'b0;
     end else begin
-      busy <= |{downlink_hit, uplink_hit};
+      busy <= busy_next;
     end
   end
 

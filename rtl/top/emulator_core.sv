@@ -259,7 +259,10 @@ module emulator_core
   logic [ENTRY_WIDTH-1:0]                  tap_entry;
   logic                                    tap_page;
   logic                                    interpolator_busy;
+  logic                                    interpolator_busy_next;
   logic                                    crossbar_busy;
+  logic                                    crossbar_busy_next;
+  logic                                    coefficient_busy;
 
   logic                                    access_write;
   logic [REGISTER_ADDRESS_WIDTH-1:0]       access_address;
@@ -324,6 +327,7 @@ module emulator_core
     .uplink_in_flight  (uplink_in_flight),
     .interpolator_busy (interpolator_busy),
     .crossbar_busy     (crossbar_busy),
+    .coefficient_busy  (coefficient_busy),
     .snapshot_busy     (snapshot_busy),
     .step_pending      (step_request),
     .set_pending       (set_start),
@@ -661,7 +665,8 @@ module emulator_core
     .tap_number (tap_number),
     .tap_entry  (tap_entry),
     .tap_page   (tap_page),
-    .busy       (interpolator_busy)
+    .busy       (interpolator_busy),
+    .busy_next  (interpolator_busy_next)
   );
 
   coefficient_crossbar u_coefficient_crossbar (
@@ -680,8 +685,24 @@ module emulator_core
     .coef_ul_enable(coef_ul_enable),
     .coef_ul_lane  (coef_ul_lane),
     .coef_ul_stream(coef_ul_stream),
-    .busy          (crossbar_busy)
+    .busy          (crossbar_busy),
+    .busy_next     (crossbar_busy_next)
   );
+
+  // Coefficient need of the slices
+  // We register the OR of the two units' next busy values on core_clk, so the
+  // flag equals interpolator_busy | crossbar_busy in every cycle and the slice
+  // enables see one register instead of two north flags. The units run on the
+  // gated north clock, but both next values are low whenever that gate is
+  // closed, so the free-running register cannot get ahead of them.
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (!interpolator_reset_n) begin
+      coefficient_busy <= 1'b0;
+    end else begin
+      coefficient_busy <= interpolator_busy_next | crossbar_busy_next;
+    end
+  end
 
   // Registers and the ring
   register_file u_register_file (

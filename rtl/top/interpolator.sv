@@ -27,7 +27,8 @@ module interpolator
   output logic [$clog2(SET_TAPS)-1:0]       tap_number,
   output logic [ENTRY_WIDTH-1:0]            tap_entry,
   output logic                              tap_page,
-  output logic                              busy
+  output logic                              busy,
+  output logic                              busy_next
 );
 
   localparam int TAP_BITS = $clog2(SET_TAPS);
@@ -183,11 +184,13 @@ module interpolator
 
   // Busy is registered from the next values of running, valid and tap_valid,
   // so it is high in the same cycles as their OR would be.
+  assign busy_next = set_start | running | (|valid);
+
   always_ff @(posedge clock) begin
     if (reset) begin
       busy <= 1'b0;
     end else begin
-      busy <= set_start | running | (|valid);
+      busy <= busy_next;
     end
   end
 
