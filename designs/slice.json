@@ -61,7 +61,9 @@
       "+test=snapshots",
       "+test=crossbar",
       "+test=counters",
-      "+test=ring"
+      "+test=ring",
+      "+test=conflicts",
+      "+test=directions"
     ]
   },
   "spec": "doc/specification.rst",

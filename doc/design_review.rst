@@ -79,3 +79,45 @@ ring status  serious  A read of B sent while the read of A is          Separate 
                       either access, and the host stores A's data as   has delivered it, with its register address.
                       B's value.
 ============ ======== ================================================ ============================================== ==========================
+
+Review of the first full pass
+-----------------------------
+
+The first full pass took both levels to GDS and through a whole sign-off
+run (runs/route.rst). These faults came out of its reports. The results of
+the runs that cover them are in runs/closure.rst.
+
+===== ======== ================================================ ============================================== ==========================
+id    severity failing case                                     fix                                            covered by
+===== ======== ================================================ ============================================== ==========================
+R-1   serious  Slice clock enable late by 297 ps at SS. The     Each need reaches clock_control as one         sign-off timing at the
+               need logic was a reduction of the crossbar's     register of its unit, and the north band's     core, ``resets`` and
+               enables that crossed the die, with 0.49 ns on    terms as one register, coefficient_busy,       ``gating`` runs, idle ratio
+               one net. The slice's clock port was not on the   set from the units' next values.
+               path (launch 465 ps, capture 431 ps).
+R-2   serious  snapshot_ready late by 213 ps: the output gate   Every output is driven by a register beside    sign-off output timing,
+               took the reset synchronizer's flop from across   its pin, gated only by a release flop of its    ``make output-drivers``
+               the die.                                         port group (u_reset_sync_*_out).
+R-3   serious  Hold of -350 ps at every SE pin in shift mode.   The shift SDC no longer checks scan_en's        sign-off in shift mode,
+               scan_en's ring_clk budget launched at the ring   ring_clk budget against core_clk flops.        scan-shift simulation on
+               tree's mean arrival against core_clk flops.                                                     the routed core
+R-4   serious  No working post-route ECO. In a new session the  The ECO runs in the routing session, where      before and after figures
+               router assigned tracks to every guide over the   the router reroutes only what changed, and     of the ECO stage at both
+               existing wires (324,107 violations), and the     extracts in a child process, because           levels
+               flow's extraction had no process corner, so      extraction drops the router's patches.
+               routed timing ran on pin loads alone.
+R-5   serious  The north band overflowed global routing by      The bank pairs stand apart along the band,     zero overflow and zero
+               3,537 at the snapshot store, beside 3,477 hold   and the hold buffers fall (R-6).               routing violations at the
+               buffers.                                                                                        core
+R-6   minor    3,477 hold buffers at the top: scan SI 1,453,    Chains are stitched clock group by clock       ``make hold-buffers``,
+               input ports 1,293, snapshot banks 592,           group, and hold repair may use the kit's HB    before and after
+               register to register 139. None came from mixed   delay cells (34 ps at FF against 12.8 for a
+               corners: each was there at FF alone.             BUFx2).
+R-7   minor    The README called the cell count a miss. The     The specification gives the planned size from  ``make unit-cells``
+               requirements' counts are first estimates.        synthesis with tables by unit.
+R-8   minor    The README quoted slice utilization after        The README names the specification's measure   ``make checks-slice``
+               routing beside a target set at placement.        and gives both figures.
+R-9   serious  Synchronous resets of the top fed from the one   Each unit takes its reset from a register of   sign-off timing at the
+               synchronizer flop across the die (-106 ps at     its own.                                       core, ``resets`` run,
+               placement, -287 ps in the routed pass).                                                         four-state reset check
+===== ======== ================================================ ============================================== ==========================

@@ -96,9 +96,10 @@ wrong lengths and of a second snapshot is in the specification.
 Direction
 ~~~~~~~~~
 
-``tdd_strobe`` high for one cycle writes ``tdd_uplink`` into the requested
-direction. Strobes may come at any time, during a drain too. Only the
-value of the last one before the end of a drain counts.
+Every edge with ``tdd_strobe`` high writes ``tdd_uplink`` into the
+requested direction, so a strobe is normally one cycle long. Strobes may
+come at any time, during a drain too. Which of them the end of a drain
+still sees is given under Conflicts.
 
 Register ring
 -------------
@@ -191,8 +192,8 @@ address name                access reset   content
 0x08    SLOT_INDEX          RO     0x0000  slots admitted, low 16 bits
 ======= =================== ====== ======= ================================
 
-RC counters saturate at 0xFFFF. Any write to one clears it. A write and a
-count in the same cycle leave the counter at 1, so no event is lost.
+RC counters saturate at 0xFFFF. Any write to one clears it. A write in a
+cycle that also counts leaves the count of that cycle, so no event is lost.
 
 ====== ==============================================================
 bit    STATUS field
@@ -209,35 +210,135 @@ bit    STATUS field
 Conflicts
 ---------
 
-These are the places where two requests can meet on one register or
-resource, with the outcome.
+These are the places where two requests can meet on one register, port or
+memory, with the outcome and the bench run that shows it
+(``tests/cases/README.rst`` describes the runs). Where the outcome depends
+on the exact cycle, it is given against the admission edge of a slot. That
+is the rising edge that transfers the beat which completes the slot's
+period (BS beat 3, or the user beat). A drain slot has no input beat, and
+its admission edge lies 45 cycles before its DL result is transferred, or
+48 cycles before beat 3 of its UL result, when the sink is ready.
 
-* A write to CONTROL while results are being rounded. Each result is
-  rounded with exactly one shift value. A result rounded in the cycle
-  after the write lands uses the new one. Since the ring is asynchronous,
-  which results in flight take the new value is free.
-* A write to the interpolation field during an interval. The value is
+Registers and ring
+~~~~~~~~~~~~~~~~~~
+
+* A write to an RC counter in a cycle that also counts. The counter is
+  left at the count of that cycle, which is 1, or 2 for PARTIAL_PERIODS
+  when a restart falls on the last edge of a closing window (see
+  Direction changes below). Run ``conflicts``.
+* A write to a read-only register the core updates, such as STATUS or
+  SLOT_INDEX. It is ignored in every cycle, so it never meets an update.
+  Run ``ring``.
+* A write to CONTROL while results are rounded. The write takes effect on
+  one core edge, a few cycles after the last byte of its frame, and every
+  result rounded after that edge uses the new shift. Each result is
+  rounded with exactly one shift, all four beats of a UL result with the
+  same one. The ring cannot place that edge, so which results in flight
+  take the new value is free, but once one result has it, every later
+  result does. Runs ``conflicts`` (DL) and ``directions`` (UL).
+* A write to the interpolation field during an interval. The field is
   sampled at the first step of each interval, so the running interval
-  keeps its length.
-* A counter write and a count in the same cycle. The counter ends at 1.
+  keeps its length and the new value counts from the next one. Run
+  ``conflicts``.
+* A register access during a core reset or its sweep. The frame is
+  answered with CORE_RESET and nothing is started, so a write changes
+  nothing. An access started before the reset is dropped with any read
+  data not yet delivered, and no access is replayed after the sweep. The
+  answer is decided at byte 0, and the reset state reaches the ring side
+  through a synchronizer, so a frame within a few ring cycles of the
+  reset's start or of the sweep's end may see either state. Run ``ring``.
+* A register access during a ring reset. An access whose request was
+  raised before the reset may or may not be performed, and it is
+  performed at most once. Read data not yet delivered is lost. Run
+  ``ring``.
+* A second access while one is outstanding. It is answered with BUSY and
+  not started, and the first completes. Run ``ring``.
+* An access in the frame that delivers earlier read data. The frame
+  returns that data with READ_VALID and starts the new access, whose own
+  result comes in a later frame. Run ``ring`` (a WRITE).
+* An ENUMERATE while an access is outstanding. The chip takes the new
+  address at once. The access completes, and a READ's data is delivered
+  by the next frame answered at the new address. Run ``conflicts``.
+
+Direction changes
+~~~~~~~~~~~~~~~~~
+
+* A strobe during a core reset is ignored, and the core comes out of
+  reset in DL. Run ``resets``.
+* A strobe during the zero sweep is kept. The running side closes in the
+  sweep without taking a beat, and the drain starts when the sweep ends.
+  Run ``directions``.
+* A strobe during a drain updates the requested direction, and only the
+  comparison at the end of the drain acts on it. Run ``switch``.
+* A strobe at the end of a drain. Let X be the admission edge of the last
+  drain slot. A strobe taken on X or earlier is seen by the comparison at
+  the end of the drain. One taken on X+1 or later is not, and it is
+  compared once the chosen side has opened, so a request that differs
+  starts another drain at once. When the comparison keeps the old
+  direction and such a strobe reverses it, the old side's ready is high
+  for the edge X+3 alone, and a beat taken then is handled as in any
+  close. Run ``directions`` strobes DL on X and UL on X+1.
+* A strobe and a partial BS period. Let S be the edge that takes a strobe
+  which closes the BS side. A partial period can still complete on the
+  first 35 edges from S+2 on at which ``bs_in_ready`` is high. A beat 0
+  taken on the last of them restarts the period and is discarded with
+  it, so PARTIAL_PERIODS counts two in that cycle and ``bs_in_ready`` is
+  low from the next edge. Run ``directions``.
+* Beats on both sample ports at once. Only the running side can be ready,
+  so a beat on the other side waits, untaken, until its direction runs.
+  Neither side is ready during a drain. Run ``switch``.
+
+Snapshots and coefficients
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A snapshot that completes near a step. A snapshot whose beat 127 is
+  transferred on the admission edge of a step slot, or on the edge after
+  it, is pending at that step. One transferred two or more edges after
+  the admission edge waits for the next step, and if the step ends an
+  interval, that interval ends in an underrun. Run ``conflicts``.
+* A snapshot arriving while a set is computed. A snapshot is written only
+  into the write bank, which is never A or B, so the running set reads A
+  and B unchanged and the new snapshot is first used at an interval end.
+  Run ``snapshots``.
+* A step while a snapshot is being written. The write bank changes role
+  only when a pending snapshot is taken, so the bank being written keeps
+  its role, and a snapshot not complete at an interval end lets that
+  interval end in an underrun. Run ``snapshots``.
+* A second snapshot while one is pending. ``snapshot_ready`` stays low,
+  so the second waits at the link until the first is used. Run
+  ``snapshots``.
+* A snapshot cut off by a core reset. Its beats are lost with the banks,
+  and once the sweep has ended the link starts again at beat 0. Run
+  ``conflicts``.
+* A page swap while a slot is in flight. At full rate every swap, at the
+  admission of slot 64k+32, falls while the slot before is still in the
+  pipeline. Each slot carries its page in its token and reads only that
+  page, and the set computed at step k is complete before the swap. Run
+  ``workload``.
 * A page swap during a drain. Drain slots count in the slot index, so a
-  swap can fall inside a drain. Each slot carries its page in its token,
-  so every drain slot uses exactly one page.
-* A direction request during a drain. It updates the requested direction.
-  Only the comparison at the end of the drain acts on it.
-* A strobe in the same cycle as the end of a drain. The comparison uses
-  the request as it was before the strobe, and the strobe's value is
-  compared again at once, so a differing request starts another drain.
-* A snapshot arriving while the banks rotate. A snapshot can only be
-  written into the write bank, which never takes part in a rotation, and
-  ``snapshot_ready`` is low while a complete snapshot waits. A snapshot
-  that completes in the cycle of a step is not yet pending for that step.
+  swap can fall inside a drain, and each drain slot reads the page of its
+  admission. Run ``workload``.
+* The interpolator writing while slots read. A set is written into the
+  page that no slot reads, so the read and write ports of a bank never
+  meet on one word. Run ``workload``.
 * The coincident DL and UL bank write. The four links whose targets share
   a word are written once with both halves enabled. Other taps whose
   targets fall in one slice go to two different lanes in the same cycle.
-* A ring access during a core reset. It is answered with CORE_RESET and
-  not started. An access started before the reset is dropped, and no
-  access is replayed after the reset.
-* A ring access during a ring reset. See the specification. A write is
-  performed at most once.
-* Input beats on the side that is not running. They are not accepted.
+  Run ``crossbar``.
+
+Outputs
+~~~~~~~
+
+* A result meeting a full output buffer. This cannot happen, because a
+  slot, drain slots included, is admitted only against an output credit
+  that counts slots in flight. Back-pressure stalls admission instead.
+  Run ``backpressure``.
+* Results waiting in the output buffers at a core reset. They are lost,
+  and no output is valid until the next result. Run ``gating``.
+* Slots in flight at a core reset, however short. Their results are lost,
+  and no output is valid until a slot admitted after the sweep completes.
+  Run ``conflicts`` places a reset shorter than one clock period while a
+  result is in the slices' reduction registers. The hand-run case
+  ``short_reset`` moves that reset over 20 cycles and shows one cycle in
+  which the current RTL lets the result out (``tests/cases/README.rst``,
+  Misses).

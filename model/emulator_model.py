@@ -127,6 +127,7 @@ class OutputPeriod:
     beats: list
     source: int = -1
     flags: int = 0
+    alternative: list = None
 
 
 @dataclass
@@ -170,6 +171,8 @@ class EmulatorModel:
         self.requested_uplink = False
         self.draining = 0
         self.control = CONTROL_RESET
+        self.control_next = None
+        self.control_window = 0
         self.counters = Counters()
         self.fifo = {"bs": deque(), "user": deque()}
         self.bs_expected = 0
@@ -197,6 +200,19 @@ class EmulatorModel:
 
     def write_control(self, value):
         self.control = value & 0x071F
+
+    def write_control_later(self, value, slots):
+        """A CONTROL write that lands while the next `slots` slots are rounded.
+
+        Those slots may take either shift, and every later slot takes the new
+        one. The interpolation field must stay as it is, because a step in
+        the window would otherwise be uncertain too.
+        """
+        value &= 0x071F
+        if (value >> 8) != self.interpolation:
+            raise ModelError("a CONTROL write during traffic must keep the interpolation field")
+        self.control_next = value
+        self.control_window = slots
 
     def clear_counter(self, register):
         setattr(self.counters, COUNTER_REGISTERS[register], 0)
@@ -336,15 +352,24 @@ class EmulatorModel:
             self._step(slot)
         self.images.append(image)
         coefficients = self._coefficients(slot)
-        values = self._results(uplink, slot, coefficients)
-        if uplink:
-            beats = [pack_beat(values[4 * k:4 * k + 4], k) for k in range(BS_BEATS)]
-        else:
-            beats = [pack_beat(values, 0)]
+        beats = self._beats(uplink, self._results(uplink, slot, coefficients, self.shift))
+        alternative = None
+        if self.control_window:
+            alternative = self._beats(
+                uplink, self._results(uplink, slot, coefficients, self.control_next & 0x1F))
+            self.control_window -= 1
+            if self.control_window == 0:
+                self.control = self.control_next
         source = beat.index if beat else -1
         flags = beat.flags if beat else 0
-        self.outputs.append(OutputPeriod(uplink, slot, beats, source, flags))
+        self.outputs.append(OutputPeriod(uplink, slot, beats, source, flags, alternative))
         self.slot += 1
+
+    @staticmethod
+    def _beats(uplink, values):
+        if uplink:
+            return [pack_beat(values[4 * k:4 * k + 4], k) for k in range(BS_BEATS)]
+        return [pack_beat(values, 0)]
 
     # Coefficients
 
@@ -408,8 +433,7 @@ class EmulatorModel:
         image = self.images[slot]
         return (0, 0) if image is None else image[position]
 
-    def _results(self, uplink, slot, coefficients):
-        shift = self.shift
+    def _results(self, uplink, slot, coefficients, shift):
         values = []
         outputs = BS_PORTS if uplink else USERS
         for output in range(outputs):

@@ -45,6 +45,16 @@ OP_CHECK_QUIET = 0x19
 OP_CHECK_SWEEP = 0x1A
 OP_FIGURES = 0x1B
 OP_REPEAT = 0x1C
+OP_RELEASE_AT = 0x1D
+OP_STROBE_AT = 0x1E
+OP_CHECK_OUTPUT_AT = 0x1F
+OP_CHECK_READY_AT = 0x20
+OP_COUNTER_RACE = 0x21
+OP_CORE_RESET_AT = 0x22
+
+REFERENCE_INPUT = 0
+REFERENCE_STROBE = 1
+REFERENCE_OUTPUT = 2
 
 SINK_READY = 0
 SINK_PERIODIC_STALL = 1
@@ -81,6 +91,9 @@ FLAG_STEADY = 0x02
 FLAG_DATA = 0x80
 
 SLOT_CYCLES = 35
+LATENCY_DOWNLINK = 45
+SHORT_RESET_OFFSET = 38
+PARTIAL_PERIOD_CYCLES = 35
 
 
 class Case:
@@ -103,8 +116,9 @@ class Case:
             port = "bs" if period.uplink else "user"
             flags = period.flags | (FLAG_DATA if period.source >= 0 else 0)
             tag = (flags << 24) | (period.source & 0xFFFFFF)
-            for beat in period.beats:
-                self.expected[port].append((period.slot, tag, beat))
+            alternatives = period.alternative or [None] * len(period.beats)
+            for beat, alternative in zip(period.beats, alternatives):
+                self.expected[port].append((period.slot, tag, beat, alternative))
         self.emitted = len(self.model.outputs)
 
     # Stimulus data
@@ -234,6 +248,69 @@ class Case:
     def sink(self, port, mode, parameter=0):
         self.op(OP_SINK, PORTS[port], mode, parameter)
 
+    # Placed events
+
+    @staticmethod
+    def reference(kind, port="bs", index=0):
+        """An event to count cycles from: the transfer of input beat `index` on
+        `port`, the last strobe, or the completion of output period `index` of
+        the segment (counted from 1)."""
+        codes = {"input": REFERENCE_INPUT, "strobe": REFERENCE_STROBE, "output": REFERENCE_OUTPUT}
+        code = codes[kind]
+        assert 0 <= index < 1 << 24
+        return code, PORTS[port], index
+
+    def release_at(self, port, beats, reference, offset):
+        """Releases beats so that the last one is taken exactly `offset` cycles
+        after the reference. The bench fails the run if it is taken on any
+        other cycle."""
+        code, reference_port, index = reference
+        assert 0 < offset < 256
+        for beat in beats:
+            self.inputs[port].append(beat)
+            if port != "snapshot":
+                self.model.take_beat(port, beat, len(self.inputs[port]) - 1)
+        self.op(OP_RELEASE_AT, PORTS[port] | reference_port << 4 | code << 8,
+                len(self.inputs[port]), index << 8 | offset)
+
+    def preload_snapshot(self, taps):
+        """Sends beats 0 to 126 of a snapshot and waits until they are taken."""
+        words = em.snapshot_to_beats(taps)
+        beats = [(word, False) for word in words[:-1]]
+        for word, last in beats:
+            self.model.snapshot_beat(word, last)
+        self.inputs["snapshot"].extend(beats)
+        self.op(OP_RELEASE, PORTS["snapshot"], len(self.inputs["snapshot"]))
+        self.wait_snapshot()
+        return words[-1]
+
+    def finish_snapshot_at(self, word, reference, offset, delivered):
+        """Places beat 127 of a preloaded snapshot, which is then pending
+        before slot `delivered` exactly."""
+        self.model.snapshot_beat(word, True, delivered=delivered, exact=True)
+        self.release_at("snapshot", [(word, True)], reference, offset)
+
+    def strobe_at(self, values, reference, offset):
+        """Strobes on consecutive edges from exactly `offset` cycles after the
+        reference, with tdd_uplink taking the given values in turn."""
+        code, reference_port, index = reference
+        assert 1 <= len(values) <= 2 and 0 < offset < 256
+        bits = sum(int(value) << position for position, value in enumerate(values))
+        self.op(OP_STROBE_AT, len(values) | bits << 2 | reference_port << 4 | code << 8, 0,
+                index << 8 | offset)
+
+    def check_output_at(self, count, reference, offset):
+        """Output period `count` of the segment must complete exactly `offset`
+        cycles after the reference."""
+        code, reference_port, index = reference
+        self.op(OP_CHECK_OUTPUT_AT, reference_port << 4 | code << 8, count, index << 8 | offset)
+
+    def check_ready_at(self, port, level, reference, offset):
+        """The ready of an input port at the edge `offset` cycles after the reference."""
+        code, reference_port, index = reference
+        self.op(OP_CHECK_READY_AT, PORTS[port] | reference_port << 4 | code << 8, int(level),
+                index << 8 | offset)
+
     def mark(self, name):
         self.op(OP_MARK, MARKS[name])
 
@@ -251,18 +328,42 @@ class Case:
         elif register in em.COUNTER_REGISTERS:
             self.model.clear_counter(register)
 
+    def write_in_traffic(self, value, slots=8):
+        """Writes CONTROL while slots run. The next `slots` results may take
+        the old shift or the new one, and the bench accepts either, so long as
+        no result takes the old one after another has taken the new."""
+        self.op(OP_RING_WRITE, em.REGISTER_CONTROL, value)
+        self.model.write_control_later(value, slots)
+
+    def counter_race(self, total, spacing=93):
+        """Drops `total` BS beats back to back while a READ and then a WRITE of
+        BS_DROPPED go out `spacing` ring cycles apart, which must be a whole
+        number of core cycles (93 ring cycles are 2000 at 0.93 ns)."""
+        assert self.quiet() and self.model.counters.bs_dropped == 0
+        self.repeat("bs", em.pack_beat(self.samples(64), 2), total)
+        self.op(OP_COUNTER_RACE, em.REGISTER_BS_DROPPED, total, spacing)
+        self.wait_done()
+        self.write(em.REGISTER_BS_DROPPED, 0)
+
     def quiet(self):
         model = self.model
         port = "user" if model.running_uplink else "bs"
         return model.draining == 0 and not model.fifo[port]
 
-    def read(self, register, alternative=None):
+    def read(self, register, alternative=None, during_drain=False):
         """Reads a register, which must be stable while the access crosses.
 
         During traffic the counters and SLOT_INDEX move, and STATUS must not
         be read within 12 slots before a step that could take a snapshot.
+        The input counters may also be read in the middle of a drain with no
+        beat waiting, because no input is taken then.
         """
-        if not self.quiet():
+        if during_drain:
+            model = self.model
+            assert register in (em.REGISTER_BS_DROPPED, em.REGISTER_USER_DROPPED,
+                                em.REGISTER_PARTIAL_PERIODS)
+            assert model.draining > 40 and not model.fifo["bs"] and not model.fifo["user"]
+        elif not self.quiet():
             assert register not in em.COUNTER_REGISTERS and register != em.REGISTER_SLOT_INDEX, \
                 "counter read during traffic"
             slot = self.model.slot
@@ -316,6 +417,17 @@ class Case:
         self.model.core_reset()
         self.new_segment()
 
+    def core_reset_at(self, reference, offset):
+        """A core reset shorter than one clock period, just before the edge
+        `offset` cycles after the reference."""
+        code, reference_port, index = reference
+        assert 0 < offset < 256
+        self.model.take_all()
+        self.flush()
+        self.op(OP_CORE_RESET_AT, reference_port << 4 | code << 8, 0, index << 8 | offset)
+        self.model.core_reset()
+        self.new_segment()
+
     def new_segment(self):
         self.op(OP_SEGMENT, PORTS["bs"], len(self.inputs["bs"]))
         self.op(OP_SEGMENT, PORTS["user"], len(self.inputs["user"]))
@@ -350,12 +462,19 @@ class Case:
         dump("snapshot.hex", [f"{int(last)}{word:032x}" for word, last in self.inputs["snapshot"]])
         for port in ("bs", "user"):
             dump(f"{port}_out.hex", [f"{slot:08x}{tag:08x}{beat:032x}"
-                                     for slot, tag, beat in self.expected[port]])
+                                     for slot, tag, beat, _ in self.expected[port]])
         dump("schedule.hex", [f"{code:04x}{arg0:04x}{arg1:08x}{arg2:08x}"
                               for code, arg0, arg1, arg2 in self.schedule])
+        alternatives = [(number << 31 | index, alternative)
+                        for number, port in enumerate(("bs", "user"))
+                        for index, (_, _, _, alternative) in enumerate(self.expected[port])
+                        if alternative is not None]
         sizes = [len(self.inputs["bs"]), len(self.inputs["user"]), len(self.inputs["snapshot"]),
                  len(self.expected["bs"]), len(self.expected["user"]), len(self.schedule),
                  self.timeout_us]
+        if alternatives:
+            sizes.append(len(alternatives))
+            dump("alternatives.hex", [f"{key:08x}{beat:032x}" for key, beat in alternatives])
         dump("sizes.hex", [f"{size:08x}" for size in sizes])
 
 
@@ -896,9 +1015,162 @@ def ring():
     return case
 
 
+def completing_beat(case, slot):
+    """File index of the BS beat that completed a slot of the current segment."""
+    for period in reversed(case.model.outputs):
+        if period.slot == slot:
+            return period.source
+    raise em.ModelError(f"slot {slot} was not admitted")
+
+
+def conflicts():
+    case = Case("conflicts", 11, 60)
+    case.start(control(13))
+
+    # A snapshot cut off by a core reset on one of its transfers
+    words = em.snapshot_to_beats(case.snapshot(1024))
+    case.send_snapshot(beats=[(word, False) for word in words[:60]], pace=2)
+    case.op(OP_WAIT_INPUT, PORTS["snapshot"], len(case.inputs["snapshot"]) - 30)
+    case.core_reset(20, RESET_AT_TRANSFER, port="snapshot")
+    case.op(OP_CHECK_SWEEP)
+    case.op(OP_RING_WAIT_CLEAR)
+    case.write(em.REGISTER_CONTROL, control(13))
+
+    # Snapshots that complete one edge and two edges after the admission of a
+    # step slot. The first is taken at step 0, the second misses step 64.
+    first = case.preload_snapshot(case.snapshot(1024, (0, 40)))
+    start = len(case.inputs["bs"])
+    case.pace("bs", 100)
+    case.finish_snapshot_at(first, case.reference("input", "bs", start + 3), 1, delivered=0)
+    second = case.preload_snapshot(case.snapshot(1024, (0, 40)))
+    step_beat = start + 64 * em.BS_BEATS + 3
+    case.finish_snapshot_at(second, case.reference("input", "bs", step_beat), 2, delivered=65)
+    case.wait_done()
+    assert completing_beat(case, 0) == start + 3 and completing_beat(case, 64) == step_beat
+
+    # The interpolation field written between the two steps of an interval
+    case.write(em.REGISTER_CONTROL, control(13, 1))
+    case.pace("bs", 50)
+    case.wait_done()
+    case.write(em.REGISTER_CONTROL, control(13, 0))
+    case.pace("bs", 100)
+
+    # CONTROL written while results are rounded
+    case.wait_outputs(200)
+    case.write_in_traffic(control(12, 0))
+    case.wait_done()
+    case.check_counters()
+
+    # BS_DROPPED cleared in a cycle that counts a dropped beat
+    case.counter_race(2600)
+
+    # ENUMERATE while a READ is outstanding
+    case.access(COMMAND_READ, em.REGISTER_IDENTIFICATION, expect=STATUS_ACCEPTED, mask=0xFF,
+                read_value=em.IDENTIFICATION)
+    case.frame(0x2A, 0xA55A0FF0, FRAME_ENUMERATE, back_to_back=True)
+    case.address = 0x2A
+    case.settle()
+    case.read(em.REGISTER_CONTROL)
+
+    # A core reset shorter than a clock period while the result of slot 40
+    # is in the first reduction register of the slices. It must not come out.
+    start = len(case.inputs["bs"])
+    case.pace("bs", 45)
+    case.core_reset_at(case.reference("input", "bs", start + 40 * em.BS_BEATS + 3),
+                       SHORT_RESET_OFFSET)
+    case.op(OP_CHECK_SWEEP)
+    case.op(OP_RING_WAIT_CLEAR)
+    case.check_counters()
+    case.end()
+    return case
+
+
+def short_reset():
+    """Not in the sign-off list. It fails on the current RTL, see the README."""
+    case = Case("short_reset", 13, 80)
+    case.start(control(13))
+    for offset in range(30, 50):
+        case.send_snapshot(case.snapshot(1024, (0, 20)), exact=True)
+        case.wait_snapshot()
+        start = len(case.inputs["bs"])
+        case.pace("bs", 45)
+        case.core_reset_at(case.reference("input", "bs", start + 40 * em.BS_BEATS + 3), offset)
+        case.op(OP_CHECK_SWEEP)
+        case.op(OP_RING_WAIT_CLEAR)
+        case.write(em.REGISTER_CONTROL, control(13))
+    case.check_counters()
+    case.end()
+    return case
+
+
+def directions():
+    case = Case("directions", 12, 60)
+    case.start(control(13))
+    case.send_snapshot(case.snapshot(1024, (0, 30)), exact=True)
+    case.wait_snapshot()
+    case.pace("bs", 100)
+    case.wait_done()
+
+    # A restart on the last edge of the window that a partial period gets
+    model = case.model
+    case.release("bs", case.bs_period()[:2])
+    case.wait_input("bs")
+    case.op(OP_STROBE, 1)
+    strobe = case.reference("strobe")
+    case.release_at("bs", [em.pack_beat(case.samples(2048), 0)], strobe, PARTIAL_PERIOD_CYCLES + 1)
+    case.check_ready_at("bs", 0, strobe, PARTIAL_PERIOD_CYCLES + 2)
+    model.strobe(True)
+    case.flush()
+    drain = model.slot
+    case.wait_outputs(drain + 20)
+    case.read(em.REGISTER_PARTIAL_PERIODS, during_drain=True)
+
+    # DL on the edge that admits the last drain slot, which the comparison
+    # sees, and UL on the next, which it does not. The DL result of drain
+    # slot n is taken 45 cycles after its admission and the slots are 35
+    # cycles apart, so the edges are counted from the result of slot n - 2.
+    reference = case.reference("output", index=drain + em.DRAIN_SLOTS - 2)
+    offset = 2 * SLOT_CYCLES - LATENCY_DOWNLINK
+    model.advance(drain + em.DRAIN_SLOTS - 2)
+    case.strobe_at([False, True], reference, offset)
+    case.check_ready_at("bs", 1, reference, offset + 3)
+    case.check_ready_at("bs", 0, reference, offset + 4)
+    model.strobe(False)
+    model.finish_drain()
+    model.strobe(True)
+    case.flush()
+    case.check_output_at(drain + em.DRAIN_SLOTS - 1, reference, SLOT_CYCLES)
+    case.check_output_at(drain + em.DRAIN_SLOTS, reference, 2 * SLOT_CYCLES)
+    case.wait_outputs(model.slot + 10)
+    case.read(em.REGISTER_STATUS)
+
+    # A strobe during the sweep, whose drain runs after it
+    case.core_reset(20)
+    case.wait_cycles(10)
+    case.op(OP_STROBE, 1)
+    model.strobe(True)
+    case.flush()
+    case.op(OP_RING_WAIT_CLEAR)
+    case.read(em.REGISTER_STATUS)
+    case.op(OP_CHECK_READY, PORTS["bs"], 0)
+    case.finish_drain()
+
+    # UL slots read the UL half of the page that the sweep cleared until the
+    # first set is swapped in, and then take a CONTROL write in traffic
+    case.send_snapshot(case.snapshot(1024, (0, 30)), exact=True)
+    case.wait_snapshot()
+    case.pace("user", 80)
+    case.wait_outputs(300)
+    case.write_in_traffic(control(12))
+    case.wait_done()
+    case.check_counters()
+    case.end()
+    return case
+
+
 CASES = {builder.__name__: builder for builder in
          (workload, switch, sequence, backpressure, resets, gating, snapshots, crossbar,
-          counters, ring)}
+          counters, ring, conflicts, directions, short_reset)}
 
 
 def main():

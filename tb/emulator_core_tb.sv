@@ -11,6 +11,7 @@ module emulator_core_tb;
   localparam int MAX_BEATS = 8192;
   localparam int MAX_OUTPUTS = 16384;
   localparam int MAX_OPERATIONS = 1024;
+  localparam int MAX_ALTERNATIVES = 1024;
 
   // Ports as numbered in the case files
   localparam int IN_BS = 0;
@@ -49,6 +50,17 @@ module emulator_core_tb;
   localparam int OP_CHECK_SWEEP = 'h1A;
   localparam int OP_FIGURES = 'h1B;
   localparam int OP_REPEAT = 'h1C;
+  localparam int OP_RELEASE_AT = 'h1D;
+  localparam int OP_STROBE_AT = 'h1E;
+  localparam int OP_CHECK_OUTPUT_AT = 'h1F;
+  localparam int OP_CHECK_READY_AT = 'h20;
+  localparam int OP_COUNTER_RACE = 'h21;
+  localparam int OP_CORE_RESET_AT = 'h22;
+
+  // Events that a placed operation counts its cycles from
+  localparam int REFERENCE_INPUT = 0;
+  localparam int REFERENCE_STROBE = 1;
+  localparam int REFERENCE_OUTPUT = 2;
 
   // Output sink modes
   localparam int SINK_READY = 0;
@@ -175,6 +187,9 @@ module emulator_core_tb;
   logic [191:0] expected_bs [0:MAX_OUTPUTS-1];
   logic [191:0] expected_user [0:MAX_OUTPUTS-1];
   logic [95:0] schedule [0:MAX_OPERATIONS-1];
+  logic [159:0] alternatives [0:MAX_ALTERNATIVES-1];
+  bit alternative_valid [2][MAX_OUTPUTS];
+  logic [127:0] alternative_beat [2][MAX_OUTPUTS];
   int input_total [3] = '{0, 0, 0};
   int output_total [2] = '{0, 0};
   int operation_total = 0;
@@ -195,6 +210,20 @@ module emulator_core_tb;
   int lag_max [3] = '{0, 0, 0};
   int output_pointer [2] = '{0, 0};
   int outputs_done = 0;
+  int output_done_cycle [MAX_OUTPUTS + 1];
+  bit alternative_taken [2] = '{1'b0, 1'b0};
+  bit period_alternative [2] = '{1'b0, 1'b0};
+  int transfer_count [3] = '{0, 0, 0};
+  int transfer_last [3] = '{0, 0, 0};
+  int strobe_cycle = -1;
+  bit release_armed [3] = '{1'b0, 1'b0, 1'b0};
+  int release_count [3] = '{0, 0, 0};
+  int release_kind [3] = '{0, 0, 0};
+  int release_port [3] = '{0, 0, 0};
+  int release_index [3] = '{0, 0, 0};
+  int release_offset [3] = '{0, 0, 0};
+  int release_beat [3] = '{-1, -1, -1};
+  int release_target [3] = '{-1, -1, -1};
   int period_first_cycle [2] = '{0, 0};
   int previous_first_cycle [2] = '{0, 0};
   int previous_last_cycle [2] = '{0, 0};
@@ -246,6 +275,10 @@ module emulator_core_tb;
   bit read_maybe_dropped = 1'b0;
   bit read_forbidden = 1'b0;
   int last_accept_ring_cycle = -1000;
+  real ring_byte_time [0:RING_BUFFER-1];
+  bit read_capture = 1'b0;
+  bit captured_valid = 1'b0;
+  logic [15:0] captured_value = '0;
 
   // Reporting
 
@@ -313,22 +346,55 @@ module emulator_core_tb;
     int latency;
     bit first;
     bit last;
+    logic [127:0] expected;
     if (output_pointer[port] >= output_total[port]) begin
       fail($sformatf("%s: unexpected beat %h", port_name(port), data));
       return;
     end
     entry = port == OUT_BS ? expected_bs[output_pointer[port]] : expected_user[output_pointer[port]];
     tag = entry[159:128];
-    if (data !== entry[127:0]) begin
-      fail($sformatf("%s beat %0d (slot %0d): got %h, expected %h", port_name(port),
-                     output_pointer[port], entry[191:160], data, entry[127:0]));
-    end
-    output_pointer[port]++;
     first = port == OUT_USER || entry[97:96] == 2'd0;
     last = port == OUT_USER || entry[97:96] == 2'd3;
+    expected = entry[127:0];
+
+    // A beat with an alternative may take either value. Every beat of a period
+    // takes the same one, and after the first period that takes the
+    // alternative, every later one must take it too.
+    if (alternative_valid[port][output_pointer[port]]) begin
+      if (first) period_alternative[port] = alternative_taken[port] || data !== expected;
+      if (period_alternative[port]) expected = alternative_beat[port][output_pointer[port]];
+      if (first && period_alternative[port] && !alternative_taken[port] && data === expected) begin
+        alternative_taken[port] = 1'b1;
+        $display("%s: the alternative holds from beat %0d (slot %0d)", port_name(port),
+                 output_pointer[port], entry[191:160]);
+      end
+    end else if (first) begin
+      alternative_taken[port] = 1'b0;
+      period_alternative[port] = 1'b0;
+    end
+
+    if (data !== expected) begin
+      if (alternative_valid[port][output_pointer[port]] && data === entry[127:0]) begin
+        fail($sformatf("%s beat %0d (slot %0d): got %h, but an earlier beat took the alternative %h",
+                       port_name(port), output_pointer[port], entry[191:160], data, expected));
+      end else if (alternative_valid[port][output_pointer[port]]
+                   && data === alternative_beat[port][output_pointer[port]]) begin
+        fail($sformatf("%s beat %0d (slot %0d): got the alternative %h after its period began with %h",
+                       port_name(port), output_pointer[port], entry[191:160], data, expected));
+      end else if (alternative_valid[port][output_pointer[port]]) begin
+        fail($sformatf("%s beat %0d (slot %0d): got %h, expected %h or %h", port_name(port),
+                       output_pointer[port], entry[191:160], data, entry[127:0],
+                       alternative_beat[port][output_pointer[port]]));
+      end else begin
+        fail($sformatf("%s beat %0d (slot %0d): got %h, expected %h", port_name(port),
+                       output_pointer[port], entry[191:160], data, entry[127:0]));
+      end
+    end
+    output_pointer[port]++;
     if (first) period_first_cycle[port] = cycle;
     if (!last) return;
     outputs_done++;
+    if (outputs_done <= MAX_OUTPUTS) output_done_cycle[outputs_done] = cycle;
     if (tag[TAG_DATA] && tag[TAG_MEASURE]) begin
       source = int'(tag[23:0]);
       latency = cycle - sent_cycle[port == OUT_USER ? IN_BS : IN_USER][source];
@@ -383,6 +449,16 @@ module emulator_core_tb;
     for (int port = 0; port < 3; port++) begin
       if (input_valid(port) && input_ready(port)) begin
         if (!core_rst_n) fail($sformatf("input %0d transferred while core_rst_n is low", port));
+        transfer_count[port]++;
+        transfer_last[port] = cycle;
+        if (release_target[port] >= 0 && sent[port] == release_beat[port]
+            && repeat_left[port] == 0) begin
+          if (cycle != release_target[port]) begin
+            fail($sformatf("input %0d: placed beat %0d taken on cycle %0d, not %0d", port,
+                           release_beat[port], cycle, release_target[port]));
+          end
+          release_target[port] = -1;
+        end
         sent_cycle[port][sent[port]] = cycle;
         if (repeat_left[port] > 0) begin
           repeat_left[port]--;
@@ -403,7 +479,34 @@ module emulator_core_tb;
 
   // Sources and sinks, driven on the falling edge
 
+  function automatic int reference_cycle(input int kind, input int port, input int index);
+    case (kind)
+      REFERENCE_INPUT: return sent[port] > index ? sent_cycle[port][index] : -1;
+      REFERENCE_STROBE: return strobe_cycle;
+      default: return outputs_done >= index && index > 0 ? output_done_cycle[index] : -1;
+    endcase
+  endfunction
+
   always @(negedge core_clk) begin
+    // A placed release is made here, before the valids below, so that its beat
+    // is offered from this edge on whatever order the processes run in.
+    for (int port = 0; port < 3; port++) begin
+      int reference;
+      if (release_armed[port]) begin
+        reference = reference_cycle(release_kind[port], release_port[port], release_index[port]);
+        if (reference >= 0 && cycle >= reference + release_offset[port] - 1) begin
+          if (cycle > reference + release_offset[port] - 1) begin
+            fail($sformatf("input %0d: placed release missed cycle %0d", port,
+                           reference + release_offset[port]));
+          end
+          released[port] = release_count[port];
+          release_beat[port] = release_count[port] - 1;
+          release_target[port] = reference + release_offset[port];
+          release_armed[port] = 1'b0;
+        end
+      end
+    end
+
     for (int port = 0; port < 3; port++) begin
       if (pace_left[port] > 0 && cycle >= pace_next[port]) begin
         released[port] += pace_beats[port];
@@ -468,8 +571,8 @@ module emulator_core_tb;
 
   // The pin falls after a falling edge and rises before the next rising edge,
   // so only the synchronizer's asynchronous reset sees it.
-  task automatic core_reset_glitch();
-    @(negedge core_clk);
+  task automatic core_reset_glitch(input bit placed = 1'b0);
+    if (!placed) @(negedge core_clk);
     #(period_ns / 8.0);
     core_rst_n = 1'b0;
     core_in_reset = 1'b1;
@@ -534,6 +637,7 @@ module emulator_core_tb;
       ring_previous_valid = entry[8];
       ring_previous_index = ring_head;
       ring_byte_cycle[ring_head % RING_BUFFER] = ring_cycle;
+      ring_byte_time[ring_head % RING_BUFFER] = $realtime;
       ring_core_reset_allowed[ring_head % RING_BUFFER] = core_in_reset
           || cycle - core_release_cycle <= CORE_RESET_CLEAR_CYCLES;
       ring_core_reset_required[ring_head % RING_BUFFER] =
@@ -616,7 +720,10 @@ module emulator_core_tb;
         if (response[1] !== read_register) begin
           fail($sformatf("ring: READ_VALID for register %h, %h was read", response[1], read_register));
         end
-        if ({response[2], response[3]} !== read_value
+        if (read_capture) begin
+          captured_value = {response[2], response[3]};
+          captured_valid = 1'b1;
+        end else if ({response[2], response[3]} !== read_value
             && !(read_alternative_valid && {response[2], response[3]} === read_alternative)) begin
           fail($sformatf("ring: register %h read as %h, expected %h", read_register,
                          {response[2], response[3]}, read_value));
@@ -851,6 +958,83 @@ module emulator_core_tb;
     #1;
   endtask
 
+  // A counter cleared in the cycle of a count. A stream of dropped beats
+  // counts once per cycle. A READ of the counter and a WRITE that clears it
+  // go out a whole number of core cycles apart, so the two accesses reach
+  // the core the same number of cycles after their frames, and the counter
+  // left at the end must then make up the stream with the READ and that
+  // distance. A write that lost the count of its own cycle comes one short.
+  task automatic counter_race(input logic [7:0] register, input int total, input int spacing);
+    logic [7:0] bytes [5];
+    logic [7:0] first;
+    int count_start;
+    int first_cycle;
+    int last_cycle;
+    int read_number;
+    int write_number;
+    int final_number;
+    int distance;
+    real apart;
+    logic [15:0] counted;
+    logic [15:0] remaining;
+
+    count_start = transfer_count[IN_BS];
+    wait (transfer_count[IN_BS] > count_start);
+    first_cycle = transfer_last[IN_BS];
+    wait (transfer_count[IN_BS] >= count_start + 100);
+
+    read_capture = 1'b1;
+    captured_valid = 1'b0;
+    first = chip_byte(COMMAND_READ);
+    bytes = '{first, register, 8'h00, 8'h00, 8'h00};
+    read_number = frame_enqueue(bytes, FRAME_ANSWER, STATUS_ACCEPTED, 8'hF0, 16'h0000, 1'b0);
+    while (ring_tail < frame_start[read_number % FRAME_BUFFER] + spacing) begin
+      ring_transmit[ring_tail % RING_BUFFER] = 9'h000;
+      ring_tail++;
+    end
+    first = chip_byte(COMMAND_WRITE);
+    bytes = '{first, register, 8'h00, 8'h00, 8'h00};
+    write_number = frame_enqueue(bytes, FRAME_ANSWER, STATUS_ACCEPTED | STATUS_READ_VALID, 8'hF0,
+                                 16'h0000, 1'b1);
+    frame_wait(write_number);
+    counted = captured_value;
+    if (!captured_valid) fail("counter race: the WRITE frame did not return the READ's data");
+
+    apart = ring_byte_time[frame_start[write_number % FRAME_BUFFER] % RING_BUFFER]
+          - ring_byte_time[frame_start[read_number % FRAME_BUFFER] % RING_BUFFER];
+    distance = $rtoi(apart / period_ns + 0.5);
+    if (apart - real'(distance) * period_ns > 0.001 || real'(distance) * period_ns - apart > 0.001) begin
+      fail($sformatf("counter race: frames %0.3f ns apart, not a whole number of core cycles", apart));
+    end
+
+    wait (transfer_count[IN_BS] >= count_start + total);
+    last_cycle = transfer_last[IN_BS];
+    if (last_cycle - first_cycle + 1 != total) begin
+      fail($sformatf("counter race: %0d beats over %0d cycles, the stream had gaps", total,
+                     last_cycle - first_cycle + 1));
+    end
+    repeat (20) @(negedge core_clk);
+
+    captured_valid = 1'b0;
+    first = chip_byte(COMMAND_READ);
+    bytes = '{first, register, 8'h00, 8'h00, 8'h00};
+    final_number = frame_enqueue(bytes, FRAME_ANSWER, STATUS_ACCEPTED, 8'hF0, 16'h0000, 1'b0);
+    frame_wait(final_number);
+    ring_settle();
+    remaining = captured_value;
+    read_capture = 1'b0;
+    if (!captured_valid) fail("counter race: the last READ returned no data");
+
+    $display("counter race: %0d counts, read %0d, cleared %0d cycles later, %0d left", total,
+             counted, distance, remaining);
+    if (counted == 0 || remaining == 0) begin
+      fail("counter race: the READ or the WRITE fell outside the stream");
+    end else if (int'(counted) + distance + int'(remaining) != total) begin
+      fail($sformatf("counter race: read %0d + %0d cycles + %0d left is not the %0d counts",
+                     counted, distance, remaining, total));
+    end
+  endtask
+
   // Ring traffic in the background, so that idle windows keep the ring running
 
   initial begin
@@ -910,6 +1094,8 @@ module emulator_core_tb;
     logic [7:0] bytes [5];
     int number;
     int flags;
+    int port;
+    int reference;
     code = int'(operation[95:80]);
     arg0 = int'(operation[79:64]);
     arg1 = operation[63:32];
@@ -931,6 +1117,7 @@ module emulator_core_tb;
         @(negedge core_clk);
         tdd_uplink = arg0[0];
         tdd_strobe = 1'b1;
+        strobe_cycle = cycle + 1;
         @(negedge core_clk);
         tdd_strobe = 1'b0;
       end
@@ -971,6 +1158,7 @@ module emulator_core_tb;
         ring_frame(bytes, flags & 3, arg2[15:8], arg2[7:0], arg2[31:16],
                    (flags & FRAME_BACK_TO_BACK) != 0, (flags & FRAME_NO_WAIT) == 0, status,
                    (flags >> FRAME_LENGTH_SHIFT) == 0 ? 5 : flags >> FRAME_LENGTH_SHIFT);
+        if ((flags & 3) == FRAME_ENUMERATE) chip_address = int'(arg0[5:0]);
         if ((flags & FRAME_NO_WAIT) == 0) ring_release();
       end
       OP_RING_SETTLE: begin
@@ -1029,11 +1217,70 @@ module emulator_core_tb;
       OP_CHECK_SWEEP: check_sweep();
       OP_FIGURES: print_figures();
       OP_REPEAT: repeat_left[arg0] = int'(arg1) - 1;
+      OP_RELEASE_AT: begin
+        port = arg0 & 'hF;
+        release_count[port] = int'(arg1);
+        release_kind[port] = (arg0 >> 8) & 'hF;
+        release_port[port] = (arg0 >> 4) & 'hF;
+        release_index[port] = int'(arg2[31:8]);
+        release_offset[port] = int'(arg2[7:0]);
+        release_armed[port] = 1'b1;
+        wait (!release_armed[port]);
+      end
+      OP_STROBE_AT: begin
+        do begin
+          @(negedge core_clk);
+          reference = reference_cycle((arg0 >> 8) & 'hF, (arg0 >> 4) & 'hF, int'(arg2[31:8]));
+        end while (reference < 0 || cycle < reference + int'(arg2[7:0]) - 1);
+        if (cycle != reference + int'(arg2[7:0]) - 1) fail("strobe placed too late");
+        for (int pulse = 0; pulse < (arg0 & 'h3); pulse++) begin
+          tdd_uplink = arg0[2 + pulse];
+          tdd_strobe = 1'b1;
+          strobe_cycle = cycle + 1;
+          @(negedge core_clk);
+        end
+        tdd_strobe = 1'b0;
+      end
+      OP_CHECK_OUTPUT_AT: begin
+        while (outputs_done < int'(arg1)) @(negedge core_clk);
+        reference = reference_cycle((arg0 >> 8) & 'hF, (arg0 >> 4) & 'hF, int'(arg2[31:8]));
+        if (reference < 0 || output_done_cycle[arg1] != reference + int'(arg2[7:0])) begin
+          fail($sformatf("output %0d done on cycle %0d, %0d cycles after its reference, not %0d",
+                         arg1, output_done_cycle[arg1], output_done_cycle[arg1] - reference,
+                         arg2[7:0]));
+        end
+      end
+      OP_CHECK_READY_AT: begin
+        do begin
+          @(negedge core_clk);
+          reference = reference_cycle((arg0 >> 8) & 'hF, (arg0 >> 4) & 'hF, int'(arg2[31:8]));
+        end while (reference < 0 || cycle < reference + int'(arg2[7:0]) - 1);
+        if (cycle != reference + int'(arg2[7:0]) - 1) fail("ready check placed too late");
+        else if (input_ready(arg0 & 'hF) != arg1[0]) begin
+          fail($sformatf("input %0d ready is %b on cycle %0d", arg0 & 'hF, input_ready(arg0 & 'hF),
+                         cycle + 1));
+        end
+      end
+      OP_CORE_RESET_AT: begin
+        do begin
+          @(negedge core_clk);
+          reference = reference_cycle((arg0 >> 8) & 'hF, (arg0 >> 4) & 'hF, int'(arg2[31:8]));
+        end while (reference < 0 || cycle < reference + int'(arg2[7:0]) - 1);
+        if (cycle != reference + int'(arg2[7:0]) - 1) fail("core reset placed too late");
+        core_reset_glitch(1'b1);
+      end
+      OP_COUNTER_RACE: begin
+        ring_acquire();
+        counter_race(arg0[7:0], int'(arg1), int'(arg2));
+        ring_release();
+      end
       default: fail($sformatf("unknown operation %h", code));
     endcase
   endtask
 
   function automatic bit load_case();
+    int port;
+    int entry;
     if (!$value$plusargs("test=%s", test_name)) return 1'b0;
     case_directory = {"tests/cases/", test_name, "/"};
     for (int index = 0; index < 8; index++) sizes[index] = 32'h0;
@@ -1045,6 +1292,17 @@ module emulator_core_tb;
     $readmemh({case_directory, "bs_out.hex"}, expected_bs);
     $readmemh({case_directory, "user_out.hex"}, expected_user);
     $readmemh({case_directory, "schedule.hex"}, schedule);
+    if (sizes[7] > MAX_ALTERNATIVES) return 1'b0;
+    if (sizes[7] != 0) begin
+      $readmemh({case_directory, "alternatives.hex"}, alternatives);
+      for (int index = 0; index < int'(sizes[7]); index++) begin
+        port = int'(alternatives[index][159]);
+        entry = int'(alternatives[index][158:128]);
+        if (entry >= MAX_OUTPUTS) return 1'b0;
+        alternative_valid[port][entry] = 1'b1;
+        alternative_beat[port][entry] = alternatives[index][127:0];
+      end
+    end
     input_total = '{int'(sizes[0]), int'(sizes[1]), int'(sizes[2])};
     output_total = '{int'(sizes[3]), int'(sizes[4])};
     operation_total = int'(sizes[5]);
@@ -1066,6 +1324,13 @@ module emulator_core_tb;
       ring_core_reset_required[index] = 1'b0;
     end
     output_held = '{128'h0, 128'h0};
+    for (int port = 0; port < 2; port++) begin
+      for (int index = 0; index < MAX_OUTPUTS; index++) begin
+        alternative_valid[port][index] = 1'b0;
+        alternative_beat[port][index] = '0;
+      end
+    end
+    for (int index = 0; index <= MAX_OUTPUTS; index++) output_done_cycle[index] = 0;
 
     if (!load_case()) begin
       $display("no case: give +test=NAME with tests/cases/NAME/ present");
