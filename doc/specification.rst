@@ -290,7 +290,13 @@ among its loads. Every unit therefore sees the reset assert and release in
 the same cycle, one cycle after the synchronizer, and no synchronous reset
 path crosses the die from the synchronizer. The slice resets are registered
 from ``clock_control_reset_n`` beside each slice and once more inside it, so
-a slice leaves reset two cycles after the top's units. Synthesis removes the
+a slice leaves reset two cycles after the top's units. The rounding units
+take their reset registers from ``clock_control_reset_n`` as well, so they
+enter and leave reset one cycle after the other units and one before the
+slices. A result that a slice loads on its last edge before the reset is
+then cleared in the rounding units, and a result that already passed them
+is cleared in the ports, so nothing in flight at a core reset leaves the
+core after it. Synthesis removes the
 registers of ``u_rounding1`` and ``u_rounding2`` because their reset only
 clears valid flags that nothing reads.
 

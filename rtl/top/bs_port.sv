@@ -59,9 +59,13 @@ module bs_port
   logic       complete;
   logic       window_expired;
   logic       discard;
-  logic       accepting_next;
-  logic       admissible_next;
   logic       ready_next;
+
+  logic [1:0][1:0] outcome_index;
+  logic [1:0][1:0] outcome_next;
+  logic [1:0]      outcome_complete;
+  logic [1:0]      outcome_discard;
+  logic [1:0]      outcome_ready;
 
   assign unused_in_bits = ^in_data[BEAT_WIDTH-1:INDEX_BIT+2];
 
@@ -73,23 +77,37 @@ module bs_port
   assign complete = transfer & in_sequence & (expected_index == LAST_BEAT);
   assign window_expired = window_last & in_ready;
 
+  // Outcomes without and with a beat offered
+  // The in_valid pin arrives late, so both outcomes of the cycle are worked
+  // out first and in_valid only selects one of them. The ready register then
+  // sees the pin through a single multiplexer.
+  assign outcome_index[0] = expected_index;
+  assign outcome_complete[0] = 1'b0;
+
   always_comb begin
-    expected_next = expected_index;
-    if (transfer & in_sequence) begin
-      expected_next = expected_index + 2'd1;
-    end else if (transfer & restart) begin
-      expected_next = 2'd1;
-    end
-    discard = window_expired & (expected_next != 2'd0);
-    if (discard) begin
-      expected_next = 2'd0;
+    outcome_index[1] = expected_index;
+    if (in_ready & in_sequence) begin
+      outcome_index[1] = expected_index + 2'd1;
+    end else if (in_ready & restart) begin
+      outcome_index[1] = 2'd1;
     end
   end
 
+  assign outcome_complete[1] = in_ready & in_sequence & (expected_index == LAST_BEAT);
+
+  for (genvar offered = 0; offered < 2; offered++) begin : gen_outcome
+    assign outcome_discard[offered] = window_expired & (outcome_index[offered] != 2'd0);
+    assign outcome_next[offered] = outcome_discard[offered] ? 2'd0 : outcome_index[offered];
+    assign outcome_ready[offered] =
+        (input_open | (closing_window & !window_expired & (outcome_next[offered] != 2'd0))) &
+        ((outcome_next[offered] != LAST_BEAT) |
+         (admit_allowed & !outcome_complete[offered] & !period_admitted));
+  end
+
   // Ready for the next edge
-  assign accepting_next = input_open | (closing_window & !window_expired & (expected_next != 2'd0));
-  assign admissible_next = admit_allowed & !complete & !period_admitted;
-  assign ready_next = accepting_next & ((expected_next != LAST_BEAT) | admissible_next);
+  assign expected_next = in_valid ? outcome_next[1] : outcome_next[0];
+  assign discard = in_valid ? outcome_discard[1] : outcome_discard[0];
+  assign ready_next = in_valid ? outcome_ready[1] : outcome_ready[0];
 
   always_ff @(posedge core_clk) begin
     if (reset) begin

@@ -69,8 +69,8 @@ module emulator_core
   // the synchronizer in one cycle. The registers share one D and are kept
   // apart in synthesis, so every unit sees the reset in the same cycle, one
   // after the synchronizer. The slice resets are registered from the
-  // clock_control copy and again inside the slice, so the slices still
-  // release two cycles after the top's units, as they did before.
+  // clock_control copy and again inside the slice, so the slices release two
+  // cycles after the top's units.
   logic              sweep_reset_n;
   logic              bs_port_reset_n;
   logic              user_port_reset_n;
@@ -139,10 +139,16 @@ module emulator_core
     ring_core_reset_n <= core_reset_n;
   end
 
+  // The rounding units take their reset one stage later, from the
+  // clock_control copy, so they are still in reset on the first edge after
+  // the slices' last working edge. A slice can load one more result on that
+  // edge, and a short reset would otherwise let it reach the ports after
+  // they have left reset. The ports still clear what the rounding units held
+  // before, because they are in reset one cycle earlier.
   for (genvar k = 0; k < SLICES; k++) begin : gen_rounding_reset
     (* keep *)
     always_ff @(posedge core_clk) begin
-      rounding_reset_n[k] <= core_reset_n;
+      rounding_reset_n[k] <= clock_control_reset_n;
     end
   end
 

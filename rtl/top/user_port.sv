@@ -44,16 +44,26 @@ module user_port
   localparam int SAMPLES = SAMPLE_BUS_WIDTH / COMPLEX_WIDTH;
 
   logic unused_in_bits;
+  (* keep *) logic first_beat;
+  (* keep *) logic ready_base;
   logic transfer;
   logic complete;
   logic ready_next;
 
   assign unused_in_bits = ^in_data[BEAT_WIDTH-1:INDEX_BIT];
 
+  // Ready for the next edge
+  // The in_valid pin arrives late, so it is combined last, after the terms
+  // that come from registers. Keep holds the two terms as nets, because
+  // synthesis otherwise folds in_valid into complete and puts it at the start
+  // of the ready cone.
+  assign first_beat = in_ready & (in_data[INDEX_BIT +: 2] == 2'd0);
+  assign ready_base = input_open & admit_allowed & !period_admitted;
+  assign ready_next = ready_base & !(in_valid & first_beat);
+
   // Beat sequencing
   assign transfer = in_valid & in_ready;
   assign complete = transfer & (in_data[INDEX_BIT +: 2] == 2'd0);
-  assign ready_next = input_open & admit_allowed & !complete & !period_admitted;
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
