@@ -97,12 +97,16 @@ set max_displacement {120 120}
 # The port registers of the BS and user sides stand at the die edge, in the
 # lower half of the columns beside slices 0 and 3, next to their pins and
 # the south band. The result buffers behind them are left to global
-# placement, which puts them along the rounding in the south band.
+# placement, which puts them along the rounding in the south band. The
+# register that takes tdd_uplink on tdd_strobe stands in the pin channel of
+# the middle bank pair, below the tdd pins: placed with the direction
+# control in the south band, its 510 ps input budget missed by 39 ps.
 # Synthesis names the user port register after the wire in the scheduler,
 # hence *.user_beat_*.
 set region_guides {
   {bs_port 1.08 1.08 15.876 151.2 {bs_* *.bs_beat_*} {bs_*}}
   {user_port 449.766 1.08 464.508 151.2 {user_* *.user_beat_*} {user_*}}
+  {direction_request 228.0 272.0 238.0 283.0 {requested_uplink*} {}}
 }
 
 # Layout picture, flops coloured by unit

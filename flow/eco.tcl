@@ -12,8 +12,7 @@ source $kit/setRC.tcl
 set_flow_dont_use
 set block [ord::get_db_block]
 
-proc routed_timing {report spef} {
-  extract_routed $::env(KIT) $spef
+proc routed_timing {report} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   set out [open $report w]
@@ -56,7 +55,8 @@ proc inst_places {block} {
 }
 
 # Before
-lassign [routed_timing $reports/5_3_eco_before.rpt $results/5_3_eco_before.spef] setup hold
+extract_routed_apart $kit $results/5_2_detail_route.odb $results/5_3_eco_before.spef
+lassign [routed_timing $reports/5_3_eco_before.rpt] setup hold
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts "eco: before, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slew_misses slew and $cap_misses capacitance misses"
@@ -106,6 +106,7 @@ foreach inst [$block getInsts] {
   }
 }
 set ripped 0
+set touched_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -123,6 +124,9 @@ foreach net [$block getNets] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $names]} {
     set touched 1
   }
+  if {$touched} {
+    incr touched_nets
+  }
   if {$touched && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr ripped
@@ -130,18 +134,25 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $changed] instances new, resized or moved, $ripped nets ripped up"
 
+# A second routing costs minutes however small the change, so it runs only
+# when the repair touched a net.
 global_route -end_incremental {*}[expr {$allow_congestion ? "-allow_congestion" : ""}] -congestion_report_file $reports/5_3_eco_congestion.rpt
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+if {[dict size $changed] > 0 || $touched_nets > 0} {
+  detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+} else {
+  puts "eco: nothing to route"
+}
 
 # Fill
 filler_placement $fill_masters
 global_connect
 check_placement
 
-# After
-lassign [routed_timing $reports/5_3_eco.rpt $results/5_3_eco.spef] setup hold
+write_db $results/5_3_eco.odb
+
+# After, once the database is written
+extract_routed $kit $results/5_3_eco.spef
+lassign [routed_timing $reports/5_3_eco.rpt] setup hold
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts "eco: after, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slew_misses slew and $cap_misses capacitance misses"
-
-write_db $results/5_3_eco.odb

@@ -42,8 +42,17 @@ proc set_flow_dont_use {} {
 # Routed parasitics for timing
 #
 # extract_parasitics annotates nothing without a process corner, and timing
-# then runs on pin loads alone. The SPEF is read back into each corner, as
-# one read serves only the first.
+# then runs on pin loads alone. It also drops the router's patches from the
+# wires in memory (57,493 RECT patches were missing from the slice's DEF), so
+# a session that goes on to write a database extracts in a child process on
+# a written copy. The SPEF is read into each corner, as one read serves only
+# the first.
+proc read_routed_parasitics {spef} {
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc extract_routed {kit spef} {
   if {![info exists ::extraction_corner]} {
     define_process_corner -ext_model_index 0 X
@@ -51,9 +60,22 @@ proc extract_routed {kit spef} {
   }
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $spef
-  foreach corner $::flow_corners {
-    read_spef -corner $corner $spef
+  read_routed_parasitics $spef
+}
+
+proc extract_routed_apart {kit odb spef} {
+  set script [file rootname $spef]_extract.tcl
+  set file [open $script w]
+  puts $file "read_db $odb"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $kit/rcx_patterns.rules"
+  puts $file "write_spef $spef"
+  close $file
+  exec openroad -threads $::env(THREADS) -no_init -no_splash -exit $script > [file rootname $spef]_extract.log 2>@1
+  if {![file exists $spef]} {
+    error "extract_routed_apart: no SPEF from $odb, see [file rootname $spef]_extract.log"
   }
+  read_routed_parasitics $spef
 }
 
 # Hold repair with the kit's hold buffers
