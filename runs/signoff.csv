@@ -24,15 +24,15 @@ slice,bench_latency_cycles,48
 slice,bench_load_end_ns,6408
 slice,bench_load_start_ns,2242
 slice,bench_sample_interval_cycles,35
-slice,cell_area_um2,4334.93
+slice,cell_area_um2,4334.49
 slice,core_area_um2,19771.2
 slice,die_area_um2,19987
 slice,excepted_endpoints,0
 slice,exceptions,1
-slice,hold_slack_ns,0.009729
+slice,hold_slack_ns,0.011227
 slice,period_ns,0.93
-slice,power_mw,64.8361
-slice,setup_slack_ns,0.009494
+slice,power_mw,64.8477
+slice,setup_slack_ns,0.017189
 slice,synth_cells,30544
 slice,timed_endpoints,13216
-slice,wire_length_um,186306
+slice,wire_length_um,187054
