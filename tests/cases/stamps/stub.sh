@@ -24,8 +24,7 @@ case $tool in
       place.tcl) write "$results/3_place.odb"; write "$results/reports/3_place_boxes.txt" ;;
       cts.tcl) write "$results/4_cts.odb"; write "$results/scan_chains.txt" ;;
       global_route.tcl) write "$results/5_1_global_route.odb" ;;
-      detail_route.tcl) write "$results/5_2_detail_route.odb"; write "$results/5_route.odb" ;;
-      eco.tcl) write "$results/5_3_eco.odb" ;;
+      detail_route.tcl) write "$results/5_2_detail_route.odb"; write "$results/5_3_eco.odb" ;;
       final.tcl) write "$results/6_final.odb"; write "$results/6_final.def"; write "$results/6_final.v" ;;
       abstract.tcl)
         write "$results/views/emulator_slice_${CORNER:?stub: CORNER is not set}.lib"
