@@ -98,15 +98,17 @@ set max_displacement {120 120}
 # lower half of the columns beside slices 0 and 3, next to their pins and
 # the south band. The result buffers behind them are left to global
 # placement, which puts them along the rounding in the south band. The
-# register that takes tdd_uplink on tdd_strobe stands in the pin channel of
-# the middle bank pair, below the tdd pins: placed with the direction
-# control in the south band, its 510 ps input budget missed by 39 ps.
+# register that takes tdd_uplink on tdd_strobe stands just east of the
+# middle bank pair, 10 to 20 um from the tdd pins: placed with the
+# direction control in the south band, its 510 ps input budget missed by
+# 39 ps. A fence in the pair's pin channel pushed the banks' own logic out
+# and overflowed global routing by 1,182 beside the pair.
 # Synthesis names the user port register after the wire in the scheduler,
 # hence *.user_beat_*.
 set region_guides {
   {bs_port 1.08 1.08 15.876 151.2 {bs_* *.bs_beat_*} {bs_*}}
   {user_port 449.766 1.08 464.508 151.2 {user_* *.user_beat_*} {user_*}}
-  {direction_request 228.0 272.0 238.0 283.0 {requested_uplink*} {}}
+  {direction_request 251.6 272.0 261.6 283.0 {requested_uplink*} {}}
 }
 
 # Layout picture, flops coloured by unit
