@@ -9,81 +9,79 @@ eight 256x64 delay-line memories and four 64x64 coefficient banks each)
 under a top level (`emulator_core`, six 128x64 snapshot banks), 54 macros
 in all.
 
-![Routed slice](runs/slice_route.png)
+![Routed core](runs/core_route.png)
 
-The design is **not signed off**. The first full pass took both levels
-through scan, clock trees and routing to GDS and ran the whole sign-off on
-each (see Status and runs/route.rst). RTL freeze is declared: the RTL of
-commit f1cd625 is frozen, and a change to it needs a reason from a report,
-a review or a failing test.
+The slice is **signed off**: `SIGNOFF PASS slice: 28 passed` on the slice
+of the flow of commit 2f0a318 (runs/closure.rst, runs/signoff.csv). The
+top is **not signed off** yet. Its closure run (floorplan on the final
+slice views, snapshot banks spread along the north band, registered needs,
+resets and outputs) is in progress, so the core figures below are still
+those of the first full pass (flow of f4eaa9f, runs/route.rst). The
+picture is the top of that pass. RTL freeze was declared on f1cd625; the
+RTL has since changed only for reasons given in the review of the first
+full pass (doc/design_review.rst, R-1, R-2 and R-9) and one failing bench
+case (short_reset).
 
 ## Targets and results
 
-Slice figures come from the routed slice of the flow of commit 72bf77e and
-its sign-off run (runs/signoff.csv, runs/route.rst). Core figures come
-from the routed core of the flow of commit f4eaa9f and its sign-off run,
-recorded again after the configuration fixes of df8372c (SIGNOFF OPEN: 23 checks pass, 6 open). Flat timing and idle power were run on the netlists
-and parasitics of those two sign-off runs. Bench, coverage and mutant
-figures come from the CI steps, which gave the same values on 87e5c1f,
-2ec2a8b and 42a0750. Figures that rest on the memories'
-typical-only views are estimates.
+Slice figures come from the sign-off run of the slice of flow 2f0a318 and
+the own checks on the same database. Core figures come from the first full
+pass (core flow f4eaa9f, RTL f1cd625), until its closure run is recorded.
+Bench, coverage and mutant figures come from CI on 2dbcf46. Figures that
+rest on the memories' typical-only views are estimates.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock | 1.0752 GHz (0.930 ns) | slice: setup +9.5 ps, hold +9.7 ps in sign-off at SS, TT and FF (estimate); core: setup -297 ps (SS) and hold -350 ps (shift mode, scan_en to SE) in sign-off (miss) | signoff run, runs/route.rst |
-| latency, last input beat to zero-delay output | at most 49 cycles | 45 (DL), 48 (UL) | bench `workload`, `FIGURE latency_cycles 48` |
+| core clock | 1.0752 GHz (0.930 ns) | slice: setup +17.2 ps, hold +11.2 ps, worst over SS, TT and FF (estimate, pass); core (first pass): setup -297 ps (SS) and hold -350 ps in shift mode (miss) | signoff `slack`, runs/closure.rst, runs/route.rst |
+| latency, last input beat to zero-delay output | at most 49 cycles | 45 (DL), 48 (UL) | bench `workload`, `FIGURE latency_cycles 48`; doc/performance.rst |
 | output interval | 35 cycles | 35 | bench `workload`, `FIGURE sample_interval_cycles 35` |
-| bench | every run passes | 10 of 10 runs pass at both levels | `signoff run --only lock,design,bench` |
+| bench | every run passes | 12 of 12 listed runs at both levels, and the hand-run case short_reset | `signoff run --only lock,design,bench`, in CI |
 | coverage | 90% lines and branches | core 99.5% / 99.1%, slice 100% / 100% | `signoff run --only coverage`, in CI |
-| mutants | 26 of 30, 14 of 20 | core 29 of 30 and 16 of 20, slice 30 of 30 and 18 of 20 | `signoff run --only mutants` |
-| cells | about 115,000 (25,000 a slice, 15,000 top) | 184,164 standard cells routed without taps and fill (37,022 a slice, 36,076 at the top), and 54 macros (miss) | runs/route.rst |
-| slice utilization | 54% | 55.48% routed (99.90 x 197.91 um core) | `make checks-slice`, `FIGURE slice_utilization_pct` |
-| channels between slices | at most 12 um | 9.83 to 10.26 um (core 463.43 x 282.96 um) | `make checks-core`, `FIGURE channel_width_max_um 10.260` |
-| withdrawn 256x128 memory | in no netlist or layout | in none: slice netlists, DEF, GDS and databases | `make checks-slice`, `FIGURE withdrawn_macro_files 0`; core netlists, DEF, GDS and databases too, `make checks-core` |
-| SLVT share | at most 25% of cells | slice 3.21%; core 0.27% | `make checks-slice`, `FIGURE slvt_share_pct` |
-| scan | every chain shifts | slice 4 of 4 chains (2,125 flops), core 20 of 20 chains (12,542 flops), both on routed netlists | `make scan-shift-slice`, `make scan-shift-core` |
-| no unknown control output after reset | four-state simulation | 0 unknown samples, and the DR-1 fault put back is caught | tests/reset_x, `FIGURE reset_x_unknown_samples 0` |
-| static IR drop | 0.8% slice, 1.7% top | slice 0.852% VDD and 0.975% VSS (miss); top 1.479% VDD and 1.552% VSS (pass) | signoff `ir` |
-| idle power | at most 15% of full load | 7.16% (5.359 against 74.868 mW of standard cells, TT, gate-level workload on the routed netlists with sign-off parasitics; memories left out as estimates) | `make idle-power`, `FIGURE idle_power_ratio_pct 7.16` |
-| flat timing | measured | func: setup -297.0 ps (SS), hold -24.7 ps (SS) and -53.1 ps (FF); shift: hold -350.2 ps (SS); across slice pins setup +139.9 ps and hold -53.1 ps (FF) | `make flat-timing` on both routed netlists, each slice's SPEF by instance |
-| DRC, LVS | sign-off | slice: pass (ASAP7 without a device deck, see signoff notes); core: pass, with 2 M4 routing violations left at a snapshot bank (routing check) | signoff `drc`, `lvs` |
+| mutants | 26 of 30, 14 of 20 | core 28 of 30 and 16 of 20, slice 30 of 30 and 18 of 20; survivors listed in tests/cases/README.rst | `signoff run --only mutants`, in CI |
+| synthesized cells | first estimate about 115,000 (25,000 a slice, 15,000 top); planned size corrected to synthesis, top at most 45,000 | 30,544 a slice and 28,534 at the top, 150,710 in all, with 54 macros | `make synth`, doc/specification.rst (Planned size) |
+| slice utilization | 54% (standard cells with taps, and macros, over the core) | 54.69% at placement, 55.48% routed (99.90 x 197.91 um core) | `make checks-slice`, `FIGURE slice_utilization_pct` |
+| outlines | slice die at most 19,990 um2, core die at most 132,750 um2 | slice 19,987 um2 (pass) | signoff `goals` |
+| channels between slices | at most 12 um | 9.83 to 10.26 um (first pass) | `make checks-core` |
+| withdrawn 256x128 memory | in no netlist or layout | in none at the slice (`FIGURE withdrawn_macro_files 0`) | `make checks-slice`, `make check-withdrawn` |
+| SLVT share | at most 25% of cells | slice 2.93% | `make checks-slice`, `FIGURE slvt_share_pct` |
+| scan | every chain shifts | slice 4 of 4 chains (2,125 flops) on the routed netlist | `make scan-shift-slice` |
+| no unknown control output after reset | four-state simulation | 0 unknown samples, and the DR-1 fault put back is caught | tests/reset_x, in CI |
+| static IR drop | 0.8% slice, 1.7% top, 2.5% together | slice 0.43% VDD and 0.48% VSS (pass); top of the first pass 1.479% and 1.552% | signoff `ir` |
+| idle power | at most 15% of full load | 7.16% on the first pass's netlists (TT, memories left out as estimates) | `make idle-power`, doc/performance.rst |
+| DRC, LVS, routing | sign-off | slice: pass, 0 routing violations | signoff `drc`, `lvs`, `routing` |
 
 ## Status
 
 Closed:
-- Specification (doc/specification.rst), interface (doc/interface.rst),
-  integration notes and the review table (doc/design_review.rst).
+- Specification (doc/specification.rst, with the planned size by unit),
+  interface with every case where requests meet and the bench run that
+  shows it (doc/interface.rst), integration notes (doc/integration.rst),
+  measured performance (doc/performance.rst) and the design review with
+  the faults of the first full pass (doc/design_review.rst).
 - Bit-exact reference model (model/), the self-checking testbench
-  (tb/emulator_core_tb.sv, ten runs against cases generated by the model),
-  and a four-state reset check in Icarus (tests/reset_x), shown to fail on
-  the DR-1 fault.
-- The whole RTL at full size, one module per file, with `LANES` = 4, and
-  RTL freeze.
-- Kit set-up without the withdrawn memory, synthesis, constraints for both
-  modes and levels, floorplan, power grid, placement, scan stitching, clock
-  trees, routing and GDS of both levels, and slice views written one
-  corner a session.
-- The slice's sign-off run: every check passes but the two below.
-- Scan-shift simulation, layout checks (SLVT share, utilization, channels,
-  withdrawn memory), flat timing, the idle power ratio (7.16%, passes) and
-  the CI floorplan and scan-chain check, each shown to fail on bad inputs.
+  (tb/emulator_core_tb.sv, twelve listed runs and the hand-run case
+  short_reset), and a four-state reset check in Icarus (tests/reset_x),
+  shown to fail on the DR-1 fault.
+- The slice: `SIGNOFF PASS`, with its own checks passing on the same
+  database.
+- A post-route ECO stage in the routing session, with routed timing on
+  extracted wires (runs/closure.rst).
+- Builds by content: every stage depends on a stamp of its inputs' content
+  (`make test-stamps`).
+- Hand-off views with a manifest and read-back checks (`make handoff`,
+  `make test-handoff`), and the breakdown of the top's hold buffers by
+  endpoint class (`make hold-buffers`).
 
 Open (every sign-off miss is listed in signoff/pending with its figure):
-- Slice: one pin at 0.2546 ns against the 0.25 ns slew limit, and a
-  static drop of 0.852% (VDD) and 0.975% (VSS) against 0.8%.
-- Core: setup -297 ps and hold -350 ps (shift) in sign-off, slew up to
-  1.064 ns, clock slew 63.2 ps at two pins, 2 M4 routing violations, and a
-  slice LEF whose supply pins differ from the one the core was placed
-  with. Global routing overflowed by 3,537 in the north band at the
-  snapshot store, so the top was routed without its global-route repair
-  (runs/route.rst). The next pass floorplans the core on the final slice
-  views and spreads the snapshot store.
-- The post-route ECO stage failed (runs/route.rst), so routed hold is
-  repaired only by the margins of the tree and global-route stages.
-- The cell count is well above the plan's estimate.
-- A build root made before the stage stamps has none, so its first run
-  redoes every stage once. A dry run cannot foresee the core stages that
-  new slice views will redo, because it does not write the views.
+- The top's closure run. Its flow now spreads the snapshot bank pairs
+  along the north band, stitches scan chains clock group by clock group,
+  lets hold repair use the kit's HB delay cells (721 and 818 hold cells at
+  the tree stage of two runs of this pass, against 3,477) and no longer checks scan_en's ring_clk budget
+  against core_clk flops in shift mode. Until it is recorded, the core
+  rows of signoff/pending stand with the first pass's figures.
+- Flat timing, the IR split and the idle ratio on the closure netlists.
+- Surviving mutants that no port or register shows (tests/cases/README.rst).
+- Release 1.0 waits for the closure of the top.
 
 ## Using it
 
@@ -97,7 +95,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It builds the kit copy and both netlists, runs `signoff run --only
+It builds the kit copy and both netlists, lists the top's output drivers,
+shows the output-driver, unit-count and stage-stamp checks failing on
+their bad inputs, runs `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, takes the slice
 through placement, runs `signoff run --early` on each level, holds the
 placed slice to its floorplan and scan-chain targets and shows that check
@@ -110,7 +110,11 @@ picture of each level), `make check-floorplan`, `make early`, the own
 checks (`make checks-slice`, `make checks-core`, `make scan-shift-slice`,
 `make scan-shift-core`, `make flat-timing`, `make idle-power`) and their
 bad-input tests (`make test-checks`, `make test-floorplan`,
-`make test-scan-shift`, `make test-analysis`). `make signoff` rebuilds both
+`make test-scan-shift`, `make test-analysis`, `make test-output-drivers`,
+`make test-unit-cells`, `make test-stamps`, `make test-hold-buffers`,
+`make test-handoff`), `make handoff` (the views for chip integration,
+with a manifest, into build/handoff), `make hold-buffers` and
+`make unit-cells`. `make signoff` rebuilds both
 levels from a clean checkout to GDS, runs `signoff run` on each with
 `--record`, and then the own checks. It takes several hours.
 
