@@ -93,12 +93,25 @@ are typical ones, so their figures above are estimates and are shown only
 for scale. The cell models of the simulation have no delay, so the dumps
 hold no glitches and glitch power is not counted in either window.
 
-Later runs
-----------
+Closure pass
+------------
 
-The RTL figures are measured again by the bench on every RTL change. The
-gate-level latency and the idle ratio rest on the layout of the first full
-pass, whose RTL predates commits c0df67d and 9ba67a3. The next layout pass,
-which floorplans the core again and adds the post-route ECO stage, will be
-signed off and measured with ``make idle-power`` on its own netlists, and
-its figures will replace the gate-level row and the idle table here.
+The closure pass routed both levels again on the RTL of f9ad56a, which
+registers the needs of the clock gates at their units (the enable change
+of R-1 in doc/design_review.rst). ``make idle-power`` on the netlists and
+TT parasitics of its sign-off runs (slice of flow 2f0a318, top of the same
+flow with the global-route settings of runs/closure.rst) gave:
+
+====== ============== ======== ========= ======= ========== =============
+window time (ns)      internal switching leakage cells (mW) memories (mW)
+====== ============== ======== ========= ======= ========== =============
+load   2242 to 6408   40.055   34.609    0.1176  74.781     201.418
+idle   31779 to 34941 4.052    1.212     0.1500  5.414      6.961
+====== ============== ======== ========= ======= ========== =============
+
+Idle standard-cell power is 7.24% of full load
+(``FIGURE idle_power_ratio_pct 7.24``), against the limit of 15%. The
+same workload passes on these netlists in sign-off's gate-level run, whose
+bench fails any period that is not exactly 45 cycles in DL or 48 in UL.
+The top of this pass is not signed off, so these figures will be measured
+again on the top that is.

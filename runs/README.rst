@@ -23,9 +23,13 @@ tree a28465f               core     tree  -56.2    n/a        -193  n/a      n/a
 route d6e6e0a              slice    route +9.5     0.0        +9.7  0        0    4,335     route.rst
 tree f4eaa9f               core     tree  -64.2    n/a        +7.8  n/a      n/a  n/a       route.rst
 route f4eaa9f              core     route -297     -17,650    -350  3,537    2    4,488     route.rst
+route 2f0a318              slice    route +17.2    0.0        +11.2 0        0    4,334     closure.rst
+route 2f0a318 (variant)    core     route -9.4     -32.2      -10.2 1,182    0    n/a       closure.rst
 ========================== ======== ===== ======== ========== ===== ======== ==== ========= ==========================
 
 Pictures of the placed levels from the commit 2ec2a8b run are
-``slice_place.png`` and ``core_place.png``, and of the routed levels'
-signal metals from the d6e6e0a and f4eaa9f runs ``slice_route.png`` and
-``core_route.png``.
+``slice_place.png`` and ``core_place.png``. The routed levels' pictures,
+``slice_route.png`` and ``core_route.png``, are of the closure runs of
+flow 2f0a318 (the core with the three global-route settings of its record
+changed). Timing of the closure rows is sign-off's; the overflow is that of
+global routing before detailed routing.

@@ -72,3 +72,110 @@ database for the first), no file with the withdrawn memory, and
 timing rest on the memories' typical-only views and are estimates.
 
 Picture: ``slice_route.png``.
+
+Top
+---
+
+**Hold buffers.** The tree stage of the first pass put 3,477 BUFx2 hold
+buffers into the top. ``make hold-buffers`` on that database split them
+by endpoint: scan SI 1,453 (544 of 798 chains hopped between clock gates
+and regional roots at every flop), input ports 1,293, snapshot bank pins
+592 (the bank's view asks 50 ps of hold at every input), register to
+register 139. Each class missed at FF alone and at SS alone, so none came
+from loading both corners. Chains are now stitched clock group by clock
+group, and hold repair may use the kit's HB4xp67 (about 34 ps at FF, where
+a BUFx2 gives 12.8). The tree stage then left 721 (RTL c0df67d), 818
+(f9ad56a with the fence in the bank channel) and 828 (f9ad56a) hold
+cells, nearly all HB4xp67. At SS an HB4xp67 costs about 150 ps, so on the
+snapshot inputs, whose registers are clocked 67 ps ahead of the mean
+arrival at SS, two of them cost 43 ps of setup at the tree stage.
+
+**RTL.** Placement of each netlist was read before the tree. On c0df67d
+the worst 132 endpoints were synchronous resets fed from the one
+synchronizer flop across the die (-106 ps); on 9ba67a3, with a reset
+register at each unit, the slice enables were late by 118 ps because
+synthesis had merged their need logic into a gate in the north band; on
+4da196a, with one coefficient need register, the worst was user_in_valid
+to in_ready (-62.7 ps) and tdd_strobe to requested_uplink (-39.1 ps,
+210 um of wire from the top edge to the south band). f9ad56a takes
+in_valid two gates from ready, and the flow fences requested_uplink by
+the tdd pins. Placement then read -1.7 ps (fence in the bank channel) and
++5.5 ps (fence east of the pair).
+
+**North band.** With the bank pairs apart (centres 125, 232.8 and
+340.6 um), the tree of c0df67d routed globally with no overflow after 11
+extra iterations. With the tdd fence inside the middle pair's pin channel,
+global routing overflowed by 1,182 after two rounds of 30 iterations, 562
+markers at x 240 to 260 um beside the pair, where the banks' logic had
+been pushed out of the channel. With the fence moved east of the pair, it
+ended with none after 9 extra iterations, and its repair ran::
+
+    worst slack max -46.6 / min -5.9  before the repair
+    worst slack max -47.7 / min  9.8  after it (estimate on global routes)
+
+The run with the fence in the channel was routed anyway, with overflow
+allowed and no global-route repair (three settings changed from flow
+2f0a318: allow_congestion 1, congestion_iterations 5, global_route_repair
+0), so that a routed top of this pass reaches sign-off. Its detailed
+routing ended with 0 violations, and the ECO read it on the router's
+extraction::
+
+    eco: before, setup -115.8 ps, hold -18.3 ps, 170 slew and 0 capacitance misses
+    eco: 399 instances new, resized or moved, 488 nets ripped up
+    eco: after, setup -29.7 ps, hold -6.4 ps, 25 slew and 0 capacitance misses
+
+Its routing ended with 0 violations after the ECO as well. Sign-off of
+this top (the record in runs/signoff.csv) said::
+
+    SIGNOFF FAIL core (not signed off): 25 passed; failed: routing;
+    open: slack, clocks, electrical
+
+The routing check failed on one item only, the pending row of the first
+pass's two violations (``nothing fails under the pending row
+core:routing: remove the row``); the row was then removed. DRC, LVS,
+levels and the outline goal (core die 132,748 um2) pass. Against the
+first pass:
+
+================================== ================================ ===============================
+check                              first pass (flow f4eaa9f)        this run
+================================== ================================ ===============================
+setup, func SS                     -297 ps, 357 endpoints           -9.4 ps, 4 endpoints
+                                                                    (bs_in_data[97] to
+                                                                    bs_partial_periods[0])
+hold, func FF                      -18.9 ps, 89 endpoints           -10.2 ps, 8 endpoints
+                                                                    (bs_in_data[68] to
+                                                                    bs_beat_data[68])
+hold, shift                        -350 ps at every SE pin          -10.2 ps at FF, the same 8
+                                                                    endpoints; SS +6.2 ps
+output setup                       -213 ps (snapshot_ready)         met
+slew                               201 pins, up to 1.064 ns         25 pins at SS, up to 0.939 ns
+                                                                    (wire11624/A)
+clock slew at TT                   63.2 ps at 2 pins                81.1 ps at 63 of 4,071 pins
+port register skew                 met                              84.7 ps at SS against 46.5
+                                                                    (35 of 562, user port)
+routing                            2 violations                     0
+macros (slice LEF)                 other supply pins                pass
+static drop                        1.479% / 1.552%                  1.29% / 1.09%
+================================== ================================ ===============================
+
+Shift mode now reads only what func reads at the same pins. The slews
+and clock misses sit along the user and BS columns and the north band,
+where this run's global routes detoured round the overflow. The run with
+the fence moved (no overflow, with the global-route repair) was in its
+ECO when these records were written.
+
+Own checks on this top: SLVT share 0.62%, channels 9.83 to 10.26 um, no
+file with the withdrawn memory (``make checks-core``), and 20 of 20 scan
+chains (12,557 flops) shifting through the routed netlists of top and
+slices (``make scan-shift-core``). The static drop of slice and top
+together is 0.43% + 1.29% = 1.72% on VDD and 0.48% + 1.09% = 1.57% on VSS,
+against 2.5%, each level within its share.
+
+Flat timing (``make flat-timing`` on both sign-off netlists, each slice's
+SPEF by instance) reads setup -82.5 ps at SS (215 endpoints, BS and
+snapshot inputs) and hold -14.0 ps at SS and -54.9 ps at FF (253
+endpoints), the worst across the pins of u_slice1 on the coefficient data
+into u_coefficient_write. Its port budgets count from the mean arrival
+over every register of the flat design, slices included, which is later
+than the top's own mean, so its input setup figures are harsher than
+sign-off's. The hold across slice pins is not explained yet.

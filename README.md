@@ -13,42 +13,50 @@ in all.
 
 The slice is **signed off**: `SIGNOFF PASS slice: 28 passed` on the slice
 of the flow of commit 2f0a318 (runs/closure.rst, runs/signoff.csv). The
-top is **not signed off** yet. Its closure run (floorplan on the final
-slice views, snapshot banks spread along the north band, registered needs,
-resets and outputs) is in progress, so the core figures below are still
-those of the first full pass (flow of f4eaa9f, runs/route.rst). The
-picture is the top of that pass. RTL freeze was declared on f1cd625; the
-RTL has since changed only for reasons given in the review of the first
-full pass (doc/design_review.rst, R-1, R-2 and R-9) and one failing bench
-case (short_reset).
+top is **not signed off**. Its closure run (flow 2f0a318, RTL f9ad56a,
+with three global-route settings changed, see runs/closure.rst) reads
+`SIGNOFF FAIL core: 25 passed; failed: routing; open: slack, clocks,
+electrical`. Routing failed only on a pending row left from the first
+pass (the layout has 0 routing violations), and the row is gone. The open
+checks miss by -9.4 ps of setup and -10.2 ps of hold at the BS port
+registers, and on clock slew, port-register skew and 25 slew pins;
+everything else passes, DRC and LVS included.
+RTL freeze was declared on f1cd625; the RTL has since changed only for
+reasons given in the review of the first full pass (doc/design_review.rst,
+R-1, R-2 and R-9) and one failing bench case (short_reset).
 
 ## Targets and results
 
 Slice figures come from the sign-off run of the slice of flow 2f0a318 and
-the own checks on the same database. Core figures come from the first full
-pass (core flow f4eaa9f, RTL f1cd625), until its closure run is recorded.
-Bench, coverage and mutant figures come from CI on 2dbcf46. Figures that
-rest on the memories' typical-only views are estimates.
+the own checks on the same database. Core figures come from the sign-off
+run of the top of the same flow with the settings of its record, and the
+own checks on it. Bench, coverage and mutant figures come from CI on
+2dbcf46. Figures that rest on the memories' typical-only views are
+estimates.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock | 1.0752 GHz (0.930 ns) | slice: setup +17.2 ps, hold +11.2 ps, worst over SS, TT and FF (estimate, pass); core (first pass): setup -297 ps (SS) and hold -350 ps in shift mode (miss) | signoff `slack`, runs/closure.rst, runs/route.rst |
-| latency, last input beat to zero-delay output | at most 49 cycles | 45 (DL), 48 (UL) | bench `workload`, `FIGURE latency_cycles 48`; doc/performance.rst |
+| core clock | 1.0752 GHz (0.930 ns) | slice: setup +17.2 ps, hold +11.2 ps, worst over SS, TT and FF (estimate, pass); core: setup -9.4 ps at SS (4 endpoints), hold -10.2 ps at FF (8 endpoints), in func and shift (miss) | signoff `slack`, runs/closure.rst |
+| latency, last input beat to zero-delay output | at most 49 cycles | 45 (DL), 48 (UL), on the RTL and on the routed netlists | bench `workload`, `FIGURE latency_cycles 48`; doc/performance.rst |
 | output interval | 35 cycles | 35 | bench `workload`, `FIGURE sample_interval_cycles 35` |
 | bench | every run passes | 12 of 12 listed runs at both levels, and the hand-run case short_reset | `signoff run --only lock,design,bench`, in CI |
+| gate-level simulation | sign-off | slice and core pass | signoff `gatesim` |
 | coverage | 90% lines and branches | core 99.5% / 99.1%, slice 100% / 100% | `signoff run --only coverage`, in CI |
 | mutants | 26 of 30, 14 of 20 | core 28 of 30 and 16 of 20, slice 30 of 30 and 18 of 20; survivors listed in tests/cases/README.rst | `signoff run --only mutants`, in CI |
 | synthesized cells | first estimate about 115,000 (25,000 a slice, 15,000 top); planned size corrected to synthesis, top at most 45,000 | 30,544 a slice and 28,534 at the top, 150,710 in all, with 54 macros | `make synth`, doc/specification.rst (Planned size) |
 | slice utilization | 54% (standard cells with taps, and macros, over the core) | 54.69% at placement, 55.48% routed (99.90 x 197.91 um core) | `make checks-slice`, `FIGURE slice_utilization_pct` |
-| outlines | slice die at most 19,990 um2, core die at most 132,750 um2 | slice 19,987 um2 (pass) | signoff `goals` |
-| channels between slices | at most 12 um | 9.83 to 10.26 um (first pass) | `make checks-core` |
-| withdrawn 256x128 memory | in no netlist or layout | in none at the slice (`FIGURE withdrawn_macro_files 0`) | `make checks-slice`, `make check-withdrawn` |
-| SLVT share | at most 25% of cells | slice 2.93% | `make checks-slice`, `FIGURE slvt_share_pct` |
-| scan | every chain shifts | slice 4 of 4 chains (2,125 flops) on the routed netlist | `make scan-shift-slice` |
+| outlines | slice die at most 19,990 um2, core die at most 132,750 um2 | slice 19,987 um2, core 132,748 um2 | signoff `goals` |
+| channels between slices | at most 12 um | 9.83 to 10.26 um | `make checks-core`, `FIGURE channel_width_max_um 10.260` |
+| withdrawn 256x128 memory | in no netlist or layout | in none, at either level | `make checks-slice`, `make checks-core`, `FIGURE withdrawn_macro_files 0` |
+| SLVT share | at most 25% of cells | slice 2.93%, core 0.62% | `make checks-slice`, `make checks-core`, `FIGURE slvt_share_pct` |
+| scan | every chain shifts | slice 4 of 4 chains (2,125 flops), core 20 of 20 chains (12,557 flops), on the routed netlists | `make scan-shift-slice`, `make scan-shift-core` |
 | no unknown control output after reset | four-state simulation | 0 unknown samples, and the DR-1 fault put back is caught | tests/reset_x, in CI |
-| static IR drop | 0.8% slice, 1.7% top, 2.5% together | slice 0.43% VDD and 0.48% VSS (pass); top of the first pass 1.479% and 1.552% | signoff `ir` |
-| idle power | at most 15% of full load | 7.16% on the first pass's netlists (TT, memories left out as estimates) | `make idle-power`, doc/performance.rst |
-| DRC, LVS, routing | sign-off | slice: pass, 0 routing violations | signoff `drc`, `lvs`, `routing` |
+| static IR drop | 0.8% slice, 1.7% top, 2.5% together | slice 0.43% VDD and 0.48% VSS, top 1.29% and 1.09%, together 1.72% and 1.57% (pass) | signoff `ir` |
+| idle power | at most 15% of full load | 7.24% (5.414 against 74.781 mW of standard cells, TT, gate-level workload on the routed netlists with sign-off parasitics; memories left out as estimates) | `make idle-power`, `FIGURE idle_power_ratio_pct 7.24` |
+| clock tree | clock slew 60 ps at TT, port registers within 46.5 ps of the mean | slice pass; core 81.1 ps at 63 pins and 84.7 ps of port-register skew (miss) | signoff `clocks` |
+| slew | 0.25 ns | slice pass; core 25 pins over at SS, up to 0.939 ns (miss) | signoff `electrical` |
+| flat timing | measured | func setup -82.5 ps (SS), hold -14.0 ps (SS) and -54.9 ps (FF) across slice 1's coefficient pins | `make flat-timing` on both sign-off netlists, each slice's SPEF by instance |
+| DRC, LVS, routing | sign-off | slice pass; core LVS and routing pass (0 violations), DRC passes | signoff `drc`, `lvs`, `routing` |
 
 ## Status
 
@@ -64,8 +72,13 @@ Closed:
   shown to fail on the DR-1 fault.
 - The slice: `SIGNOFF PASS`, with its own checks passing on the same
   database.
+- At the top: registered needs and outputs (R-1, R-2), per-unit reset
+  registers (R-9), the shift-mode hold on scan_en (R-3), the north band's
+  routing (R-5) and the hold-buffer count (R-6), each with its run in
+  runs/closure.rst; its own checks, the drop of both levels together and
+  the idle ratio pass.
 - A post-route ECO stage in the routing session, with routed timing on
-  extracted wires (runs/closure.rst).
+  extracted wires (R-4, runs/closure.rst).
 - Builds by content: every stage depends on a stamp of its inputs' content
   (`make test-stamps`).
 - Hand-off views with a manifest and read-back checks (`make handoff`,
@@ -73,13 +86,17 @@ Closed:
   endpoint class (`make hold-buffers`).
 
 Open (every sign-off miss is listed in signoff/pending with its figure):
-- The top's closure run. Its flow now spreads the snapshot bank pairs
-  along the north band, stitches scan chains clock group by clock group,
-  lets hold repair use the kit's HB delay cells (721 and 818 hold cells at
-  the tree stage of two runs of this pass, against 3,477) and no longer checks scan_en's ring_clk budget
-  against core_clk flops in shift mode. Until it is recorded, the core
-  rows of signoff/pending stand with the first pass's figures.
-- Flat timing, the IR split and the idle ratio on the closure netlists.
+- The top's timing at the BS and snapshot port registers, clock slew and
+  port-register skew, and 25 slew pins. The port registers hang on the
+  regional roots of the 4 x 3 grid and are clocked up to 85 ps from the
+  mean arrival; they need roots of their own balanced at SS and FF, and
+  then far fewer hold cells.
+- The recorded top was routed with overflow allowed (1,182, from a fence
+  in the middle bank pair's channel) and without its global-route repair.
+  With the fence moved (2dbcf46) global routing ends without overflow, but
+  that run's ECO left setup at -188 ps on the flow's extraction and was
+  not signed off.
+- Flat timing's hold of -54.9 ps across slice 1's coefficient pins at FF.
 - Surviving mutants that no port or register shows (tests/cases/README.rst).
 - Release 1.0 waits for the closure of the top.
 
