@@ -132,7 +132,9 @@ this top (the record in runs/signoff.csv) said::
 
 The routing check failed on one item only, the pending row of the first
 pass's two violations (``nothing fails under the pending row
-core:routing: remove the row``); the row was then removed. DRC, LVS,
+core:routing: remove the row``); the row was then removed, and
+``signoff run --only routing`` on the same layout (not recorded) passed
+7 of 7 items. DRC, LVS,
 levels and the outline goal (core die 132,748 um2) pass. Against the
 first pass:
 
