@@ -181,3 +181,21 @@ into u_coefficient_write. Its port budgets count from the mean arrival
 over every register of the flat design, slices included, which is later
 than the top's own mean, so its input setup figures are harsher than
 sign-off's. The hold across slice pins is not explained yet.
+
+The run with the fence moved (global routing without overflow, with its
+repair) was routed too, but its ECO made setup worse, from -82.3 ps to
+-188.3 ps on the flow's extraction, so it was not signed off. The worst
+path after its ECO::
+
+    direction_reset_n$_DFF_P_/QN          56.1   551.6
+    wire13352/Y (BUFx2_ASAP7_75t_L)       35.9   712.1   52.1 fF
+    wire12040/Y (BUFx16f_ASAP7_75t_SL)   400.3  1112.4
+    ...
+    u_direction_control.window_count[0]/D       1515.0   slack -188.3
+
+wire13352 is a buffer that the ECO's electrical repair added. The nets it
+makes have no parasitics in the session (EST-0027, wire-load models), so
+the repair sized it for a short wire, and the routed net is 52 fF. The
+ECO must estimate the new nets (from their placement or the incremental
+global route) before it repairs on them, and the direction control's reset
+register stood far from its flops. Neither is fixed yet.

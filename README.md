@@ -95,7 +95,8 @@ Open (every sign-off miss is listed in signoff/pending with its figure):
   in the middle bank pair's channel) and without its global-route repair.
   With the fence moved (2dbcf46) global routing ends without overflow, but
   that run's ECO left setup at -188 ps on the flow's extraction and was
-  not signed off.
+  not signed off: its electrical repair sized new buffers on wire-load
+  estimates (runs/closure.rst).
 - Flat timing's hold of -54.9 ps across slice 1's coefficient pins at FF.
 - Surviving mutants that no port or register shows (tests/cases/README.rst).
 - Release 1.0 waits for the closure of the top.
