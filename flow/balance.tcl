@@ -72,7 +72,7 @@ proc balance_means {clock corner insertion} {
   return $means
 }
 
-# Midpoint of a hardened block's insertion delay (ps) from its slow view
+# Midpoint of a hardened block's insertion delay (ps) from its view
 proc view_insertion {lib_file pin} {
   set file [open $lib_file]
   set text [read $file]
@@ -92,9 +92,10 @@ proc view_insertion {lib_file pin} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
-proc balance_clock {clock corner buffer step insertion report} {
+proc balance_clock {clock corner buffer step insertions report} {
   set block [ord::get_db_block]
   set out [open $report w]
+  set insertion [dict get $insertions $corner]
   set means [balance_means $clock $corner $insertion]
 
   # Every group is brought to the latest one, since a branch can only be
@@ -143,7 +144,7 @@ proc balance_clock {clock corner buffer step insertion report} {
     if {$name eq $corner} {
       continue
     }
-    dict for {group mean} [balance_means $clock $name $insertion] {
+    dict for {group mean} [balance_means $clock $name [dict get $insertions $name]] {
       puts $out "at $name: $group [format %.1f $mean] ps"
     }
   }

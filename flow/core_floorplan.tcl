@@ -145,6 +145,8 @@ set clock_region_grid {4 3}
 # sign-off's 60.
 set cts_cluster_size 16
 set cts_cluster_diameter 25
+# Width plus height of a leaf's registers, beyond which the leaf is split
+set clock_leaf_span 30
 set balance_step 25
 set clock_wire_length 60
 

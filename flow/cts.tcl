@@ -220,6 +220,84 @@ foreach entry $detached {
   puts "cts: [[$iterm getInst] getName] clock gets $name, beside [$best getName] ([format %.1f [expr {$best_distance / 1000.0}]] um)"
 }
 
+# Wide leaves
+#
+# Along the port columns at the top, the builder put up to eight leaf
+# buffers at one spot, each driving its registers over 50 to 60 um. Clock
+# slew reached 75 ps at TT there, and the port registers were clocked up to
+# 70 ps after the mean. A leaf wider than clock_leaf_span is split by
+# position, the far half driven by a copy of its buffer on the same parent
+# net, and every buffer goes to the centre of its registers.
+proc sink_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc place_at_centre {inst iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $inst setLocation [expr {int($sum_x / [llength $iterms])}] [expr {int($sum_y / [llength $iterms])}]
+  $inst setPlacementStatus PLACED
+}
+
+proc split_leaf {block buffer limit} {
+  set net [[$buffer findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  lassign [sink_span $sinks] width height
+  if {[llength $sinks] < 4 || $width + $height <= $limit} {
+    place_at_centre $buffer $sinks
+    return 0
+  }
+  set axis [expr {$width > $height ? 1 : 2}]
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  set name clkbuf_split_[incr ::split_count]
+  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm [lrange $sorted $half end] {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  return [expr {1 + [split_leaf $block $buffer $limit] + [split_leaf $block $copy $limit]}]
+}
+
+if {[info exists clock_leaf_span]} {
+  set ::split_count 0
+  set added 0
+  set limit [expr {int($clock_leaf_span * 1000)}]
+  foreach buffer [leaf_buffers] {
+    incr added [split_leaf $block $buffer $limit]
+  }
+  puts "cts: $added leaf buffers added by splitting leaves wider than $clock_leaf_span um"
+}
+
 # Legalization moves the buffers that the tree builder put over a macro to
 # the nearest rows, up to 100 um away at the top. The long clock wires that
 # this leaves are buffered again, since their delay hardly changes between
@@ -232,23 +310,26 @@ detailed_placement -max_displacement $max_displacement
 # the SDC is read again.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-unset_case_analysis [get_ports $scan_enable_port]
+free_scan_enable $scan_enable_port
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Gated branches and slices brought to the free clock's latency
 source flow/balance.tcl
-set insertion {}
-if {[info exists slice_master]} {
-  set slice_view [lsearch -inline -glob $::env(MACRO_LIBS) *_ss.lib]
-  set slice_insertion [view_insertion $slice_view $clock_port]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $slice_master} {
-      dict set insertion [$inst getName] $slice_insertion
+set insertions {}
+foreach corner $::flow_corners {
+  dict set insertions $corner {}
+  if {[info exists slice_master]} {
+    set slice_view [lsearch -inline -glob $::env(MACRO_LIBS) *_$corner.lib]
+    set slice_insertion [view_insertion $slice_view $clock_port]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $slice_master} {
+        dict set insertions $corner [$inst getName] $slice_insertion
+      }
     }
   }
 }
-balance_clock $clock_port ss $cts_buffer $balance_step $insertion $reports/4_cts_balance.rpt
+balance_clock $clock_port ss $cts_buffer $balance_step $insertions $reports/4_cts_balance.rpt
 detailed_placement -max_displacement $max_displacement
 
 # The port budgets were fixed from the mean arrival before balancing, which
@@ -256,7 +337,7 @@ detailed_placement -max_displacement $max_displacement
 # Without this, hold repair put about 220 ps of buffers on inputs that
 # met hold by 147 ps at FF alone.
 read_sdc $::env(SDC)
-unset_case_analysis [get_ports $scan_enable_port]
+free_scan_enable $scan_enable_port
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

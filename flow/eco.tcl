@@ -6,7 +6,7 @@ set kit $::env(KIT)
 read_corner_libraries $kit $::env(MACRO_LIBS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-unset_case_analysis [get_ports $scan_enable_port]
+free_scan_enable $scan_enable_port
 set_propagated_clock [all_clocks]
 source $kit/setRC.tcl
 set_flow_dont_use
@@ -55,6 +55,13 @@ proc inst_places {block} {
 }
 
 # Before
+#
+# The repair's new nets have no parasitics of their own, and without an
+# estimate they fall back to wire-load models (EST-0027): a BUFx2 sized so
+# drove 52 fF once routed, and setup went from -82.3 to -188.3 ps at the
+# top. Every net is estimated from placement first, and the SPEF read over
+# the estimate then holds for every net that the repair leaves alone.
+estimate_parasitics -placement
 extract_routed_apart $kit $results/5_2_detail_route.odb $results/5_3_eco_before.spef
 lassign [routed_timing $reports/5_3_eco_before.rpt] setup hold
 set slew_misses [sta::max_slew_violation_count]
@@ -72,7 +79,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 set_global_routing_layer_adjustment $min_routing_layer $routing_adjustment_bottom
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
 repair_hold $eco_hold_margin
 

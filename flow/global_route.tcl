@@ -12,7 +12,7 @@ read_db $results/4_cts.odb
 read_corner_libraries $kit $::env(MACRO_LIBS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-unset_case_analysis [get_ports $scan_enable_port]
+free_scan_enable $scan_enable_port
 set_propagated_clock [all_clocks]
 source $kit/setRC.tcl
 set_flow_dont_use

@@ -78,6 +78,17 @@ proc extract_routed_apart {kit odb spef} {
   read_routed_parasitics $spef
 }
 
+# Scan enable in the flow
+#
+# The func SDC holds scan_en at 0. The stages free it, so that shift paths
+# get hold repair, and give it the shift SDC's hold budget against the core
+# clock, which the func SDC leaves out (an SE pin missed hold by 8 ps at SS
+# in shift mode).
+proc free_scan_enable {port} {
+  unset_case_analysis [get_ports $port]
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $port]
+}
+
 # Hold repair with the kit's hold buffers
 #
 # The dont-use list bars every *xp* cell, the kit's HB delay cells among
