@@ -5,6 +5,11 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# The slice views leave out the slices' own derates and see an ideal edge at
+# their clock pin, so hold at a slice input reads 12 ps better here than in
+# flat timing (-43.0 against -54.9 ps at FF on u_slice1/coef_data[0]). The
+# slices' clock pins carry that much more hold uncertainty.
+set_clock_uncertainty -hold 20 [get_pins u_slice*/core_clk]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

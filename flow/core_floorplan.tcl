@@ -158,11 +158,14 @@ set eco_hold_margin 5
 # Routing
 # Clock nets stay on M4 and above, whose resistance the tree was built for.
 set min_clock_layer M4
-# Global routing must end without overflow, with its repair, before the top
-# goes on to detailed routing.
+# Global routing must end without overflow before the top goes on to
+# detailed routing. Its repair is left to the post-route ECO, because the
+# incremental re-route inside repair_design stopped the stage with
+# GRT-0183 (heap underflow in the 3D maze router, OpenROAD issue #10273,
+# recovered only by a later release than the installed 26Q2).
 set congestion_iterations 30
 set allow_congestion 0
-set global_route_repair 1
+set global_route_repair 0
 set routing_adjustment 0.25
 set routing_adjustment_bottom 0.40
 set route_end_iteration 40
