@@ -199,3 +199,85 @@ the repair sized it for a short wire, and the routed net is 52 fF. The
 ECO must estimate the new nets (from their placement or the incremental
 global route) before it repairs on them, and the direction control's reset
 register stood far from its flops. Neither is fixed yet.
+
+Second round
+------------
+
+**Slice views without wires.** Flat timing's hold miss across u_slice1
+(-54.9 ps at FF) was taken apart term by term against the top's sign-off
+of the same path, which read +16.4 ps through the slice's FF view. The
+view was at fault. abstract.tcl ran extract_parasitics but never read the
+result, and in that session report_parasitic_annotation listed all 37,937
+drivers as unannotated, so every view described a slice without wires:
+
+============================================ ============= ================
+FF view, u_slice1/coef_data[0] and core_clk  without wires with the SPEF
+============================================ ============= ================
+coef_data[0] hold_rising, fall (ps)          35.68         78.93
+core_clk capacitance (fF)                    2.39          12.07
+core_clk min / max clock tree path (ps)      81.2 / 92.6   112.1 / 140.5
+SS view, min / max clock tree path (ps)      138.8 / 163.0 184.2 / 224.9
+============================================ ============= ================
+
+With the corrected view the top's sign-off reads -43.0 ps on that pin
+(214 hold misses at FF, 206 through slice pins). The other 12 ps are out
+of any view's reach: write_timing_model leaves out the slice's 5% derates
+(9.9 ps here) and sees an ideal edge at core_clk (2 ps). The top's SDC
+therefore gives the slices' clock pins 20 ps of hold uncertainty instead
+of 8; sta on the first-pass top then reads -55.4 ps on the same pin,
+against flat timing's -54.9. The short insertion had also set the top's
+tree: balance.tcl used 150.9 ps for the slices' insertion at SS, for the
+routed 204.5.
+
+abstract.tcl now writes the SPEF, reads it back and stops when a driver
+with a load has no parasitics (unused memory outputs, 128 of them, have
+no wire). On a copy of the slice with the wires of three nets removed,
+the view stage stopped with::
+
+    abstract: 3 loaded drivers without parasitics, first _51337_/Y _51347_/Y ...
+
+**ECO on estimated new nets.** The ECO of the top with the fence moved
+(-82.3 to -188.3 ps) was read again: every failing path went through a
+BUFx2 that the ECO's repair_design had put on a long net (wire13349 at
+50.3 fF, wire13352 at 52.1 fF). In the ECO session the routed SPEF was
+the only parasitics, so the nets that the repair made fell back to
+wire-load models (EST-0027). Estimating every net from placement and then
+reading the SPEF over it leaves the SPEF on every old net (worst slack
+-82.32 ps before and after) and gives new nets an estimate; repair_design
+then cleared 106 of 109 slew misses by its own estimate, without the
+warning. The ECO's electrical repair also keeps a 20% margin now.
+
+**Clock leaves.** On the same top, sign-off's clock misses were the BS and
+user port columns: up to eight leaf buffers stood at one spot, each
+driving 16 registers over 50 to 60 um (clock slew 75.2 ps at TT at
+bs_beat_data[76], and user_beat_data[67] clocked 70 ps after the mean at
+SS). The tree stage now splits any leaf whose registers span more than
+30 um (width plus height) by position, the far half on a copy of the leaf
+buffer fed from the same parent net, and puts each buffer at the centre
+of its registers. On that tree this added 39 buffers.
+
+**Scan enable.** Shift mode missed hold by 7.9 ps at one SE pin, because
+the func SDC holds scan_en by case analysis and gives it no budget, so
+the flow never timed it. The stages now give it the shift SDC's hold
+budget against the core clock when they free it.
+
+**Global-route repair.** On a top with the corrected views the
+global-route stage stopped in its repair::
+
+    [ERROR GRT-0183] Net _02537_: heap underflow during 3D maze routing.
+
+This is an OpenROAD fault (issue #10273; the fix that recovers the edge
+came in a later release than the installed 26Q2), on an ordinary 15-pin
+net. The top's global routing still has to end without overflow, and its
+repair is left to the post-route ECO.
+
+**Slice, flow 48882ff.** The slice was rebuilt by make from the tree on
+(placement unchanged): tree +5.1 / +14.4 ps, global route +4.2 / +13.8 ps
+(estimates), and on the router's extraction::
+
+    eco: before, setup 9.2 ps, hold 11.2 ps, 1 slew and 0 capacitance misses
+    eco: after, setup 8.9 ps, hold 11.2 ps, 0 slew and 0 capacitance misses
+
+with 0 routing violations. Its LEF is byte-identical to the earlier one;
+its views now carry 182.9 / 225.0 ps of clock insertion at SS and
+111.1 / 139.9 ps at FF.

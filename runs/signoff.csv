@@ -24,15 +24,15 @@ slice,bench_latency_cycles,48
 slice,bench_load_end_ns,6408
 slice,bench_load_start_ns,2242
 slice,bench_sample_interval_cycles,35
-slice,cell_area_um2,4334.49
+slice,cell_area_um2,4315.34
 slice,core_area_um2,19771.2
 slice,die_area_um2,19987
 slice,excepted_endpoints,0
 slice,exceptions,1
-slice,hold_slack_ns,0.011227
+slice,hold_slack_ns,0.011156
 slice,period_ns,0.93
-slice,power_mw,64.8477
-slice,setup_slack_ns,0.017189
+slice,power_mw,64.8311
+slice,setup_slack_ns,0.008866
 slice,synth_cells,30544
 slice,timed_endpoints,13216
-slice,wire_length_um,187054
+slice,wire_length_um,186480

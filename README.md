@@ -12,23 +12,25 @@ in all.
 ![Routed core](runs/core_route.png)
 
 The slice is **signed off**: `SIGNOFF PASS slice: 28 passed` on the slice
-of the flow of commit 2f0a318 (runs/closure.rst, runs/signoff.csv). The
-top is **not signed off**. Its closure run (flow 2f0a318, RTL f9ad56a,
-with three global-route settings changed, see runs/closure.rst) reads
-`SIGNOFF FAIL core: 25 passed; failed: routing; open: slack, clocks,
-electrical`. Routing failed only on a pending row left from the first
-pass (the layout has 0 routing violations), and the row is gone. The open
-checks miss by -9.4 ps of setup and -10.2 ps of hold at the BS port
-registers, and on clock slew, port-register skew and 25 slew pins;
-everything else passes, DRC and LVS included.
+of the flow of commit 48882ff, rebuilt by make from the clock tree on
+(runs/closure.rst, runs/signoff.csv). The top is **not signed off**. Its
+last recorded run (flow 2f0a318, RTL f9ad56a, with three global-route
+settings changed) reads `SIGNOFF FAIL core: 25 passed; failed: routing;
+open: slack, clocks, electrical`, with -9.4 ps of setup and -10.2 ps of
+hold at the BS port registers, clock slew, port-register skew and 25 slew
+pins open. That top was placed on slice views without wires (the view
+stage never read its extraction, see runs/closure.rst, Second round), so
+its boundary timing was optimistic; the top is being rebuilt on the
+corrected views with flow 48882ff, and its figures are not in yet.
 RTL freeze was declared on f1cd625; the RTL has since changed only for
 reasons given in the review of the first full pass (doc/design_review.rst,
 R-1, R-2 and R-9) and one failing bench case (short_reset).
 
 ## Targets and results
 
-Slice figures come from the sign-off run of the slice of flow 2f0a318 and
-the own checks on the same database. Core figures come from the sign-off
+Slice timing, drop and power come from the sign-off run of the slice of
+flow 48882ff; the slice's own checks were last run on the slice of flow
+2f0a318, whose placement the rebuild kept. Core figures come from the sign-off
 run of the top of the same flow with the settings of its record, and the
 own checks on it. Bench, coverage and mutant figures come from CI on
 2dbcf46. Figures that rest on the memories' typical-only views are
@@ -36,7 +38,7 @@ estimates.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock | 1.0752 GHz (0.930 ns) | slice: setup +17.2 ps, hold +11.2 ps, worst over SS, TT and FF (estimate, pass); core: setup -9.4 ps at SS (4 endpoints), hold -10.2 ps at FF (8 endpoints), in func and shift (miss) | signoff `slack`, runs/closure.rst |
+| core clock | 1.0752 GHz (0.930 ns) | slice: setup +8.9 ps, hold +11.2 ps, worst over SS, TT and FF (estimate, pass, flow 48882ff); core: setup -9.4 ps at SS (4 endpoints), hold -10.2 ps at FF (8 endpoints), in func and shift (miss) | signoff `slack`, runs/closure.rst |
 | latency, last input beat to zero-delay output | at most 49 cycles | 45 (DL), 48 (UL), on the RTL and on the routed netlists | bench `workload`, `FIGURE latency_cycles 48`; doc/performance.rst |
 | output interval | 35 cycles | 35 | bench `workload`, `FIGURE sample_interval_cycles 35` |
 | bench | every run passes | 12 of 12 listed runs at both levels, and the hand-run case short_reset | `signoff run --only lock,design,bench`, in CI |
