@@ -80,7 +80,9 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 set_global_routing_layer_adjustment $min_routing_layer $routing_adjustment_bottom
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+# Buffer removal merges two nets' routes, and the incremental global route
+# then stopped the top's ECO with GRT-0703 (no segment at a pin position).
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 repair_hold $eco_hold_margin
 
 # Legalize the new and resized cells alone
