@@ -280,4 +280,9 @@ repair is left to the post-route ECO.
 
 with 0 routing violations. Its LEF is byte-identical to the earlier one;
 its views now carry 182.9 / 225.0 ps of clock insertion at SS and
-111.1 / 139.9 ps at FF.
+111.1 / 139.9 ps at FF. Sign-off: ``SIGNOFF PASS slice: 28 passed``
+(setup_slack_ns 0.008866, hold_slack_ns 0.011156, drop 0.433% and 0.479%,
+power 64.83 mW, estimates). Own checks on the same database: SLVT share
+3.14%, utilization 55.38% routed (54.69% at placement, unchanged), no
+file with the withdrawn memory, and 4 of 4 scan chains (2,125 flops)
+shifting.

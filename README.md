@@ -28,9 +28,9 @@ R-1, R-2 and R-9) and one failing bench case (short_reset).
 
 ## Targets and results
 
-Slice timing, drop and power come from the sign-off run of the slice of
-flow 48882ff; the slice's own checks were last run on the slice of flow
-2f0a318, whose placement the rebuild kept. Core figures come from the sign-off
+Slice figures come from the sign-off run of the slice of flow 48882ff and
+the own checks on the same database (its placement is that of flow
+2f0a318, which the rebuild kept). Core figures come from the sign-off
 run of the top of the same flow with the settings of its record, and the
 own checks on it. Bench, coverage and mutant figures come from CI on
 2dbcf46. Figures that rest on the memories' typical-only views are
@@ -46,11 +46,11 @@ estimates.
 | coverage | 90% lines and branches | core 99.5% / 99.1%, slice 100% / 100% | `signoff run --only coverage`, in CI |
 | mutants | 26 of 30, 14 of 20 | core 28 of 30 and 16 of 20, slice 30 of 30 and 18 of 20; survivors listed in tests/cases/README.rst | `signoff run --only mutants`, in CI |
 | synthesized cells | first estimate about 115,000 (25,000 a slice, 15,000 top); planned size corrected to synthesis, top at most 45,000 | 30,544 a slice and 28,534 at the top, 150,710 in all, with 54 macros | `make synth`, doc/specification.rst (Planned size) |
-| slice utilization | 54% (standard cells with taps, and macros, over the core) | 54.69% at placement, 55.48% routed (99.90 x 197.91 um core) | `make checks-slice`, `FIGURE slice_utilization_pct` |
+| slice utilization | 54% (standard cells with taps, and macros, over the core) | 54.69% at placement, 55.38% routed (99.90 x 197.91 um core) | `make checks-slice`, `FIGURE slice_utilization_pct` |
 | outlines | slice die at most 19,990 um2, core die at most 132,750 um2 | slice 19,987 um2, core 132,748 um2 | signoff `goals` |
 | channels between slices | at most 12 um | 9.83 to 10.26 um | `make checks-core`, `FIGURE channel_width_max_um 10.260` |
 | withdrawn 256x128 memory | in no netlist or layout | in none, at either level | `make checks-slice`, `make checks-core`, `FIGURE withdrawn_macro_files 0` |
-| SLVT share | at most 25% of cells | slice 2.93%, core 0.62% | `make checks-slice`, `make checks-core`, `FIGURE slvt_share_pct` |
+| SLVT share | at most 25% of cells | slice 3.14%, core 0.62% | `make checks-slice`, `make checks-core`, `FIGURE slvt_share_pct` |
 | scan | every chain shifts | slice 4 of 4 chains (2,125 flops), core 20 of 20 chains (12,557 flops), on the routed netlists | `make scan-shift-slice`, `make scan-shift-core` |
 | no unknown control output after reset | four-state simulation | 0 unknown samples, and the DR-1 fault put back is caught | tests/reset_x, in CI |
 | static IR drop | 0.8% slice, 1.7% top, 2.5% together | slice 0.43% VDD and 0.48% VSS, top 1.29% and 1.09%, together 1.72% and 1.57% (pass) | signoff `ir` |
