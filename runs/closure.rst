@@ -286,3 +286,24 @@ power 64.83 mW, estimates). Own checks on the same database: SLVT share
 3.14%, utilization 55.38% routed (54.69% at placement, unchanged), no
 file with the withdrawn memory, and 4 of 4 scan chains (2,125 flops)
 shifting.
+
+**Top, flow 48882ff on the rebuilt slice.** Floorplan to global route
+ran by make. The tree stage split 46 leaves, set the balance target at
+516.9 ps (the slices now count their routed insertion, and u_slice3 was
+the latest group), and read setup -43.3 ps and hold -3.7 ps on its
+estimate, with one hold cell where the first pass of this round had 828.
+u_slice0 came out 37 ps late (500.1 to 554.2 ps with one buffer), as the
+balancing adds a buffer whenever the gap is over half a step, even when
+the buffer overshoots by more. Global routing ended with no overflow
+(setup -118.9 ps, hold -1.3 ps on global routes, no repair). Detailed
+routing took 36 min. In the ECO::
+
+    eco: before, setup -233.5 ps, hold 3.2 ps, 233 slew and 0 capacitance misses
+    [INFO RSZ-0038] Inserted 472 buffers in 396 nets.
+       0* | ... |  -79.457 | ... | bs_out_data\[86\]$_DFFE_PP_/D
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+repair_timing stopped at its first move, buffer removal, which merges two
+nets' routes inside the incremental global route. The ECO's setup repair
+now skips buffer removal (flow 7710151), and the routing stage was run
+again from the global route of this top by the stage driver.
