@@ -307,3 +307,16 @@ repair_timing stopped at its first move, buffer removal, which merges two
 nets' routes inside the incremental global route. The ECO's setup repair
 now skips buffer removal (flow 7710151), and the routing stage was run
 again from the global route of this top by the stage driver.
+
+With buffer removal left out, the ECO's repair ran through on its own
+estimate (setup -79.5 to +0.3 ps, with 27 cells resized and one buffer;
+hold +3.2 to +5.2 ps with four HB cells), and legalization moved 603
+cells, one by 98.9 um. Its detailed routing of the 744 ripped nets then
+stood at 16,206, 2,086, 1,584, 1,254, 1,054 and 1,036 violations, and at
+1,036 for three more iterations of about 5.5 min each (shorts and
+end-of-line spacing on M2 to M4), so the run was stopped there, 87 min
+into the stage, with no routed database written. Nothing of this top was
+finalized or signed off. The causes to read next are where the 472 new
+buffers went (the largest displacement suggests buffers legalized far from
+their nets) and whether the slew repair belongs back at global route,
+which needs a way round GRT-0183.

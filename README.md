@@ -72,8 +72,8 @@ Closed:
   (tb/emulator_core_tb.sv, twelve listed runs and the hand-run case
   short_reset), and a four-state reset check in Icarus (tests/reset_x),
   shown to fail on the DR-1 fault.
-- The slice: `SIGNOFF PASS`, with its own checks passing on the same
-  database.
+- The slice: `SIGNOFF PASS` (flow 48882ff), with its own checks passing
+  on the same database, and slice views that carry the routed wires.
 - At the top: registered needs and outputs (R-1, R-2), per-unit reset
   registers (R-9), the shift-mode hold on scan_en (R-3), the north band's
   routing (R-5) and the hold-buffer count (R-6), each with its run in
@@ -88,18 +88,24 @@ Closed:
   endpoint class (`make hold-buffers`).
 
 Open (every sign-off miss is listed in signoff/pending with its figure):
-- The top's timing at the BS and snapshot port registers, clock slew and
-  port-register skew, and 25 slew pins. The port registers hang on the
-  regional roots of the 4 x 3 grid and are clocked up to 85 ps from the
-  mean arrival; they need roots of their own balanced at SS and FF, and
-  then far fewer hold cells.
-- The recorded top was routed with overflow allowed (1,182, from a fence
-  in the middle bank pair's channel) and without its global-route repair.
-  With the fence moved (2dbcf46) global routing ends without overflow, but
-  that run's ECO left setup at -188 ps on the flow's extraction and was
-  not signed off: its electrical repair sized new buffers on wire-load
-  estimates (runs/closure.rst).
-- Flat timing's hold of -54.9 ps across slice 1's coefficient pins at FF.
+- The top is not signed off. The recorded top (flow 2f0a318) misses by
+  -9.4 ps of setup, -10.2 ps of hold, clock slew, port-register skew and
+  25 slew pins, and it was placed on slice views without wires, so its
+  boundary timing was optimistic.
+- The top of flow 48882ff (corrected slice views, split clock leaves, the
+  scan enable's budget and 20 ps of hold uncertainty at the slice clock
+  pins) routed globally without overflow and in detail, and its ECO
+  brought setup from -233.5 ps to +0.3 ps and hold to +5.2 ps on its own
+  estimate. The ECO's detailed routing of 744 ripped nets did not converge
+  (about 1,036 violations from its fifth iteration on), so that top was not
+  finished or signed off. Its global-route repair is off because of an
+  OpenROAD fault (GRT-0183), which left the ECO 233 slew misses to repair.
+  Next: the ECO's routing (where the new buffers were legalized up to
+  99 um away), the repair back at global route, and the balancing
+  overshoot at u_slice0 (runs/closure.rst, Second round).
+- Flat timing's hold across the slice pins, traced to the views and
+  covered by the slice-pin uncertainty, is to be measured again on a
+  finished top.
 - Surviving mutants that no port or register shows (tests/cases/README.rst).
 - Release 1.0 waits for the closure of the top.
 
