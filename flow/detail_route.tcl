@@ -15,8 +15,8 @@ check_antennas -report_file $reports/5_antenna.rpt
 detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 write_db $results/5_2_detail_route.odb
 
-# The router reroutes only the nets that an edit touched when it runs again
-# in the session that routed them. In a new session it assigns tracks to
-# every guide afresh over the existing wires (324,107 violations on the
-# slice), so the ECO stage runs here.
+# Run again in the session that routed them, the router starts from its
+# routed state: a patch of 8 nets on the slice began at 222 violations. In a
+# new session it assigns tracks to every guide afresh over the existing
+# wires (324,107 violations on the slice), so the ECO stage runs here.
 source flow/eco.tcl

@@ -106,6 +106,15 @@ foreach inst $locked {
 check_placement
 
 # Rip up the nets whose pins changed or moved
+#
+# The router assigns tracks to every guide again, over the wires that are
+# left (157,481 vertical wires on the top for 744 ripped nets). A small patch
+# routes clean so: 8 nets on the slice went from 222 violations to 0. The
+# top's 744 stalled at 1,036 shorts and end-of-line misses on M2 to M4 for
+# three iterations. From eco_reroute_all nets on, every signal wire is
+# destroyed and the guides are kept, which is the first routing again: that
+# routed the top clean in 36 minutes.
+set eco_reroute_all 100
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -116,6 +125,7 @@ foreach inst [$block getInsts] {
 }
 set ripped 0
 set touched_nets 0
+set touched_list {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -136,12 +146,27 @@ foreach net [$block getNets] {
   if {$touched} {
     incr touched_nets
   }
-  if {$touched && [$net getWire] ne "NULL"} {
+  if {$touched} {
+    lappend touched_list $net
+  }
+}
+if {$touched_nets >= $eco_reroute_all} {
+  set rip_list {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend rip_list $net
+    }
+  }
+} else {
+  set rip_list $touched_list
+}
+foreach net $rip_list {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr ripped
   }
 }
-puts "eco: [dict size $changed] instances new, resized or moved, $ripped nets ripped up"
+puts "eco: [dict size $changed] instances new, resized or moved, $touched_nets nets touched, $ripped nets ripped up"
 
 # A second routing costs minutes however small the change, so it runs only
 # when the repair touched a net.
