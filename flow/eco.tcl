@@ -2,6 +2,7 @@
 # route and detailed routing of the nets that the repair touched
 
 source flow/libraries.tcl
+source flow/fences.tcl
 set kit $::env(KIT)
 read_corner_libraries $kit $::env(MACRO_LIBS)
 set ::clock_tree_built 1
@@ -85,10 +86,98 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 repair_hold $eco_hold_margin
 
-# Legalize the new and resized cells alone
+# Legalize
 #
-# Every cell that the repair left as it was is locked, so that legalization
-# moves no routed cell and only the nets of new or resized cells are ripped.
+# Every cell that the repair left as it was is locked, so that
+# legalization moves no routed cell. Unlocked, legalization of the top's
+# 627 new or resized cells moved 1,051 others, and the incremental global
+# route then stalled on the clock nets' double-spacing rules.
+set eco_reroute_all 100
+set repaired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name] ||
+      [lindex [dict get $places_before $name] end] ne [[$inst getMaster] getName]} {
+    incr repaired
+  }
+}
+set full_reroute [expr {$repaired >= $eco_reroute_all}]
+puts "eco: $repaired instances new or resized, [expr {$full_reroute ? "every wire routed again" : "incremental routing"}]"
+
+# A buffer that repair puts over a hardened block has no row there, and
+# legalization sends it to the nearest row, which for two buffers of one
+# net can be opposite edges of a slice: in the top's first ECO one stage
+# drove 103 fF between buffers 110 um apart (1.07 ns, setup -824 ps at
+# sign-off). Each is first set just outside the block on the side of the
+# cell that drives it, so that it drives the wire across the block.
+# New cells inside a fence join its group (flow/fences.tcl); without that
+# 169 of the top's new buffers were legalized 20 to 60 um away from the BS
+# and user columns.
+proc move_off_blocks {block places_before} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $places_before [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+        continue
+      }
+      # The driver of the cell's first input
+      set dx $x
+      set dy $y
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+              lassign [$other getAvgXY] ok dx dy
+            }
+          }
+          foreach bterm [[$iterm getNet] getBTerms] {
+            set pin_box [$bterm getBBox]
+            set dx [$pin_box xMin]
+            set dy [$pin_box yMin]
+          }
+          break
+        }
+      }
+      if {$dx < $x0} {
+        set x [expr {$x0 - $margin}]
+      } elseif {$dx >= $x1} {
+        set x [expr {$x1 + $margin}]
+      } elseif {$dy < $y0} {
+        set y [expr {$y0 - $margin}]
+      } elseif {$dy >= $y1} {
+        set y [expr {$y1 + $margin}]
+      } else {
+        # Driven from the block itself: the nearest edge
+        set edges [list [list [expr {$x - $x0}] x [expr {$x0 - $margin}]] \
+          [list [expr {$x1 - $x}] x [expr {$x1 + $margin}]] \
+          [list [expr {$y - $y0}] y [expr {$y0 - $margin}]] \
+          [list [expr {$y1 - $y}] y [expr {$y1 + $margin}]]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] distance axis value
+        set $axis $value
+      }
+      $inst setLocation $x $y
+      incr moved
+      break
+    }
+  }
+  return $moved
+}
+
+puts "eco: [move_off_blocks $block $places_before] new cells set off the hardened blocks"
+puts "eco: [join_fences] new cells joined their fences"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -111,10 +200,9 @@ check_placement
 # left (157,481 vertical wires on the top for 744 ripped nets). A small patch
 # routes clean so: 8 nets on the slice went from 222 violations to 0. The
 # top's 744 stalled at 1,036 shorts and end-of-line misses on M2 to M4 for
-# three iterations. From eco_reroute_all nets on, every signal wire is
-# destroyed and the guides are kept, which is the first routing again: that
-# routed the top clean in 36 minutes.
-set eco_reroute_all 100
+# three iterations. For a large patch every signal wire is destroyed and
+# the guides are kept, which is the first routing again: that routed the
+# top clean in 30 minutes.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -150,7 +238,7 @@ foreach net [$block getNets] {
     lappend touched_list $net
   }
 }
-if {$touched_nets >= $eco_reroute_all} {
+if {$full_reroute} {
   set rip_list {}
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {

@@ -100,7 +100,7 @@ $(eval $(call stage,$(SLICE_DIR)/5_1_global_route.odb,$(SLICE_DIR)/4_cts.odb,\
 
 # Detailed routing and the ECO, in one session (flow/detail_route.tcl)
 $(eval $(call stage,$(SLICE_DIR)/5_3_eco.odb,$(SLICE_DIR)/5_1_global_route.odb,\
-  $(SLICE_SETTINGS) $(SLICE_SDC) flow/detail_route.tcl flow/eco.tcl flow/libraries.tcl,\
+  $(SLICE_SETTINGS) $(SLICE_SDC) flow/detail_route.tcl flow/eco.tcl flow/fences.tcl flow/libraries.tcl,\
   $(SLICE_ENV) $(OPENROAD_ROUTE) flow/detail_route.tcl,$(SLICE_DIR)/logs/5_2_detail_route.log))
 
 $(eval $(call stage,$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def,$(SLICE_DIR)/5_3_eco.odb,\
@@ -141,7 +141,7 @@ $(eval $(call stage,$(CORE_DIR)/5_1_global_route.odb,$(CORE_DIR)/4_cts.odb,\
 
 # Detailed routing and the ECO, in one session (flow/detail_route.tcl)
 $(eval $(call stage,$(CORE_DIR)/5_3_eco.odb,$(CORE_DIR)/5_1_global_route.odb,\
-  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/detail_route.tcl flow/eco.tcl flow/libraries.tcl,\
+  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/detail_route.tcl flow/eco.tcl flow/fences.tcl flow/libraries.tcl,\
   $(CORE_ENV) $(OPENROAD_ROUTE) flow/detail_route.tcl,$(CORE_DIR)/logs/5_2_detail_route.log))
 
 $(eval $(call stage,$(CORE_DIR)/6_final.odb $(CORE_DIR)/6_final.def,$(CORE_DIR)/5_3_eco.odb,\
