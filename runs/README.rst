@@ -27,13 +27,16 @@ route 2f0a318              slice    route +17.2    0.0        +11.2 0        0  
 route 2f0a318 (variant)    core     route -9.4     -32.2      -10.2 1,182    0    n/a       closure.rst
 route 48882ff              slice    route +8.9     0.0        +11.2 0        0    4,315     closure.rst
 route 7710151              core     eco   -233.5   n/a        +3.2  0        1036 n/a       closure.rst
+route da7b543              core     eco   -824.0   n/a        -17.5 0        0    n/a       closure.rst
+route d14fad8              core     eco   -267.0   n/a        -6.3  0        0    n/a       closure.rst
 ========================== ======== ===== ======== ========== ===== ======== ==== ========= ==========================
 
 Pictures of the placed levels from the commit 2ec2a8b run are
 ``slice_place.png`` and ``core_place.png``. The routed levels' pictures are
 ``slice_route.png``, of the slice of flow 48882ff, and ``core_route.png``,
-of the recorded top of flow 2f0a318 (with the three global-route settings
-of its record changed). The core row of 7710151 is the flow's extraction
-before its ECO, and its DRC column the violations at which the ECO's
-detailed routing was stopped. Timing of the closure rows is sign-off's; the overflow is that of
+of the top of flow d14fad8 (not signed off). The core row of 7710151 is
+the flow's extraction before its ECO, and its DRC column the violations at
+which the ECO's detailed routing was stopped. The core rows of da7b543 and
+d14fad8 are ``signoff run --only slack,electrical`` after the ECO, not
+records. Timing of the closure rows is sign-off's; the overflow is that of
 global routing before detailed routing.

@@ -320,3 +320,96 @@ finalized or signed off. The causes to read next are where the 472 new
 buffers went (the largest displacement suggests buffers legalized far from
 their nets) and whether the slew repair belongs back at global route,
 which needs a way round GRT-0183.
+
+Third round
+-----------
+
+**Slice again.** The ECO's changes below reran the slice's routing stage
+by make. Its patch (13 cells, 20 nets touched) routes incrementally as
+before, and its views came out byte-identical (md5 of the LEF and the
+three Liberty views unchanged), so the top's stages up to global routing
+stayed valid. Sign-off of that slice: ``SIGNOFF PASS slice: 28 passed``,
+recorded (flow da7b543).
+
+**Clock tree of the top.** ``signoff run --only clocks`` on the routed top
+of flow 48882ff (before its ECO): ``PASS clocks 16 of 16 items``. The
+split leaves and the balancing cleared the clock slew and port-register
+skew misses of the recorded top, so the core:clocks row was taken out of
+signoff/pending.
+
+**ECO routing.** The router assigns tracks to every guide again even in
+the session that routed the block: for the 744 ripped nets of flow
+7710151 it laid 157,481 vertical wires, began at 16,206 violations and
+stalled at 1,036. From 100 new or resized cells on, the ECO now destroys
+every signal wire and keeps the guides, which is the first routing over
+again. On the top (flow da7b543, make) that routed to 0 violations in
+the same five iterations as the first routing.
+
+**ECO legalization.** That routed top read setup -824 ps at sign-off
+(15 endpoints, and 11 outputs up to -731 ps), all in the BS column, with
+77 slew pins up to 2.415 ns. Its worst stage was wire13384 at (7.5, 151.3)
+driving wire13383 at (20.1, 42.0): two buffers of one repaired net,
+legalized 110 um apart, with 103 fF and 16.8 kOhm between them (1.07 ns).
+A probe of the legalization (repair as in the ECO, then
+detailed_placement, positions before and after) found:
+
+- 212 of the 627 new cells were put in the BS and user columns, which are
+  exclusive fences. Repair cells join no group, so legalization sent 169
+  of them 20 to 60 um out, above the fences (y 151 to 156 um) or into the
+  south band. With the new cells added to the group of the fence that
+  they stand in (flow/fences.tcl, the placement stage's rule), all 212
+  stayed within 0.8 um.
+- 57 new cells were put over the slices and the snapshot banks, where
+  there are no rows; legalization moved them up to 99 um, to whichever
+  edge was nearest, so the buffers of one net could end at opposite edges.
+  They are now first set 2 um outside the block, on the side of the cell
+  that drives them.
+- Leaving the routed cells unlocked moved 1,051 of them as well; the
+  incremental global route then ran for more than 25 minutes on one
+  thread, disabling the clock nets' double-spacing rule, and was
+  stopped. Routed cells stay locked.
+
+**Top, flow d14fad8.** With both fixes the ECO was run again by the stage
+driver (flow/eco.tcl with the make rule's environment, 12 threads) from
+the routed database of the da7b543 make run, whose stages up to detailed
+routing are unchanged; final and GDS followed by the same driver. The
+repair was as before (472 buffers, 125 resized; 627 new or resized), 57
+new cells were set off the blocks and 176 joined their fences, and the
+full routing ended with 0 violations::
+
+    eco: before, setup -233.5 ps, hold 3.2 ps, 233 slew and 0 capacitance misses
+    eco: after, setup -267.0 ps, hold 3.8 ps, 27 slew and 0 capacitance misses
+
+``signoff run --only slack,electrical`` on that database (not a record):
+
+======================= ===================================================
+slack                   setup -266.97 ps at SS (sweep_active to
+                        u_clock_control.hold[2][3], 15 of 9,237 endpoints),
+                        -53.1 ps at TT (5); hold -6.3 ps at FF
+                        (bs_in_data[96] to bs_beat_index[0], 4 endpoints);
+                        output setup passes
+electrical              27 slew pins over 0.25 ns at SS (13 at TT and FF),
+                        worst place8070/A 0.708 ns
+======================= ===================================================
+
+The worst slews are six nets of about 205 um that cross slices 1 and 2
+between the south and north bands, each driven by an ECO buffer that now
+stands at the slice edge on its driver's side: net12943 (wire12944 at
+y 43 um to place8070 at y 248 um) has 7.3 kOhm and 48 fF, and the others
+6.7 to 8.4 kOhm and 34 to 45 fF. At about 35 Ohm/um these run on the
+lower layers; the repair had placed its buffers halfway across, where the
+slice has no rows. The setup misses at u_clock_control.hold[2] and
+north_enable are paths through such nets. Not run on this top: the full
+sign-off, the own checks and flat timing.
+
+Next for the top: nets that cross a slice need low-resistance layers (M6
+and M7 at about 12 Ohm/um would bring such a net to roughly 2.5 kOhm) or
+a buffer in the 10 um channel between slices, set before global routing,
+so that the ECO does not have to buffer them; then a scripted ECO on the
+routed database for what remains.
+
+The placement stage keeps its own copy of the fence rule, so that the
+placement of both levels stays as it is until it is run again; the tree
+stage does not apply the rule to the buffers that it adds. Both are open.
+
+Picture: ``core_route.png`` (the GDS of this top).

@@ -11,17 +11,16 @@ in all.
 
 ![Routed core](runs/core_route.png)
 
-The slice is **signed off**: `SIGNOFF PASS slice: 28 passed` on the slice
-of the flow of commit 48882ff, rebuilt by make from the clock tree on
-(runs/closure.rst, runs/signoff.csv). The top is **not signed off**. Its
-last recorded run (flow 2f0a318, RTL f9ad56a, with three global-route
-settings changed) reads `SIGNOFF FAIL core: 25 passed; failed: routing;
-open: slack, clocks, electrical`, with -9.4 ps of setup and -10.2 ps of
-hold at the BS port registers, clock slew, port-register skew and 25 slew
-pins open. That top was placed on slice views without wires (the view
-stage never read its extraction, see runs/closure.rst, Second round), so
-its boundary timing was optimistic; the top is being rebuilt on the
-corrected views with flow 48882ff, and its figures are not in yet.
+The slice is **signed off**: `SIGNOFF PASS slice: 28 passed`, recorded on
+the slice of flow 48882ff and again, with the same figures, on flow
+da7b543 (runs/closure.rst, runs/signoff.csv). The top is **not signed
+off**. Its last recorded run (flow 2f0a318) reads `SIGNOFF FAIL core: 25
+passed; failed: routing; open: slack, clocks, electrical`. The top of flow
+d14fad8, rebuilt on slice views with wires, routes with 0 violations and
+passes sign-off's clock checks, but `signoff run --only slack,electrical`
+reads setup -267.0 ps and hold -6.3 ps with 27 slew pins, on nets that
+cross slices 1 and 2 (runs/closure.rst, Third round). The picture is of
+that top.
 RTL freeze was declared on f1cd625; the RTL has since changed only for
 reasons given in the review of the first full pass (doc/design_review.rst,
 R-1, R-2 and R-9) and one failing bench case (short_reset).
@@ -30,15 +29,18 @@ R-1, R-2 and R-9) and one failing bench case (short_reset).
 
 Slice figures come from the sign-off run of the slice of flow 48882ff and
 the own checks on the same database (its placement is that of flow
-2f0a318, which the rebuild kept). Core figures come from the sign-off
-run of the top of the same flow with the settings of its record, and the
-own checks on it. Bench, coverage and mutant figures come from CI on
+2f0a318, which the rebuild kept). Core slack and slew come from
+`signoff run --only slack,electrical` on the top of flow d14fad8 and core
+clocks from `signoff run --only clocks` on the routed top of flow 48882ff,
+neither a record; every other core figure comes from the recorded
+sign-off run of the top of flow 2f0a318 with the settings of its record,
+and the own checks on it. Bench, coverage and mutant figures come from CI on
 2dbcf46. Figures that rest on the memories' typical-only views are
 estimates.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock | 1.0752 GHz (0.930 ns) | slice: setup +8.9 ps, hold +11.2 ps, worst over SS, TT and FF (estimate, pass, flow 48882ff); core: setup -9.4 ps at SS (4 endpoints), hold -10.2 ps at FF (8 endpoints), in func and shift (miss) | signoff `slack`, runs/closure.rst |
+| core clock | 1.0752 GHz (0.930 ns) | slice: setup +8.9 ps, hold +11.2 ps, worst over SS, TT and FF (estimate, pass, flow 48882ff); core (flow d14fad8, not a record): setup -267.0 ps at SS (15 endpoints), hold -6.3 ps at FF (4 endpoints) (miss) | signoff `slack`, runs/closure.rst |
 | latency, last input beat to zero-delay output | at most 49 cycles | 45 (DL), 48 (UL), on the RTL and on the routed netlists | bench `workload`, `FIGURE latency_cycles 48`; doc/performance.rst |
 | output interval | 35 cycles | 35 | bench `workload`, `FIGURE sample_interval_cycles 35` |
 | bench | every run passes | 12 of 12 listed runs at both levels, and the hand-run case short_reset | `signoff run --only lock,design,bench`, in CI |
@@ -55,8 +57,8 @@ estimates.
 | no unknown control output after reset | four-state simulation | 0 unknown samples, and the DR-1 fault put back is caught | tests/reset_x, in CI |
 | static IR drop | 0.8% slice, 1.7% top, 2.5% together | slice 0.43% VDD and 0.48% VSS, top 1.29% and 1.09%, together 1.72% and 1.57% (pass) | signoff `ir` |
 | idle power | at most 15% of full load | 7.24% (5.414 against 74.781 mW of standard cells, TT, gate-level workload on the routed netlists with sign-off parasitics; memories left out as estimates) | `make idle-power`, `FIGURE idle_power_ratio_pct 7.24` |
-| clock tree | clock slew 60 ps at TT, port registers within 46.5 ps of the mean | slice pass; core 81.1 ps at 63 pins and 84.7 ps of port-register skew (miss) | signoff `clocks` |
-| slew | 0.25 ns | slice pass; core 25 pins over at SS, up to 0.939 ns (miss) | signoff `electrical` |
+| clock tree | clock slew 60 ps at TT, port registers within 46.5 ps of the mean | slice pass; core pass on the routed top of flow 48882ff (`signoff run --only clocks`, not a record) | signoff `clocks` |
+| slew | 0.25 ns | slice pass; core (flow d14fad8) 27 pins over at SS, up to 0.708 ns (miss) | signoff `electrical` |
 | flat timing | measured | func setup -82.5 ps (SS), hold -14.0 ps (SS) and -54.9 ps (FF) across slice 1's coefficient pins | `make flat-timing` on both sign-off netlists, each slice's SPEF by instance |
 | DRC, LVS, routing | sign-off | slice pass; core LVS and routing pass (0 violations), DRC passes | signoff `drc`, `lvs`, `routing` |
 
@@ -90,19 +92,16 @@ Closed:
 Open (every sign-off miss is listed in signoff/pending with its figure):
 - The top is not signed off. The recorded top (flow 2f0a318) misses by
   -9.4 ps of setup, -10.2 ps of hold, clock slew, port-register skew and
-  25 slew pins, and it was placed on slice views without wires, so its
-  boundary timing was optimistic.
-- The top of flow 48882ff (corrected slice views, split clock leaves, the
-  scan enable's budget and 20 ps of hold uncertainty at the slice clock
-  pins) routed globally without overflow and in detail, and its ECO
-  brought setup from -233.5 ps to +0.3 ps and hold to +5.2 ps on its own
-  estimate. The ECO's detailed routing of 744 ripped nets did not converge
-  (about 1,036 violations from its fifth iteration on), so that top was not
-  finished or signed off. Its global-route repair is off because of an
-  OpenROAD fault (GRT-0183), which left the ECO 233 slew misses to repair.
-  Next: the ECO's routing (where the new buffers were legalized up to
-  99 um away), the repair back at global route, and the balancing
-  overshoot at u_slice0 (runs/closure.rst, Second round).
+  25 slew pins. The top of flow d14fad8 (corrected slice views, split
+  clock leaves, an ECO that routes every wire again, keeps its new cells
+  in their fences and off the blocks) reads setup -267.0 ps, hold -6.3 ps
+  and 27 slew pins up to 0.708 ns in a partial sign-off run; its clocks
+  pass. The misses sit on nets of about 205 um across slices 1 and 2,
+  which the ECO can buffer only at the slice edges. Next: route such nets
+  on M6 and M7 or buffer them in the channels before global routing, then
+  a scripted ECO on the routed database (runs/closure.rst, Third round).
+  The top's global-route repair stays off because of an OpenROAD fault
+  (GRT-0183).
 - Flat timing's hold across the slice pins, traced to the views and
   covered by the slice-pin uncertainty, is to be measured again on a
   finished top.
