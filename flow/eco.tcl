@@ -3,6 +3,7 @@
 
 source flow/libraries.tcl
 source flow/fences.tcl
+source flow/channels.tcl
 set kit $::env(KIT)
 read_corner_libraries $kit $::env(MACRO_LIBS)
 set ::clock_tree_built 1
@@ -75,10 +76,12 @@ set places_before [inst_places $block]
 # Repair on the router's extraction
 #
 # The incremental global route starts ahead of the repair, so that it sees
-# every change. Its layers and adjustments are those of global routing.
+# every change. Its layers and adjustments, the closed channels among them,
+# are those of global routing.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 set_global_routing_layer_adjustment $min_routing_layer $routing_adjustment_bottom
+close_channels
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 # Buffer removal merges two nets' routes, and the incremental global route

@@ -22,8 +22,24 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 set_global_routing_layer_adjustment $min_routing_layer $routing_adjustment_bottom
 pin_access
+
+# Channels between hardened blocks (flow/channels.tcl)
+source flow/channels.tcl
+close_channels
+
+# Resistance-aware routing of the timing-critical nets (GRT_CRITICAL_NETS, a
+# percentage of nets by worst slack, 0 or unset for none): the router biases
+# those nets onto the low-resistance upper layers. At the top, nets between
+# the south and north bands cross a slice, where only M7 is free; in a
+# channel on M3 such a net has about three times the resistance.
+set critical_nets [expr {[info exists ::env(GRT_CRITICAL_NETS)] ? $::env(GRT_CRITICAL_NETS) : 0}]
+set timing_args {}
+if {$critical_nets > 0} {
+  estimate_parasitics -placement
+  set timing_args [list -resistance_aware -critical_nets_percentage $critical_nets]
+}
 global_route -congestion_iterations $congestion_iterations {*}[expr {$allow_congestion ? "-allow_congestion" : ""}] \
-  -congestion_report_file $reports/5_global_route_congestion.rpt -verbose
+  {*}$timing_args -congestion_report_file $reports/5_global_route_congestion.rpt -verbose
 
 # Repair on global-route parasitics
 #

@@ -91,6 +91,7 @@ proc guide_members {} {
   array unset owner
   foreach guide $region_guides {
     lassign $guide unit x0 y0 x1 y1 flop_patterns port_patterns
+    set unit_ports($unit) $port_patterns
     set starts {}
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isSequential]} {
@@ -126,6 +127,61 @@ proc guide_members {} {
     }
     claim_cone $starts $unit
   }
+
+  # A cell traced back from a unit's flops belongs to the unit only when
+  # every load of its outputs does too (or is one of the unit's ports).
+  # Without this rule the inverter of sweep_active, which feeds the BS
+  # port and the clock control, was fenced into the BS column, and the
+  # path to u_clock_control.hold ran 170 um west and back (setup -100.7 ps
+  # on global routes). Taking a cell out can leave its drivers with a load
+  # outside, so the rule runs until nothing changes.
+  set released 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach {name unit} [array get owner] {
+      if {$unit eq "shared"} {
+        continue
+      }
+      set inst [$block findInst $name]
+      if {[[$inst getMaster] isSequential]} {
+        continue
+      }
+      set outside 0
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        set net [$output getNet]
+        foreach load [$net getITerms] {
+          if {[$load isOutputSignal]} {
+            continue
+          }
+          set other [[$load getInst] getName]
+          if {![info exists owner($other)] || $owner($other) ne $unit} {
+            set outside 1
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          set own 0
+          foreach pattern $unit_ports($unit) {
+            if {[string match $pattern [$bterm getName]]} {
+              set own 1
+            }
+          }
+          if {!$own} {
+            set outside 1
+          }
+        }
+      }
+      if {$outside} {
+        set owner($name) shared
+        incr released
+        set changed 1
+      }
+    }
+  }
+  puts "region guides: $released cells with loads outside their unit left unfenced"
 
   # Synthesis merges equal registers of two units into one flop, which then
   # stays out of both fences.

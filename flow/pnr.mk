@@ -41,6 +41,14 @@ CORE_ENV = LEVEL=core DESIGN=emulator_core KIT=$(PNR_KIT) RESULTS=$(CORE_DIR) \
   MACRO_LIBS="$(SLICE_VIEWS)/emulator_slice_ss.lib $(SLICE_VIEWS)/emulator_slice_ff.lib \
   $(PNR_KIT)/lib/NLDM/fakeregfile_128x64.lib"
 
+# Routing of the top (flow/channels.tcl, flow/global_route.tcl): M3 and M5
+# closed in the channels between slices, and resistance-aware global
+# routing of the 5% of nets with the worst slack. On the top of flow
+# e8f972f, global routes read setup -118.9 ps without either, -100.7 ps
+# with the channels closed and -60.6 ps with both.
+CORE_ROUTE_ENV = GRT_CHANNEL_MASTER=emulator_slice GRT_CHANNEL_LAYERS="M3 M5"
+CORE_CRITICAL_NETS := 5
+
 # Slice views that the core's stages read
 CORE_SLICE_LEF := $(SLICE_VIEWS)/emulator_slice.lef
 CORE_SLICE_LIBS := $(SLICE_VIEWS)/emulator_slice_ss.lib $(SLICE_VIEWS)/emulator_slice_ff.lib
@@ -95,12 +103,12 @@ $(eval $(call stage,$(SLICE_DIR)/4_cts.odb,$(SLICE_DIR)/3_place.odb,\
   $(SLICE_ENV) $(OPENROAD_RUN) flow/cts.tcl,$(SLICE_DIR)/logs/4_cts.log))
 
 $(eval $(call stage,$(SLICE_DIR)/5_1_global_route.odb,$(SLICE_DIR)/4_cts.odb,\
-  $(SLICE_SETTINGS) $(SLICE_SDC) flow/global_route.tcl flow/libraries.tcl,\
+  $(SLICE_SETTINGS) $(SLICE_SDC) flow/global_route.tcl flow/channels.tcl flow/libraries.tcl,\
   $(SLICE_ENV) $(OPENROAD_RUN) flow/global_route.tcl,$(SLICE_DIR)/logs/5_1_global_route.log))
 
 # Detailed routing and the ECO, in one session (flow/detail_route.tcl)
 $(eval $(call stage,$(SLICE_DIR)/5_3_eco.odb,$(SLICE_DIR)/5_1_global_route.odb,\
-  $(SLICE_SETTINGS) $(SLICE_SDC) flow/detail_route.tcl flow/eco.tcl flow/fences.tcl flow/libraries.tcl,\
+  $(SLICE_SETTINGS) $(SLICE_SDC) flow/detail_route.tcl flow/eco.tcl flow/fences.tcl flow/channels.tcl flow/libraries.tcl,\
   $(SLICE_ENV) $(OPENROAD_ROUTE) flow/detail_route.tcl,$(SLICE_DIR)/logs/5_2_detail_route.log))
 
 $(eval $(call stage,$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def,$(SLICE_DIR)/5_3_eco.odb,\
@@ -136,13 +144,13 @@ $(eval $(call stage,$(CORE_DIR)/4_cts.odb,$(CORE_DIR)/3_place.odb,\
   $(CORE_ENV) $(OPENROAD_RUN) flow/cts.tcl,$(CORE_DIR)/logs/4_cts.log))
 
 $(eval $(call stage,$(CORE_DIR)/5_1_global_route.odb,$(CORE_DIR)/4_cts.odb,\
-  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/global_route.tcl flow/libraries.tcl,\
-  $(CORE_ENV) $(OPENROAD_RUN) flow/global_route.tcl,$(CORE_DIR)/logs/5_1_global_route.log))
+  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/global_route.tcl flow/channels.tcl flow/libraries.tcl,\
+  $(CORE_ENV) $(CORE_ROUTE_ENV) GRT_CRITICAL_NETS=$(CORE_CRITICAL_NETS) $(OPENROAD_RUN) flow/global_route.tcl,$(CORE_DIR)/logs/5_1_global_route.log))
 
 # Detailed routing and the ECO, in one session (flow/detail_route.tcl)
 $(eval $(call stage,$(CORE_DIR)/5_3_eco.odb,$(CORE_DIR)/5_1_global_route.odb,\
-  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/detail_route.tcl flow/eco.tcl flow/fences.tcl flow/libraries.tcl,\
-  $(CORE_ENV) $(OPENROAD_ROUTE) flow/detail_route.tcl,$(CORE_DIR)/logs/5_2_detail_route.log))
+  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/detail_route.tcl flow/eco.tcl flow/fences.tcl flow/channels.tcl flow/libraries.tcl,\
+  $(CORE_ENV) $(CORE_ROUTE_ENV) $(OPENROAD_ROUTE) flow/detail_route.tcl,$(CORE_DIR)/logs/5_2_detail_route.log))
 
 $(eval $(call stage,$(CORE_DIR)/6_final.odb $(CORE_DIR)/6_final.def,$(CORE_DIR)/5_3_eco.odb,\
   $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/final.tcl flow/libraries.tcl,\
