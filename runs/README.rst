@@ -29,14 +29,20 @@ route 48882ff              slice    route +8.9     0.0        +11.2 0        0  
 route 7710151              core     eco   -233.5   n/a        +3.2  0        1036 n/a       closure.rst
 route da7b543              core     eco   -824.0   n/a        -17.5 0        0    n/a       closure.rst
 route d14fad8              core     eco   -267.0   n/a        -6.3  0        0    n/a       closure.rst
+route e8f972f              slice    route +8.9     0.0        +11.2 0        0    4,315     closure.rst
+route e8f972f              core     grt   -118.9   n/a        -1.3  0        n/a  n/a       closure.rst
+route e707e34              core     grt   -25.0    n/a        +3.1  0        n/a  n/a       closure.rst
+route e707e34              core     eco   -8.8     -12.2      -1.0  0        0    4,456     closure.rst
 ========================== ======== ===== ======== ========== ===== ======== ==== ========= ==========================
 
 Pictures of the placed levels from the commit 2ec2a8b run are
 ``slice_place.png`` and ``core_place.png``. The routed levels' pictures are
 ``slice_route.png``, of the slice of flow 48882ff, and ``core_route.png``,
-of the top of flow d14fad8 (not signed off). The core row of 7710151 is
+of the top of flow e707e34 (recorded, not signed off). The core row of 7710151 is
 the flow's extraction before its ECO, and its DRC column the violations at
 which the ECO's detailed routing was stopped. The core rows of da7b543 and
 d14fad8 are ``signoff run --only slack,electrical`` after the ECO, not
-records. Timing of the closure rows is sign-off's; the overflow is that of
+records. The grt rows of e8f972f and e707e34 are the flow's own report on
+global routes; the eco row of e707e34 is its recorded sign-off run. The
+e8f972f rows were built from an empty build folder. Timing of the closure rows is sign-off's; the overflow is that of
 global routing before detailed routing.

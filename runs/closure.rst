@@ -413,3 +413,103 @@ placement of both levels stays as it is until it is run again; the tree
 stage does not apply the rule to the buffers that it adds. Both are open.
 
 Picture: ``core_route.png`` (the GDS of this top).
+
+Fourth round
+------------
+
+The build folder of the earlier rounds was not kept, so both levels were
+built again from an empty folder by make (flow e8f972f for the slice).
+
+**Slice.** Floorplan to views by make. The LEF and the three Liberty
+views came out byte-identical to those of the third round (md5 of the LEF
+bc955aa6..., SS 774d7561..., TT 5821c648..., FF 24c7542a...), and
+``make signoff-slice`` (with ``--record``) read ``SIGNOFF PASS slice: 28
+passed`` with the same figures (setup +8.9 ps, hold +11.2 ps, estimates),
+so runs/signoff.csv did not change.
+
+**Where the top's long wires ran.** On the global routes of the top of
+flow e8f972f (setup -118.9 ps), 25 nets have pins more than 150 um apart
+vertically, all of them buffer-to-buffer links between the south band
+(y 43 to 45 um) and the north band (y 246 to 249 um). 23 of them ran
+through the 10 um channel between slices 1 and 2, on M3, for about 205 um
+each (36 Ohm/um, 7.4 kOhm). The slices' pins are all on their north and
+south edges, so the channels carry nothing but such wires; over a slice
+only M7 is free. The worst path also ran through an inverter of
+sweep_active at x 15 um, in the BS column's fence, on its way from x 228
+to u_clock_control.hold at x 216: the fence rule had taken every cell
+traced back from the BS port's flops, including cells whose other loads
+lie outside the unit.
+
+Global routes of that top's tree, each a change to the global route only:
+
+=============================================== ============ =========
+global routing                                  setup (ps)   hold (ps)
+=============================================== ============ =========
+as before                                       -118.9       -1.3
+resistance-aware, 5% critical nets              -59.2        +3.5
+M3 and M5 closed in the channels (edge only)    -120.2       -1.0
+M3 and M5 closed, 1 um into each slice          -100.7       +1.4
+closed as above, and 5% critical nets           -60.6        +3.8
+=============================================== ============ =========
+
+The edge-only run shared its folder with a stopped run that had also
+closed the gaps between snapshot banks, so its figure is the less certain
+one; the probe of its database found the six nets below. Closed only up
+to the slice edge, six of the nets stayed on M3 in the
+0.57 um column of global-routing cells that straddles slice 1's east edge.
+Closed one micron into each slice, all 25 run on M7 (net12066 went from
+129 ps to 67 ps of wire delay). The rest of the -100.7 ps was the path
+through the BS column.
+
+**Flow e707e34.** M3 and M5 are closed in the channels between slices in
+global routing and in the ECO's incremental route (flow/channels.tcl), the
+top's global routing is resistance-aware for the 5% of nets with the worst
+slack, and a cell stays in a fence only when every load of its outputs is
+the unit's too (2,014 cells of the BS and user ports are now left to global
+placement). The top was run by make from placement on the slice views
+above, with the slice's outputs held (``make -o``), since the shared
+scripts changed but the slice has no fences and no channel setting:
+
+- placement: setup -2.9 ps after repair; tree: setup -10.1 ps, hold
+  -1.2 ps on its estimate (-43.3 and -3.7 ps in the third round);
+- global routing: setup -25.0 ps, hold +3.1 ps, no overflow, 505,387 um
+  of wire (597,275 um before);
+- detailed routing: 445,107 um of wire, 13,292 um of it on M7; the ECO
+  read setup -44.0 ps, hold -36.0 ps and 137 slew pins on the router's
+  extraction, and its repair (393 buffers in 269 nets, 63 cells resized,
+  then 9 for setup and 134 hold cells) brought its estimate to setup
+  +0.8 ps and hold +5.2 ps; 48 new cells were set off the blocks, 187
+  joined their fences, and every wire was routed again.
+
+Sign-off of that top, recorded (``signoff run signoff/core.toml -j 4
+--record``, on the make-built database of flow e707e34)::
+
+    SIGNOFF OPEN core (not signed off): 27 passed; open: slack, electrical
+
+======================= ===================================================
+slack                   setup -8.8 ps at SS (u_user_port.entry_count[1]
+                        to u_user_port.spare_samples[23], 2 of 9,237
+                        endpoints); hold -1.0 ps at FF (user_in_data[59]
+                        to u_period_scheduler.user_beat_data[59], 1
+                        endpoint), in func and shift
+electrical              9 slew pins over 0.25 ns at SS (3 at TT and FF),
+                        worst wire10280/A 0.381 ns
+drc, lvs, routing       pass
+clocks, ir, grid        pass
+wire                    445,682 um (541,071 um in the recorded top of flow
+                        2f0a318)
+======================= ===================================================
+
+These are the misses that the ECO's own extraction read after its first
+pass (setup -8.8 ps, 9 slew pins). The hold miss is a port path whose
+input delay sign-off takes from its own port reference; the ECO read it
+above its 5 ps margin. The 205 um nets across slices 1 and 2 are no longer
+among the misses.
+
+**Next: a second ECO pass.** The ECO repairs the new nets of its first
+pass on placement estimates and then routes every wire again, so a few
+misses can remain on the router's extraction. A second pass in the same
+session, from the first pass's database with the fill taken out,
+repairing on the extraction of every net and routing its patch
+incrementally, is being tried on this top; it is not in the flow of this
+record.

@@ -12,35 +12,30 @@ in all.
 ![Routed core](runs/core_route.png)
 
 The slice is **signed off**: `SIGNOFF PASS slice: 28 passed`, recorded on
-the slice of flow 48882ff and again, with the same figures, on flow
-da7b543 (runs/closure.rst, runs/signoff.csv). The top is **not signed
-off**. Its last recorded run (flow 2f0a318) reads `SIGNOFF FAIL core: 25
-passed; failed: routing; open: slack, clocks, electrical`. The top of flow
-d14fad8, rebuilt on slice views with wires, routes with 0 violations and
-passes sign-off's clock checks, but `signoff run --only slack,electrical`
-reads setup -267.0 ps and hold -6.3 ps with 27 slew pins, on nets that
-cross slices 1 and 2 (runs/closure.rst, Third round). The picture is of
-that top.
+the slice of flow 48882ff and again, with the same figures, on flows
+da7b543 and e8f972f (the last from an empty build folder; runs/closure.rst,
+runs/signoff.csv). The top is **not signed off**. Its recorded run, on the
+top of flow e707e34, reads `SIGNOFF OPEN core (not signed off): 27 passed;
+open: slack, electrical`: setup -8.8 ps at 2 endpoints, hold -1.0 ps at
+one input port, and 9 slew pins up to 0.381 ns; DRC, LVS, routing, clocks
+and IR pass (runs/closure.rst, Fourth round). The picture is of that top.
 RTL freeze was declared on f1cd625; the RTL has since changed only for
 reasons given in the review of the first full pass (doc/design_review.rst,
 R-1, R-2 and R-9) and one failing bench case (short_reset).
 
 ## Targets and results
 
-Slice figures come from the sign-off run of the slice of flow 48882ff and
-the own checks on the same database (its placement is that of flow
-2f0a318, which the rebuild kept). Core slack and slew come from
-`signoff run --only slack,electrical` on the top of flow d14fad8 and core
-clocks from `signoff run --only clocks` on the routed top of flow 48882ff,
-neither a record; every other core figure comes from the recorded
-sign-off run of the top of flow 2f0a318 with the settings of its record,
-and the own checks on it. Bench, coverage and mutant figures come from CI on
+Slice figures come from the sign-off run of the slice of flow 48882ff,
+repeated with the same figures on flow e8f972f, and the own checks on the
+same database. Core figures come from the recorded sign-off run of the top
+of flow e707e34 and, where the row says so, the own checks on it; the
+flat-timing row is still that of the recorded top of flow 2f0a318. Bench, coverage and mutant figures come from CI on
 2dbcf46. Figures that rest on the memories' typical-only views are
 estimates.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock | 1.0752 GHz (0.930 ns) | slice: setup +8.9 ps, hold +11.2 ps, worst over SS, TT and FF (estimate, pass, flow 48882ff); core (flow d14fad8, not a record): setup -267.0 ps at SS (15 endpoints), hold -6.3 ps at FF (4 endpoints) (miss) | signoff `slack`, runs/closure.rst |
+| core clock | 1.0752 GHz (0.930 ns) | slice: setup +8.9 ps, hold +11.2 ps, worst over SS, TT and FF (estimate, pass, flow 48882ff); core (flow e707e34): setup -8.8 ps at SS (2 endpoints), hold -1.0 ps at FF (1 endpoint) (miss) | signoff `slack`, runs/closure.rst |
 | latency, last input beat to zero-delay output | at most 49 cycles | 45 (DL), 48 (UL), on the RTL and on the routed netlists | bench `workload`, `FIGURE latency_cycles 48`; doc/performance.rst |
 | output interval | 35 cycles | 35 | bench `workload`, `FIGURE sample_interval_cycles 35` |
 | bench | every run passes | 12 of 12 listed runs at both levels, and the hand-run case short_reset | `signoff run --only lock,design,bench`, in CI |
@@ -52,15 +47,15 @@ estimates.
 | outlines | slice die at most 19,990 um2, core die at most 132,750 um2 | slice 19,987 um2, core 132,748 um2 | signoff `goals` |
 | channels between slices | at most 12 um | 9.83 to 10.26 um | `make checks-core`, `FIGURE channel_width_max_um 10.260` |
 | withdrawn 256x128 memory | in no netlist or layout | in none, at either level | `make checks-slice`, `make checks-core`, `FIGURE withdrawn_macro_files 0` |
-| SLVT share | at most 25% of cells | slice 3.14%, core 0.62% | `make checks-slice`, `make checks-core`, `FIGURE slvt_share_pct` |
+| SLVT share | at most 25% of cells | slice 3.14%, core 0.65% (flow e707e34) | `make checks-slice`, `make checks-core`, `FIGURE slvt_share_pct` |
 | scan | every chain shifts | slice 4 of 4 chains (2,125 flops), core 20 of 20 chains (12,557 flops), on the routed netlists | `make scan-shift-slice`, `make scan-shift-core` |
 | no unknown control output after reset | four-state simulation | 0 unknown samples, and the DR-1 fault put back is caught | tests/reset_x, in CI |
-| static IR drop | 0.8% slice, 1.7% top, 2.5% together | slice 0.43% VDD and 0.48% VSS, top 1.29% and 1.09%, together 1.72% and 1.57% (pass) | signoff `ir` |
+| static IR drop | 0.8% slice, 1.7% top, 2.5% together | slice 0.43% VDD and 0.48% VSS, top 1.34% and 1.08% (flow e707e34), together 1.77% and 1.56% (pass) | signoff `ir` |
 | idle power | at most 15% of full load | 7.24% (5.414 against 74.781 mW of standard cells, TT, gate-level workload on the routed netlists with sign-off parasitics; memories left out as estimates) | `make idle-power`, `FIGURE idle_power_ratio_pct 7.24` |
-| clock tree | clock slew 60 ps at TT, port registers within 46.5 ps of the mean | slice pass; core pass on the routed top of flow 48882ff (`signoff run --only clocks`, not a record) | signoff `clocks` |
-| slew | 0.25 ns | slice pass; core (flow d14fad8) 27 pins over at SS, up to 0.708 ns (miss) | signoff `electrical` |
-| flat timing | measured | func setup -82.5 ps (SS), hold -14.0 ps (SS) and -54.9 ps (FF) across slice 1's coefficient pins | `make flat-timing` on both sign-off netlists, each slice's SPEF by instance |
-| DRC, LVS, routing | sign-off | slice pass; core LVS and routing pass (0 violations), DRC passes | signoff `drc`, `lvs`, `routing` |
+| clock tree | clock slew 60 ps at TT, port registers within 46.5 ps of the mean | slice pass; core pass (flow e707e34) | signoff `clocks` |
+| slew | 0.25 ns | slice pass; core (flow e707e34) 9 pins over at SS, up to 0.381 ns (miss) | signoff `electrical` |
+| flat timing | measured | top of flow e707e34: func setup -8.8 ps at SS (the top's own miss), hold +11.6 ps at SS and +6.1 ps at FF; shift setup and hold met (the check fails on the setup miss) | `make flat-timing` on both sign-off netlists, each slice's SPEF by instance |
+| DRC, LVS, routing | sign-off | slice pass; core pass (flow e707e34) | signoff `drc`, `lvs`, `routing` |
 
 ## Status
 
@@ -90,21 +85,19 @@ Closed:
   endpoint class (`make hold-buffers`).
 
 Open (every sign-off miss is listed in signoff/pending with its figure):
-- The top is not signed off. The recorded top (flow 2f0a318) misses by
-  -9.4 ps of setup, -10.2 ps of hold, clock slew, port-register skew and
-  25 slew pins. The top of flow d14fad8 (corrected slice views, split
-  clock leaves, an ECO that routes every wire again, keeps its new cells
-  in their fences and off the blocks) reads setup -267.0 ps, hold -6.3 ps
-  and 27 slew pins up to 0.708 ns in a partial sign-off run; its clocks
-  pass. The misses sit on nets of about 205 um across slices 1 and 2,
-  which the ECO can buffer only at the slice edges. Next: route such nets
-  on M6 and M7 or buffer them in the channels before global routing, then
-  a scripted ECO on the routed database (runs/closure.rst, Third round).
+- The top is not signed off. Its recorded run (flow e707e34) misses by
+  -8.8 ps of setup at 2 endpoints, -1.0 ps of hold at one input port and
+  9 slew pins up to 0.381 ns, the misses that the ECO's first pass left on
+  its own extraction. The 205 um nets across the slices that set the third
+  round's -267 ps now run on M7 (M3 and M5 closed in the channels), and
+  the fence rule no longer pulls shared logic into the port columns
+  (runs/closure.rst, Fourth round). Next: a second ECO pass in the
+  routing session for what the first pass leaves.
   The top's global-route repair stays off because of an OpenROAD fault
   (GRT-0183).
-- Flat timing's hold across the slice pins, traced to the views and
-  covered by the slice-pin uncertainty, is to be measured again on a
-  finished top.
+- Flat timing on the top of flow e707e34 fails only on the top's own
+  setup miss (-8.8 ps); its hold across the slice pins is now met (+6.1 ps
+  at FF, -54.9 ps on the top of flow 2f0a318).
 - Surviving mutants that no port or register shows (tests/cases/README.rst).
 - Release 1.0 waits for the closure of the top.
 
