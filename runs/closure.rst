@@ -506,6 +506,15 @@ input delay sign-off takes from its own port reference; the ECO read it
 above its 5 ps margin. The 205 um nets across slices 1 and 2 are no longer
 among the misses.
 
+Own checks on that top (``make own-checks``, with the slice's and the
+top's stage outputs held): checks-slice and checks-core pass (SLVT share
+0.65% at the top, channels 9.83 to 10.26 um, no file with the withdrawn
+memory), 20 of 20 scan chains shift (12,557 flops), the idle ratio is 6.97%
+(5.197 against 74.546 mW of standard cells at TT; memories left out, as
+estimates), and flat timing fails only on the top's own setup miss
+(-8.8 ps at SS); its hold across the slice pins is met, +11.6 ps at SS and
++6.1 ps at FF (-54.9 ps on the top of flow 2f0a318).
+
 **Next: a second ECO pass.** The ECO repairs the new nets of its first
 pass on placement estimates and then routes every wire again, so a few
 misses can remain on the router's extraction. A second pass in the same

@@ -51,7 +51,7 @@ estimates.
 | scan | every chain shifts | slice 4 of 4 chains (2,125 flops), core 20 of 20 chains (12,557 flops), on the routed netlists | `make scan-shift-slice`, `make scan-shift-core` |
 | no unknown control output after reset | four-state simulation | 0 unknown samples, and the DR-1 fault put back is caught | tests/reset_x, in CI |
 | static IR drop | 0.8% slice, 1.7% top, 2.5% together | slice 0.43% VDD and 0.48% VSS, top 1.34% and 1.08% (flow e707e34), together 1.77% and 1.56% (pass) | signoff `ir` |
-| idle power | at most 15% of full load | 7.24% (5.414 against 74.781 mW of standard cells, TT, gate-level workload on the routed netlists with sign-off parasitics; memories left out as estimates) | `make idle-power`, `FIGURE idle_power_ratio_pct 7.24` |
+| idle power | at most 15% of full load | 6.97% (5.197 against 74.546 mW of standard cells, TT, gate-level workload on the routed netlists of the slice and the top of flow e707e34 with sign-off parasitics; memories left out as estimates) | `make idle-power`, `FIGURE idle_power_ratio_pct 6.97` |
 | clock tree | clock slew 60 ps at TT, port registers within 46.5 ps of the mean | slice pass; core pass (flow e707e34) | signoff `clocks` |
 | slew | 0.25 ns | slice pass; core (flow e707e34) 9 pins over at SS, up to 0.381 ns (miss) | signoff `electrical` |
 | flat timing | measured | top of flow e707e34: func setup -8.8 ps at SS (the top's own miss), hold +11.6 ps at SS and +6.1 ps at FF; shift setup and hold met (the check fails on the setup miss) | `make flat-timing` on both sign-off netlists, each slice's SPEF by instance |
