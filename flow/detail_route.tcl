@@ -20,3 +20,18 @@ write_db $results/5_2_detail_route.odb
 # new session it assigns tracks to every guide afresh over the existing
 # wires (324,107 violations on the slice), so the ECO stage runs here.
 source flow/eco.tcl
+
+# A second ECO pass, where ECO_PASSES is 2 and the first pass leaves a miss
+# on its extraction. The first pass repairs new nets on placement
+# estimates and its full reroute moves wires, so a few misses can remain:
+# on the top of flow e707e34 it ended at setup -8.8 ps and 9 slew pins. The
+# second pass repairs on the extraction of every net and routes its patch
+# incrementally in this session. On that top it inserted 82 buffers,
+# routed clean (2,012 violations, then 0 after three iterations) and left
+# setup -12.6 ps, hold +6.1 ps and 5 slew pins on the flow's extraction,
+# so it is off by default (runs/closure.rst, Fourth round).
+set eco_passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 1}]
+if {$eco_passes > 1 && ($setup < 0 || $hold < 0 || $slew_misses > 0 || $cap_misses > 0)} {
+  set eco_pass 2
+  source flow/eco.tcl
+}

@@ -5,13 +5,21 @@ source flow/libraries.tcl
 source flow/fences.tcl
 source flow/channels.tcl
 set kit $::env(KIT)
-read_corner_libraries $kit $::env(MACRO_LIBS)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-free_scan_enable $scan_enable_port
-set_propagated_clock [all_clocks]
-source $kit/setRC.tcl
-set_flow_dont_use
+
+# A second pass (eco_pass 2, flow/detail_route.tcl) runs in the same
+# session, whose libraries and constraints are already read.
+if {![info exists eco_pass]} {
+  set eco_pass 1
+}
+if {$eco_pass == 1} {
+  read_corner_libraries $kit $::env(MACRO_LIBS)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  free_scan_enable $scan_enable_port
+  set_propagated_clock [all_clocks]
+  source $kit/setRC.tcl
+  set_flow_dont_use
+}
 set block [ord::get_db_block]
 
 proc routed_timing {report} {
@@ -63,12 +71,29 @@ proc inst_places {block} {
 # drove 52 fF once routed, and setup went from -82.3 to -188.3 ps at the
 # top. Every net is estimated from placement first, and the SPEF read over
 # the estimate then holds for every net that the repair leaves alone.
+#
+# A second pass first takes the fill out, so that legalization has room;
+# this comes ahead of the estimate, as an edit after it leaves the
+# estimator's state inconsistent and the incremental route then stops
+# (EST-0104).
+if {$eco_pass > 1} {
+  remove_fillers
+}
 estimate_parasitics -placement
-extract_routed_apart $kit $results/5_2_detail_route.odb $results/5_3_eco_before.spef
-lassign [routed_timing $reports/5_3_eco_before.rpt] setup hold
+#
+# A second pass starts from the first pass's database.
+if {$eco_pass == 1} {
+  set eco_input $results/5_2_detail_route.odb
+  set eco_tag 5_3_eco
+} else {
+  set eco_input $results/5_3_eco.odb
+  set eco_tag 5_3_eco$eco_pass
+}
+extract_routed_apart $kit $eco_input $results/${eco_tag}_before.spef
+lassign [routed_timing $reports/${eco_tag}_before.rpt] setup hold
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
-puts "eco: before, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slew_misses slew and $cap_misses capacitance misses"
+puts "eco: pass $eco_pass, before, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slew_misses slew and $cap_misses capacitance misses"
 
 set pins_before [net_pins $block]
 set places_before [inst_places $block]
@@ -261,9 +286,9 @@ puts "eco: [dict size $changed] instances new, resized or moved, $touched_nets n
 
 # A second routing costs minutes however small the change, so it runs only
 # when the repair touched a net.
-global_route -end_incremental {*}[expr {$allow_congestion ? "-allow_congestion" : ""}] -congestion_report_file $reports/5_3_eco_congestion.rpt
+global_route -end_incremental {*}[expr {$allow_congestion ? "-allow_congestion" : ""}] -congestion_report_file $reports/${eco_tag}_congestion.rpt
 if {[dict size $changed] > 0 || $touched_nets > 0} {
-  detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  detailed_route -output_drc $reports/${eco_tag}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 } else {
   puts "eco: nothing to route"
 }
@@ -277,7 +302,7 @@ write_db $results/5_3_eco.odb
 
 # After, once the database is written
 extract_routed $kit $results/5_3_eco.spef
-lassign [routed_timing $reports/5_3_eco.rpt] setup hold
+lassign [routed_timing $reports/${eco_tag}.rpt] setup hold
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
-puts "eco: after, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slew_misses slew and $cap_misses capacitance misses"
+puts "eco: pass $eco_pass, after, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slew_misses slew and $cap_misses capacitance misses"

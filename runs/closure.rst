@@ -515,10 +515,30 @@ estimates), and flat timing fails only on the top's own setup miss
 (-8.8 ps at SS); its hold across the slice pins is met, +11.6 ps at SS and
 +6.1 ps at FF (-54.9 ps on the top of flow 2f0a318).
 
-**Next: a second ECO pass.** The ECO repairs the new nets of its first
-pass on placement estimates and then routes every wire again, so a few
-misses can remain on the router's extraction. A second pass in the same
-session, from the first pass's database with the fill taken out,
-repairing on the extraction of every net and routing its patch
-incrementally, is being tried on this top; it is not in the flow of this
-record.
+**Second ECO pass (off by default).** The ECO repairs the new nets of
+its first pass on placement estimates and then routes every wire again, so
+a few misses can remain on the router's extraction. flow/detail_route.tcl
+can run the ECO a second time in the same session (ECO_PASSES=2): from the
+first pass's database, with the fill taken out ahead of the estimate
+(taken out after it, the incremental route stopped with EST-0104), it
+repairs on the extraction of every net and routes its patch
+incrementally. On the top of flow e707e34, run by the stage driver from
+make's global route (12 threads), the first pass repeated its figures
+exactly, and the second::
+
+    eco: pass 2, before, setup -8.8 ps, hold 4.5 ps, 9 slew and 0 capacitance misses
+    eco: 86 instances new or resized, incremental routing
+    eco: 86 instances new, resized or moved, 157 nets touched, 74 nets ripped up
+    (violations 2,012, 42, 14, 0)
+    eco: pass 2, after, setup -12.6 ps, hold 6.1 ps, 5 slew and 0 capacitance misses
+
+The nine slews of the first pass were repaired (82 buffers, 3 resized
+cells, one hold cell), but the incremental routing of 74 nets moved others:
+wire10861/A now reads 392 ps and place9385/A 369 ps, and setup moved to
+requested_uplink at -12.6 ps. These are the flow's figures (its after
+extraction runs in the routing session); that database was not finalized
+or signed off. The second pass is therefore off by default, and the
+recorded top is the one above. Next: find why the patch's routing moves
+untouched nets' wires (the router lays tracks for every guide again, as
+in the second round) and whether the second pass should route every wire
+again, as the first does, at about 35 minutes more.

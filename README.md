@@ -91,8 +91,10 @@ Open (every sign-off miss is listed in signoff/pending with its figure):
   its own extraction. The 205 um nets across the slices that set the third
   round's -267 ps now run on M7 (M3 and M5 closed in the channels), and
   the fence rule no longer pulls shared logic into the port columns
-  (runs/closure.rst, Fourth round). Next: a second ECO pass in the
-  routing session for what the first pass leaves.
+  (runs/closure.rst, Fourth round). A second ECO pass in the routing
+  session (ECO_PASSES=2, off by default) repaired those 9 slew pins but
+  its incremental routing moved other wires, leaving setup -12.6 ps and 5
+  slew pins on the flow's extraction (runs/closure.rst, Fourth round).
   The top's global-route repair stays off because of an OpenROAD fault
   (GRT-0183).
 - Flat timing on the top of flow e707e34 fails only on the top's own
