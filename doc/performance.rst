@@ -115,3 +115,33 @@ same workload passes on these netlists in sign-off's gate-level run, whose
 bench fails any period that is not exactly 45 cycles in DL or 48 in UL.
 The top of this pass is not signed off, so these figures will be measured
 again on the top that is.
+
+Release 1.0
+-----------
+
+The release run of 1.0 (``make signoff`` on a fresh clone of commit
+d040002 into an empty build folder, CHANGES.rst) measured the figures
+again on its own netlists:
+
+* The sign-off bench of both levels passed, with ``FIGURE
+  latency_cycles 48`` and ``FIGURE sample_interval_cycles 35`` in its
+  records (runs/signoff.csv), and the gate-level run of sign-off passed
+  on the final netlists. Each of these benches fails any period that is
+  not exactly 45 cycles in DL or 48 in UL.
+* ``make idle-power`` on the sign-off netlists and TT parasitics of that
+  run, with the inputs listed above:
+
+====== ============== ======== ========= ======= ========== =============
+window time (ns)      internal switching leakage cells (mW) memories (mW)
+====== ============== ======== ========= ======= ========== =============
+load   2242 to 6408   39.936   34.488    0.1239  74.548     201.418
+idle   31779 to 34941 3.952    1.089     0.1577  5.199      6.961
+====== ============== ======== ========= ======= ========== =============
+
+Idle standard-cell power is 6.97% of full load
+(``FIGURE idle_power_ratio_pct 6.97``), against the limit of 15%. Its
+gate-level workload passed before the dumps, and the dumps annotate
+96.1% of the pins in both windows. The memory columns are estimates from
+their typical views and are left out of the ratio. The top of this run is
+not signed off (setup -8.7 ps, hold -0.7 ps and 9 slew pins; CHANGES.rst),
+so these figures will be measured again on a top that is.

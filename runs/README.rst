@@ -36,6 +36,8 @@ route e707e34              core     eco   -8.8     -12.2      -1.0  0        0  
 route 9bd0b86              core     eco   -44.1    n/a        +4.2  0        0    n/a       closure.rst
 route 20c0281              core     eco   -32.5    n/a        +3.4  0        0    n/a       closure.rst
 route cd3e7dd              core     eco   -8.7     n/a        -0.7  0        0    n/a       closure.rst
+release d040002            slice    route +8.9     0.0        +11.2 0        0    4,315     CHANGES.rst
+release d040002            core     eco   -8.7     -11.8      -0.7  0        0    4,456     CHANGES.rst
 ========================== ======== ===== ======== ========== ===== ======== ==== ========= ==========================
 
 Pictures of the placed levels from the commit 2ec2a8b run are
@@ -50,5 +52,8 @@ global routes; the eco row of e707e34 is its recorded sign-off run. The
 e8f972f rows were built from an empty build folder. The eco rows of 9bd0b86
 and 20c0281 are the flow's extraction after its ECO (not signed off); the
 eco row of cd3e7dd is its recorded sign-off run, whose TNS column was not
-read. Timing of the closure rows is sign-off's; the overflow is that of
+read. The release rows are the recorded sign-off runs of ``make signoff``
+on a fresh clone of d040002 with an empty build folder (release 1.0);
+their layouts equal those of the slice of 48882ff and the top of cd3e7dd.
+Timing of the closure rows is sign-off's; the overflow is that of
 global routing before detailed routing.

@@ -11,32 +11,34 @@ in all.
 
 ![Routed core](runs/core_route.png)
 
-The slice is **signed off**: `SIGNOFF PASS slice: 28 passed`, recorded on
-the slice of flow 48882ff and again, with the same figures, on flows
-da7b543 and e8f972f (the last from an empty build folder; runs/closure.rst,
-runs/signoff.csv). The top is **not signed off**. Its recorded run, on the
-top of flow cd3e7dd, reads `SIGNOFF OPEN core (not signed off): 27 passed;
-open: slack, electrical`: setup -8.7 ps at 2 endpoints, hold -0.7 ps at
-one input port, and 9 slew pins up to 0.381 ns; DRC, LVS, routing, clocks
-and IR pass (runs/closure.rst, Fifth round). The picture is of that top.
+Release 1.0 (CHANGES.rst, tag v1.0) is commit d040002, and every figure
+below comes from its release run: `make signoff` on a fresh clone of that
+commit into an empty build folder (2026-12-24, 2 h 56 min), unless a row
+says otherwise. The slice is **signed off**: `SIGNOFF PASS slice: 27
+passed`. The top is **not signed off**: `SIGNOFF OPEN core (not signed
+off): 26 passed; open: slack, electrical`, with setup -8.7 ps at 2
+endpoints, hold -0.7 ps at one input port and 9 slew pins up to 0.381 ns;
+DRC, LVS, routing, clocks and IR pass. In the release clone the `lock`
+item had no reference copy to compare with and was not applicable; runs
+from the development checkout compare it and pass. The layouts are the
+same as those of the development runs of the slice of flow 48882ff and
+the top of flow cd3e7dd (the GDS pictures match byte for byte), whose
+records and causes are in runs/closure.rst. The picture is of that top.
 RTL freeze was declared on f1cd625; the RTL has since changed only for
 reasons given in the review of the first full pass (doc/design_review.rst,
 R-1, R-2 and R-9) and one failing bench case (short_reset).
 
 ## Targets and results
 
-Slice figures come from the sign-off run of the slice of flow 48882ff,
-repeated with the same figures on flow e8f972f, and the own checks on the
-same database. Core figures come from the recorded sign-off run of the top
-of flow cd3e7dd; where a row names flow e707e34, the figure is from the own
-checks on the top of that flow (the fourth round); of the own checks, only
-flat timing was run again on the top of cd3e7dd. Bench, coverage and mutant figures come from CI on
+Slice, core and own-check figures come from the release run of commit
+d040002 (sign-off records in runs/signoff.csv, own checks in the same
+`make signoff`). Bench, coverage and mutant figures come from CI on
 2dbcf46. Figures that rest on the memories' typical-only views are
 estimates.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock | 1.0752 GHz (0.930 ns) | slice: setup +8.9 ps, hold +11.2 ps, worst over SS, TT and FF (estimate, pass, flow 48882ff); core (flow cd3e7dd): setup -8.7 ps at SS (2 endpoints), hold -0.7 ps at FF (1 endpoint) (miss) | signoff `slack`, runs/closure.rst |
+| core clock | 1.0752 GHz (0.930 ns) | slice: setup +8.9 ps, hold +11.2 ps, worst over SS, TT and FF (estimate, pass); core: setup -8.7 ps at SS (2 endpoints), hold -0.7 ps at FF (1 endpoint) (miss) | signoff `slack`, release run |
 | latency, last input beat to zero-delay output | at most 49 cycles | 45 (DL), 48 (UL), on the RTL and on the routed netlists | bench `workload`, `FIGURE latency_cycles 48`; doc/performance.rst |
 | output interval | 35 cycles | 35 | bench `workload`, `FIGURE sample_interval_cycles 35` |
 | bench | every run passes | 12 of 12 listed runs at both levels, and the hand-run case short_reset | `signoff run --only lock,design,bench`, in CI |
@@ -48,15 +50,15 @@ estimates.
 | outlines | slice die at most 19,990 um2, core die at most 132,750 um2 | slice 19,987 um2, core 132,748 um2 | signoff `goals` |
 | channels between slices | at most 12 um | 9.83 to 10.26 um | `make checks-core`, `FIGURE channel_width_max_um 10.260` |
 | withdrawn 256x128 memory | in no netlist or layout | in none, at either level | `make checks-slice`, `make checks-core`, `FIGURE withdrawn_macro_files 0` |
-| SLVT share | at most 25% of cells | slice 3.14%, core 0.65% (flow e707e34) | `make checks-slice`, `make checks-core`, `FIGURE slvt_share_pct` |
+| SLVT share | at most 25% of cells | slice 3.14%, core 0.71% | `make checks-slice`, `make checks-core`, `FIGURE slvt_share_pct` |
 | scan | every chain shifts | slice 4 of 4 chains (2,125 flops), core 20 of 20 chains (12,557 flops), on the routed netlists | `make scan-shift-slice`, `make scan-shift-core` |
 | no unknown control output after reset | four-state simulation | 0 unknown samples, and the DR-1 fault put back is caught | tests/reset_x, in CI |
-| static IR drop | 0.8% slice, 1.7% top, 2.5% together | slice 0.43% VDD and 0.48% VSS, top 1.34% and 1.09% (flow cd3e7dd), together 1.77% and 1.57% (pass) | signoff `ir` |
-| idle power | at most 15% of full load | 6.97% (5.197 against 74.546 mW of standard cells, TT, gate-level workload on the routed netlists of the slice and the top of flow e707e34 with sign-off parasitics; memories left out as estimates) | `make idle-power`, `FIGURE idle_power_ratio_pct 6.97` |
-| clock tree | clock slew 60 ps at TT, port registers within 46.5 ps of the mean | slice pass; core pass (flow cd3e7dd) | signoff `clocks` |
-| slew | 0.25 ns | slice pass; core (flow cd3e7dd) 9 pins over at SS, up to 0.381 ns (miss) | signoff `electrical` |
-| flat timing | measured | top of flow cd3e7dd: func setup -8.7 ps at SS (the top's own miss), hold +12.9 ps at SS and +5.6 ps at FF; shift setup and hold met (the check fails on the setup miss) | `make flat-timing` on both sign-off netlists, each slice's SPEF by instance |
-| DRC, LVS, routing | sign-off | slice pass; core pass (flow cd3e7dd) | signoff `drc`, `lvs`, `routing` |
+| static IR drop | 0.8% slice, 1.7% top, 2.5% together | slice 0.43% VDD and 0.48% VSS, top 1.34% and 1.09%, together 1.77% and 1.57% (pass) | signoff `ir` |
+| idle power | at most 15% of full load | 6.97% (5.199 against 74.548 mW of standard cells, TT, gate-level workload on the sign-off netlists of the release run with their parasitics; memories left out as estimates) | `make idle-power`, `FIGURE idle_power_ratio_pct 6.97` |
+| clock tree | clock slew 60 ps at TT, port registers within 46.5 ps of the mean | slice pass; core pass | signoff `clocks` |
+| slew | 0.25 ns | slice pass; core 9 pins over at SS, up to 0.381 ns (miss) | signoff `electrical` |
+| flat timing | measured | func setup -8.7 ps at SS (the top's own miss), hold +12.9 ps at SS and +5.6 ps at FF; shift setup and hold met (the check fails on the setup miss) | `make flat-timing` on both sign-off netlists, each slice's SPEF by instance |
+| DRC, LVS, routing | sign-off | slice pass; core pass | signoff `drc`, `lvs`, `routing` |
 
 ## Status
 
@@ -70,8 +72,8 @@ Closed:
   (tb/emulator_core_tb.sv, twelve listed runs and the hand-run case
   short_reset), and a four-state reset check in Icarus (tests/reset_x),
   shown to fail on the DR-1 fault.
-- The slice: `SIGNOFF PASS` (flow 48882ff), with its own checks passing
-  on the same database, and slice views that carry the routed wires.
+- The slice: `SIGNOFF PASS` in the release run (and before on flow
+  48882ff), with its own checks passing on the same database, and slice views that carry the routed wires.
 - At the top: registered needs and outputs (R-1, R-2), per-unit reset
   registers (R-9), the shift-mode hold on scan_en (R-3), the north band's
   routing (R-5) and the hold-buffer count (R-6), each with its run in
@@ -82,11 +84,11 @@ Closed:
 - Builds by content: every stage depends on a stamp of its inputs' content
   (`make test-stamps`).
 - Hand-off views with a manifest and read-back checks (`make handoff`,
-  `make test-handoff`), and the breakdown of the top's hold buffers by
+  `make test-handoff`; 18 views read back on the release run's build), and the breakdown of the top's hold buffers by
   endpoint class (`make hold-buffers`).
 
 Open (every sign-off miss is listed in signoff/pending with its figure):
-- The top is not signed off. Its recorded run (flow cd3e7dd) misses by
+- The top is not signed off. Its record in the release run misses by
   -8.7 ps of setup at 2 endpoints, -0.7 ps of hold at one input port and
   9 slew pins up to 0.381 ns. Three rounds of changes at their causes
   (third, fourth and fifth in runs/closure.rst) took the top from -267 ps
@@ -101,11 +103,12 @@ Open (every sign-off miss is listed in signoff/pending with its figure):
   extraction and keeps 15 ps of setup margin (flow/pnr.mk); a second ECO
   pass (ECO_PASSES=2) stays off by default. The top's global-route repair
   stays off because of an OpenROAD fault (GRT-0183).
-- Flat timing on the top of flow cd3e7dd fails only on the top's own
+- Flat timing in the release run fails only on the top's own
   setup miss (-8.7 ps); its hold, across the slice pins too, is met
   (+5.6 ps at FF).
 - Surviving mutants that no port or register shows (tests/cases/README.rst).
-- Release 1.0 waits for the closure of the top.
+- Release 1.0 (CHANGES.rst) carries the top's open items above; a
+  later release is needed once the top is signed off.
 
 ## Using it
 
