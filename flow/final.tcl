@@ -7,7 +7,9 @@ set kit $::env(KIT)
 set results $::env(RESULTS)
 set reports $results/reports
 
-read_db $results/5_3_eco.odb
+# The routed database: the ECO's, or a later stage's where a level has one
+# (FINAL_INPUT, flow/pnr.mk)
+read_db [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "$results/5_3_eco.odb"}]
 read_corner_libraries $kit $::env(MACRO_LIBS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -61,12 +61,22 @@ CORE_CRITICAL_NETS := 5
 # routing session after the router's first run, was not applied by it.
 CORE_ECO_ENV = ECO_SDC_ON_EXTRACTION=1 ECO_SETUP_MARGIN=15
 
+# The top's touch-up after its ECO (flow/touchup.tcl), in a session of its
+# own on the ECO's routed database: hold repair with 8 ps more margin at
+# the input ports, a spacing rule of twice the minimum on M5 to M7 for the
+# nets whose slew at a load reaches 200 ps, with a BUFx4 or larger driving
+# them, incremental routing of what that touches, and threshold-voltage
+# swaps for setup with 10 ps of margin on the new extraction. The figures
+# that set these are in runs/closure.rst (Fifth and Sixth rounds).
+CORE_TOUCHUP_ENV = TOUCHUP_PORT_HOLD_MARGIN=8 TOUCHUP_SLEW=200 TOUCHUP_SPACING="M5:M7 *2" \
+  TOUCHUP_DRIVER_SIZE=4 TOUCHUP_SETUP_MARGIN=10
+
 # Slice views that the core's stages read
 CORE_SLICE_LEF := $(SLICE_VIEWS)/emulator_slice.lef
 CORE_SLICE_LIBS := $(SLICE_VIEWS)/emulator_slice_ss.lib $(SLICE_VIEWS)/emulator_slice_ff.lib
 
 .PHONY: slice-floorplan slice-pdn slice-place slice-views core-floorplan core-pdn core-place slice-cts core-cts \
-  slice-route core-route slice-eco core-eco slice-final core-final \
+  slice-route core-route slice-eco core-eco core-touchup slice-final core-final \
   pnr check-floorplan clean-pnr
 
 slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
@@ -81,6 +91,7 @@ slice-cts: $(SLICE_DIR)/4_cts.odb
 core-cts: $(CORE_DIR)/4_cts.odb
 slice-route slice-eco: $(SLICE_DIR)/5_3_eco.odb
 core-route core-eco: $(CORE_DIR)/5_3_eco.odb
+core-touchup: $(CORE_DIR)/5_4_touchup.odb
 slice-final: $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/reports/6_final.png
 core-final: $(CORE_DIR)/6_final.gds $(CORE_DIR)/reports/6_final.png
 pnr: slice-place slice-views core-place
@@ -164,9 +175,14 @@ $(eval $(call stage,$(CORE_DIR)/5_3_eco.odb,$(CORE_DIR)/5_1_global_route.odb,\
   $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/detail_route.tcl flow/eco.tcl flow/fences.tcl flow/channels.tcl flow/libraries.tcl,\
   $(CORE_ENV) $(CORE_ROUTE_ENV) $(CORE_ECO_ENV) $(OPENROAD_ROUTE) flow/detail_route.tcl,$(CORE_DIR)/logs/5_2_detail_route.log))
 
-$(eval $(call stage,$(CORE_DIR)/6_final.odb $(CORE_DIR)/6_final.def,$(CORE_DIR)/5_3_eco.odb,\
+# Touch-up after the ECO, in a session of its own (flow/touchup.tcl)
+$(eval $(call stage,$(CORE_DIR)/5_4_touchup.odb,$(CORE_DIR)/5_3_eco.odb,\
+  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/touchup.tcl flow/fences.tcl flow/channels.tcl flow/libraries.tcl,\
+  $(CORE_ENV) $(CORE_ROUTE_ENV) $(CORE_TOUCHUP_ENV) $(OPENROAD_ROUTE) flow/touchup.tcl,$(CORE_DIR)/logs/5_4_touchup.log))
+
+$(eval $(call stage,$(CORE_DIR)/6_final.odb $(CORE_DIR)/6_final.def,$(CORE_DIR)/5_4_touchup.odb,\
   $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/final.tcl flow/libraries.tcl,\
-  $(CORE_ENV) $(OPENROAD_RUN) flow/final.tcl,$(CORE_DIR)/logs/6_final.log))
+  $(CORE_ENV) FINAL_INPUT=$(CORE_DIR)/5_4_touchup.odb $(OPENROAD_RUN) flow/final.tcl,$(CORE_DIR)/logs/6_final.log))
 
 # The stream reads the slice LEF for its layer map and merges the slice GDS
 $(eval $(call stage,$(CORE_DIR)/6_final.gds,$(CORE_DIR)/6_final.odb,$(STREAM_FILES) $(CORE_SLICE_LEF) $(SLICE_DIR)/6_final.gds,\

@@ -40,7 +40,7 @@ slice_from_cts="slice/4_cts.odb slice/5_1_global_route.odb slice/5_3_eco.odb
   slice/6_final.odb slice/6_final.gds slice/reports/6_final.png"
 slice_views="slice/views/emulator_slice_ss.lib slice/views/emulator_slice_tt.lib slice/views/emulator_slice_ff.lib"
 core_to_place="core/2_floorplan.odb core/2_pdn.odb core/3_place.odb core/reports/3_place.png"
-core_from_cts="core/4_cts.odb core/5_1_global_route.odb core/5_3_eco.odb
+core_from_cts="core/4_cts.odb core/5_1_global_route.odb core/5_3_eco.odb core/5_4_touchup.odb
   core/6_final.odb core/6_final.gds core/reports/6_final.png"
 every_stage="kit/asap7.stamp slice/synth/emulator_slice.v core/synth/emulator_core.v
   $slice_to_place $slice_from_cts $slice_views $core_to_place $core_from_cts"

@@ -25,6 +25,7 @@ case $tool in
       cts.tcl) write "$results/4_cts.odb"; write "$results/scan_chains.txt" ;;
       global_route.tcl) write "$results/5_1_global_route.odb" ;;
       detail_route.tcl) write "$results/5_2_detail_route.odb"; write "$results/5_3_eco.odb" ;;
+      touchup.tcl) write "$results/5_4_touchup.odb" ;;
       final.tcl) write "$results/6_final.odb"; write "$results/6_final.def"; write "$results/6_final.v" ;;
       abstract.tcl)
         write "$results/views/emulator_slice_${CORNER:?stub: CORNER is not set}.lib"

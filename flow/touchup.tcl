@@ -1,0 +1,405 @@
+# Touch-up of a routed level, after its ECO, in a session of its own
+#
+# The ECO (flow/eco.tcl) repairs on the router's extraction and then routes
+# every wire of the top again, which moves nets that it left alone, and the
+# router does not take up a rule made after its first run in a session. On
+# the top of flow cd3e7dd that left setup -8.7 ps on a path that met by
+# 21.2 ps before the reroute, hold -0.7 ps at one input port and 9 slew pins
+# on nets whose coupling to both neighbours sets their slew
+# (runs/closure.rst, Fifth round). This stage starts from the ECO's routed
+# database and keeps every wire that it does not need to change:
+#
+#   1. Hold at the input ports, repaired with TOUCHUP_PORT_HOLD_MARGIN ps
+#      more than elsewhere. The port budgets count from a reference register
+#      that the flow chooses with both corners loaded and sign-off chooses
+#      at FF alone; the two differed by a few picoseconds at FF.
+#   2. A spacing rule (TOUCHUP_SPACING, per layer as create_ndr takes it)
+#      on every net whose slew at a load is at least TOUCHUP_SLEW ps at any
+#      corner, and a larger driver for those of them driven by a buffer or
+#      inverter of less than TOUCHUP_DRIVER_SIZE (x4 if unset). The rule is
+#      made before the router's first run in this session, so the router
+#      takes it up.
+#   3. Incremental global routing and detailed routing of the nets touched
+#      by 1 and 2; every other wire stays as it is.
+#   4. Setup, on the extraction of the result, by threshold-voltage swaps
+#      alone: the kit's R, L and SL cells of one function and size have the
+#      same outline and pins, so a swap needs no new routing. Any other
+#      change stops the stage.
+#
+# In: RESULTS/5_3_eco.odb. Out: RESULTS/5_4_touchup.odb, with
+# reports/5_4_touchup_*.rpt.
+
+set_thread_count $::env(THREADS)
+source $::env(SETTINGS)
+source flow/libraries.tcl
+source flow/fences.tcl
+source flow/channels.tcl
+set kit $::env(KIT)
+set results $::env(RESULTS)
+set reports $results/reports
+file mkdir $reports
+
+proc touchup_setting {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set port_hold_margin [touchup_setting TOUCHUP_PORT_HOLD_MARGIN 0]
+set slew_floor [touchup_setting TOUCHUP_SLEW 0]
+set spacing [touchup_setting TOUCHUP_SPACING ""]
+set driver_size [touchup_setting TOUCHUP_DRIVER_SIZE 4]
+set setup_margin_vt [touchup_setting TOUCHUP_SETUP_MARGIN 0]
+set route_retries 3
+
+read_db $results/5_3_eco.odb
+read_corner_libraries $kit $::env(MACRO_LIBS)
+source $kit/setRC.tcl
+set_flow_dont_use
+set block [ord::get_db_block]
+
+proc read_touchup_constraints {sdc} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  free_scan_enable $::scan_enable_port
+  set_propagated_clock [all_clocks]
+  foreach chosen [array names ::clock_arrival::chosen] {
+    puts "touchup: port reference [join [split $chosen ,] " at "]"
+  }
+}
+
+proc touchup_timing {report} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  set out [open $report w]
+  puts $out "worst slack max [format %.1f $setup]"
+  puts $out "worst slack min [format %.1f $hold]"
+  puts $out "slew misses $slews"
+  puts $out "capacitance misses $caps"
+  close $out
+  foreach corner $::flow_corners {
+    set header [open $report a]
+    puts $header "corner $corner"
+    close $header
+    report_checks -path_delay max -corner $corner -format end -group_path_count 1 -digits 1 >> $report
+    report_checks -path_delay min -corner $corner -format end -group_path_count 1 -digits 1 >> $report
+  }
+  report_tns -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -violators >> $report
+  report_checks -path_delay max -group_path_count 5 -format end >> $report
+  report_checks -path_delay min -group_path_count 10 -format end >> $report
+  return [list $setup $hold $slews $caps]
+}
+
+# Extraction of the database as written, in a child process
+# (extract_routed_apart), read over placement estimates so that a net
+# without routing still has parasitics. The fill comes out first, so that
+# legalization has room: an edit after the estimate leaves the estimator's
+# state inconsistent, and the repair then stops (EST-0104).
+remove_fillers
+estimate_parasitics -placement
+extract_routed_apart $kit $results/5_3_eco.odb $results/5_4_touchup_before.spef
+read_touchup_constraints $::env(SDC)
+lassign [touchup_timing $reports/5_4_touchup_before.rpt] setup hold slews caps
+puts "touchup: before, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slews slew and $caps capacitance misses"
+
+proc inst_places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+  }
+  return $places
+}
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set places_before [inst_places $block]
+set pins_before [net_pins $block]
+
+# Slow nets, read before any change: the worst slew at a load, over the
+# corners, of every signal net
+proc slow_nets {block floor} {
+  set slow {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "NULL"} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+    }
+    if {$worst >= $floor} {
+      lappend slow [list $net $worst]
+    }
+  }
+  return $slow
+}
+set slow {}
+if {$slew_floor > 0} {
+  set slow [slow_nets $block $slew_floor]
+}
+puts "touchup: [llength $slow] nets with a slew of at least $slew_floor ps at a load"
+
+# The global router's state for the incremental route: the database holds
+# no guides, so the global route is made again with the settings of the
+# level's global routing (flow/global_route.tcl), channels closed. Without
+# it, the repair's first change stopped in the router's dirty-net update.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_global_routing_layer_adjustment $min_routing_layer $routing_adjustment_bottom
+close_channels
+global_route -congestion_iterations $congestion_iterations {*}[expr {$allow_congestion ? "-allow_congestion" : ""}] \
+  -congestion_report_file $reports/5_4_touchup_global_route.rpt
+global_route -start_incremental
+
+# 1. Hold, with more margin at the input ports
+#
+# The port paths get their extra margin from a copy of the constraints
+# whose minimum input delays are lowered by the margin; the repair then
+# reads them as that much shorter. The constraints themselves are read again
+# afterwards.
+if {$port_hold_margin > 0} {
+  set sdc_in [open $::env(SDC)]
+  set sdc_text [read $sdc_in]
+  close $sdc_in
+  set lowered 0
+  set sdc_out [open $results/5_4_touchup_hold.sdc w]
+  foreach line [split $sdc_text "\n"] {
+    if {[regexp {^set_input_delay .* -min 0 } $line]} {
+      regsub { -min 0 } $line " -min -$port_hold_margin " line
+      incr lowered
+    }
+    puts $sdc_out $line
+  }
+  close $sdc_out
+  if {$lowered == 0} {
+    error "touchup: TOUCHUP_PORT_HOLD_MARGIN is set, but the constraints have no minimum input delay of 0"
+  }
+  puts "touchup: $lowered minimum input delays lowered by $port_hold_margin ps for the hold repair"
+  read_touchup_constraints $results/5_4_touchup_hold.sdc
+}
+repair_hold $eco_hold_margin
+if {$port_hold_margin > 0} {
+  read_touchup_constraints $::env(SDC)
+}
+
+# 2. Drivers of the slow nets
+set resized_drivers 0
+foreach entry $slow {
+  set net [lindex $entry 0]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> kind size fast flavor]} {
+      continue
+    }
+    if {$size >= $driver_size} {
+      continue
+    }
+    set bigger ${kind}x${driver_size}${fast}_ASAP7_75t_$flavor
+    if {[[ord::get_db] findMaster $bigger] eq "NULL"} {
+      set bigger ${kind}x${driver_size}_ASAP7_75t_$flavor
+    }
+    if {[[ord::get_db] findMaster $bigger] eq "NULL"} {
+      error "touchup: no larger driver for $master"
+    }
+    replace_cell [$inst getName] $bigger
+    puts "touchup: [$inst getName] $master -> $bigger, driving [$net getName] ([format %.1f [lindex $entry 1]] ps)"
+    incr resized_drivers
+  }
+}
+
+# Legalize the new and resized cells alone: every other cell is locked
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name] ||
+      [lindex [dict get $places_before $name] end] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "touchup: [dict size $changed] instances new or resized, $resized_drivers of them drivers of slow nets"
+puts "touchup: [join_fences] new cells joined their fences"
+detailed_placement -max_displacement $max_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets to route again: those whose pins changed or moved
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places_before $name] &&
+      [dict get $places_before $name] ne "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"} {
+    dict set changed $name 1
+  }
+}
+set reroute {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set names {}
+  set touched 0
+  foreach iterm [$net getITerms] {
+    set inst [[$iterm getInst] getName]
+    lappend names "$inst/[[$iterm getMTerm] getName]"
+    if {[dict exists $changed $inst]} {
+      set touched 1
+    }
+  }
+  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [lsort $names]} {
+    set touched 1
+  }
+  if {$touched} {
+    dict set reroute [$net getName] $net
+  }
+}
+foreach net [dict values $reroute] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental {*}[expr {$allow_congestion ? "-allow_congestion" : ""}] \
+  -congestion_report_file $reports/5_4_touchup_congestion.rpt
+
+# The spacing rule, once the guides are made, so that the global route takes
+# no detour for it, and before the router's first run in this session
+set spaced 0
+if {[llength $slow] && $spacing ne ""} {
+  create_ndr -name touchup_spaced -spacing $spacing
+  set rule [$block findNonDefaultRule touchup_spaced]
+  foreach entry $slow {
+    set net [lindex $entry 0]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    $net setNonDefaultRule $rule
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set reroute [$net getName] $net
+    incr spaced
+  }
+}
+puts "touchup: $spaced slow nets get the spacing rule ($spacing), [dict size $reroute] nets to route"
+
+# 3. Detailed routing of the nets without wires
+#
+# The router can stop at a pin that it finds no access point for
+# (DRT-1231), on a net that was not touched. That net's wires are destroyed
+# too and the routing runs again.
+set attempt 0
+while 1 {
+  incr attempt
+  if {![catch {detailed_route -output_drc $reports/5_4_touchup_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]} {
+    break
+  }
+  puts "touchup: detailed routing stopped: $message"
+  if {$attempt > $route_retries || ![string match "*DRT-1231*" $message]} {
+    error "touchup: detailed routing failed after $attempt attempts: $message"
+  }
+  set ripped 0
+  foreach token [regexp -all -inline {\S+} $message] {
+    set token [string trim $token ".,;:()'\""]
+    set slash [string last / $token]
+    if {$slash < 0} {
+      continue
+    }
+    set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr ripped
+    }
+  }
+  if {$ripped == 0} {
+    error "touchup: DRT-1231 named no pin of a routed net: $message"
+  }
+  puts "touchup: $ripped more nets ripped up, routing again"
+}
+set drc_count 0
+if {[file exists $reports/5_4_touchup_drc.rpt]} {
+  set drc_file [open $reports/5_4_touchup_drc.rpt]
+  set drc_count [regexp -all -line {^violation type} [read $drc_file]]
+  close $drc_file
+}
+puts "touchup: routed in $attempt attempts, $drc_count violations left"
+
+filler_placement $fill_masters
+global_connect
+check_placement
+write_db $results/5_4_touchup_routed.odb
+
+# 4. Setup by threshold-voltage swaps alone, on the new extraction
+extract_routed_apart $kit $results/5_4_touchup_routed.odb $results/5_4_touchup_routed.spef
+lassign [touchup_timing $reports/5_4_touchup_routed.rpt] setup hold slews caps
+puts "touchup: routed, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slews slew and $caps capacitance misses"
+
+proc base_name {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+if {$setup < $setup_margin_vt} {
+  repair_timing -setup -setup_margin $setup_margin_vt -repair_tns 100 -max_passes 10 \
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_size_down -skip_buffer_removal \
+    -skip_last_gasp -match_cell_footprint
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    error "touchup: the setup repair added $name"
+  }
+  set old [dict get $masters_before $name]
+  set new [[$inst getMaster] getName]
+  if {$old eq $new} {
+    continue
+  }
+  set old_master [[ord::get_db] findMaster $old]
+  if {[base_name $old] ne [base_name $new] ||
+      [$old_master getWidth] != [[$inst getMaster] getWidth] ||
+      [$old_master getHeight] != [[$inst getMaster] getHeight]} {
+    error "touchup: the setup repair changed $name from $old to $new, not a threshold-voltage swap"
+  }
+  puts "touchup: $name $old -> $new"
+  incr swapped
+}
+if {[llength [$block getInsts]] != [dict size $masters_before]} {
+  error "touchup: the setup repair removed cells"
+}
+puts "touchup: $swapped threshold-voltage swaps"
+
+write_db $results/5_4_touchup.odb
+lassign [touchup_timing $reports/5_4_touchup.rpt] setup hold slews caps
+puts "touchup: after, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slews slew and $caps capacitance misses"
