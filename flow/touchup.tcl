@@ -47,7 +47,7 @@ set slew_floor [touchup_setting TOUCHUP_SLEW 0]
 set spacing [touchup_setting TOUCHUP_SPACING ""]
 set driver_size [touchup_setting TOUCHUP_DRIVER_SIZE 4]
 set setup_margin_vt [touchup_setting TOUCHUP_SETUP_MARGIN 0]
-set route_retries 3
+set route_retries 6
 
 read_db $results/5_3_eco.odb
 read_corner_libraries $kit $::env(MACRO_LIBS)
@@ -306,12 +306,37 @@ puts "touchup: $spaced slow nets get the spacing rule ($spacing), [dict size $re
 # 3. Detailed routing of the nets without wires
 #
 # The router can stop at a pin that it finds no access point for
-# (DRT-1231), on a net that was not touched. That net's wires are destroyed
-# too and the routing runs again.
+# (DRT-1231), on a net that was not touched. On the top of flow cd3e7dd it
+# stopped so three times, each at the SE pin of another scan flop
+# (u_snapshot_store.beat_data[47]$_DFF_P_/SE, then coef_data[72]$_DFFE_PP_/SE),
+# and passed each pin once that pin's net had lost its wires. So the nets
+# of the scan flops' SE pins are routed again from the start. Where the
+# router still stops so, the error's text names the pin only in the log:
+# the router's output is captured, that pin's net loses its wires too, and
+# the routing runs again.
+set scan_enable_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $reroute [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set reroute [$net getName] $net
+      incr scan_enable_nets
+      break
+    }
+  }
+}
+puts "touchup: $scan_enable_nets nets of scan-enable pins routed again, [dict size $reroute] nets to route"
 set attempt 0
 while 1 {
   incr attempt
-  if {![catch {detailed_route -output_drc $reports/5_4_touchup_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]} {
+  set route_log ""
+  if {![catch {tee -variable route_log [list detailed_route -output_drc $reports/5_4_touchup_drc.rpt \
+      -droute_end_iter $route_end_iteration -verbose 1]} message]} {
     break
   }
   puts "touchup: detailed routing stopped: $message"
@@ -319,30 +344,30 @@ while 1 {
     error "touchup: detailed routing failed after $attempt attempts: $message"
   }
   set ripped 0
-  foreach token [regexp -all -inline {\S+} $message] {
-    set token [string trim $token ".,;:()'\""]
-    set slash [string last / $token]
-    if {$slash < 0} {
-      continue
-    }
-    set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+  foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
-      continue
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
     }
-    set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
+    if {$slash < 0 || $inst eq "NULL"} {
+      error "touchup: DRT-1231 names $pin_name, which is no pin of the block"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
+      error "touchup: DRT-1231 names $pin_name, which has no net"
     }
     set net [$iterm getNet]
+    puts "touchup: $pin_name has no access point, its net [$net getName] is routed again"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr ripped
     }
   }
   if {$ripped == 0} {
-    error "touchup: DRT-1231 named no pin of a routed net: $message"
+    error "touchup: DRT-1231 named no pin of a routed net"
   }
-  puts "touchup: $ripped more nets ripped up, routing again"
 }
 set drc_count 0
 if {[file exists $reports/5_4_touchup_drc.rpt]} {
