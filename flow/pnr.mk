@@ -178,7 +178,7 @@ $(eval $(call stage,$(CORE_DIR)/5_3_eco.odb,$(CORE_DIR)/5_1_global_route.odb,\
 # Touch-up after the ECO, in a session of its own (flow/touchup.tcl), at
 # the placement stages' thread count
 $(eval $(call stage,$(CORE_DIR)/5_4_touchup.odb,$(CORE_DIR)/5_3_eco.odb,\
-  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/touchup.tcl flow/fences.tcl flow/channels.tcl flow/libraries.tcl,\
+  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/touchup.tcl flow/vt_swap.tcl flow/fences.tcl flow/channels.tcl flow/libraries.tcl,\
   $(CORE_ENV) $(CORE_ROUTE_ENV) $(CORE_TOUCHUP_ENV) $(OPENROAD_RUN) flow/touchup.tcl,$(CORE_DIR)/logs/5_4_touchup.log))
 
 $(eval $(call stage,$(CORE_DIR)/6_final.odb $(CORE_DIR)/6_final.def,$(CORE_DIR)/5_4_touchup.odb,\

@@ -391,37 +391,46 @@ proc base_name {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
   return $base
 }
-set masters_before {}
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+# The swaps are chosen in a child process (flow/vt_swap.tcl) and applied
+# here with swapMaster, which keeps every wire: chosen by the repair in
+# this session, one swap left 5 nets beside it without wires.
+set swaps {}
 if {$setup < $setup_margin_vt} {
-  repair_timing -setup -setup_margin $setup_margin_vt -repair_tns 100 -max_passes 10 \
-    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_size_down -skip_buffer_removal \
-    -skip_last_gasp -match_cell_footprint
+  set swap_file $results/5_4_touchup_swaps.txt
+  file delete $swap_file
+  exec env VT_ODB=$results/5_4_touchup_routed.odb VT_SPEF=$results/5_4_touchup_routed.spef \
+    VT_MARGIN=$setup_margin_vt VT_OUT=$swap_file \
+    openroad -threads $::env(THREADS) -no_init -no_splash -exit flow/vt_swap.tcl \
+    > $results/5_4_touchup_swaps.log 2>@1
+  if {![file exists $swap_file]} {
+    error "touchup: no swap list from flow/vt_swap.tcl, see $results/5_4_touchup_swaps.log"
+  }
+  set swap_in [open $swap_file]
+  set swaps [split [string trim [read $swap_in]] "\n"]
+  close $swap_in
 }
 set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name]} {
-    error "touchup: the setup repair added $name"
+foreach swap $swaps {
+  if {![regexp {^(\S+) (\S+)$} $swap -> name new]} {
+    error "touchup: unparsed line of the swap list: $swap"
   }
-  set old [dict get $masters_before $name]
-  set new [[$inst getMaster] getName]
-  if {$old eq $new} {
-    continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "touchup: the swap list names $name, which is not in the block"
   }
-  set old_master [[ord::get_db] findMaster $old]
-  if {[base_name $old] ne [base_name $new] ||
-      [$old_master getWidth] != [[$inst getMaster] getWidth] ||
-      [$old_master getHeight] != [[$inst getMaster] getHeight]} {
+  set old [[$inst getMaster] getName]
+  set old_master [$inst getMaster]
+  set new_master [[ord::get_db] findMaster $new]
+  if {$new_master eq "NULL" || [base_name $old] ne [base_name $new] ||
+      [$old_master getWidth] != [$new_master getWidth] ||
+      [$old_master getHeight] != [$new_master getHeight]} {
     error "touchup: the setup repair changed $name from $old to $new, not a threshold-voltage swap"
+  }
+  if {![$inst swapMaster $new_master]} {
+    error "touchup: $name could not take $new"
   }
   puts "touchup: $name $old -> $new"
   incr swapped
-}
-if {[llength [$block getInsts]] != [dict size $masters_before]} {
-  error "touchup: the setup repair removed cells"
 }
 puts "touchup: $swapped threshold-voltage swaps"
 
