@@ -38,12 +38,14 @@ route 20c0281              core     eco   -32.5    n/a        +3.4  0        0  
 route cd3e7dd              core     eco   -8.7     n/a        -0.7  0        0    n/a       closure.rst
 release d040002            slice    route +8.9     0.0        +11.2 0        0    4,315     CHANGES.rst
 release d040002            core     eco   -8.7     -11.8      -0.7  0        0    4,456     CHANGES.rst
+touch-up 414aca8           core     touch +12.3    n/a        +5.6  0        0    n/a       closure.rst
+touch-up 110a7a9           core     touch +8.7     0.0        +5.6  0        0    n/a       closure.rst
 ========================== ======== ===== ======== ========== ===== ======== ==== ========= ==========================
 
 Pictures of the placed levels from the commit 2ec2a8b run are
 ``slice_place.png`` and ``core_place.png``. The routed levels' pictures are
 ``slice_route.png``, of the slice of flow 48882ff, and ``core_route.png``,
-of the top of flow cd3e7dd (recorded, not signed off). The core row of 7710151 is
+of the top of flow 110a7a9 (after its touch-up stage). The core row of 7710151 is
 the flow's extraction before its ECO, and its DRC column the violations at
 which the ECO's detailed routing was stopped. The core rows of da7b543 and
 d14fad8 are ``signoff run --only slack,electrical`` after the ECO, not
@@ -57,3 +59,9 @@ on a fresh clone of d040002 with an empty build folder (release 1.0);
 their layouts equal those of the slice of 48882ff and the top of cd3e7dd.
 Timing of the closure rows is sign-off's; the overflow is that of
 global routing before detailed routing.
+The touch-up rows (runs/closure.rst, Sixth round) are the top after the
+stage that follows its ECO: the 414aca8 row is the flow's extraction
+(its sign-off run found 5 open nets beside the swapped cell); the
+110a7a9 row is flat timing of the make-built netlists with sign-off's
+parasitics (``make flat-timing``); the sign-off run of that top is in
+closure.rst.

@@ -670,3 +670,102 @@ signoff/pending with the figures above. What limits each:
   session and sign-off's fast-corner run by a few picoseconds.
 
 Picture: ``core_route.png`` is now the GDS of the top of flow cd3e7dd.
+
+Sixth round
+-----------
+
+The slice and the top's stages up to the ECO were rebuilt from an empty
+build folder on commit 03aeda1 by ``make signoff`` (the machine had been
+replaced); every figure up to the ECO equalled the release run's (top
+after its ECO: setup -8.7 ps, hold +5.0 ps, 9 slew pins on the flow's
+extraction; slice ``SIGNOFF PASS slice: 28 passed`` again). This round
+adds one stage to the top, after its ECO.
+
+**Touch-up stage** (flow/touchup.tcl, core only, settings in flow/pnr.mk).
+The fifth round showed that the misses came from two properties of the
+ECO's session: its full reroute moves untouched nets, and the router does
+not take up a rule made after its first run in a session. The touch-up
+therefore runs in a session of its own on the ECO's routed database and
+keeps every wire it does not need to change:
+
+1. hold repair with 8 ps more margin on the input ports' paths (a copy of
+   the constraints with the minimum input delays lowered by 8 ps, read for
+   the repair alone);
+2. the 67 nets whose slew at a load reached 200 ps at a corner get a
+   spacing rule of twice the minimum on M5 to M7, made before the
+   router's first run, and the 36 of them driven by a buffer or inverter
+   smaller than x4 get an x4 driver;
+3. incremental global and detailed routing of the touched nets;
+4. threshold-voltage swaps alone for setup on the extraction of the
+   result, with 10 ps of margin. R, L and SL cells of one function and
+   size have the same outline and pins in the kit, so a swap needs no
+   routing; any other change stops the stage.
+
+Tried first on the routed slice with forcing settings (150 ps, M4 to M6,
+20 ps of setup margin, in a scratch folder, 4 threads): 141 nets routed
+clean in 36 minutes, and setup went from +10.3 to +20.9 ps with 4 swaps.
+
+On the top, the first two runs (12 threads, by make) stopped in detailed
+routing with DRT-1231, a pin without access point, each at the SE pin of
+a scan flop whose net was not touched
+(``u_snapshot_store.beat_data[47]$_DFF_P_/SE``, then
+``coef_data[72]$_DFFE_PP_/SE``); the second run had ripped up the first
+pin's net, and the router passed that pin. The stage now routes the 158
+nets of scan-enable pins again from the start, reads any further pin of
+that kind from the router's captured output, and runs at six threads
+(commit 414aca8).
+
+**Flow 414aca8.** The stage ran with the command and environment of its
+make rule (6 threads) in a folder of its own and was adopted by the stamps
+with ``make -t``, as in the first rounds; it took 67 minutes. It chose
+``u_rounding2.stage[48]/CLK`` as core_clk's port reference, lowered 7
+minimum input delays for the hold repair (one cell resized, the port
+paths then at least 13.3 ps over hold), gave 67 nets the spacing rule and
+36 of their drivers an x4 cell, and routed 269 nets (111 touched, 158 of
+scan-enable pins) in one attempt: 4,116, 622, 439, 15 and 0 violations
+over five iterations. On the flow's extraction:
+
+=============================== ========== ========= ===== ==========
+top                             setup SS   hold FF   slew  violations
+=============================== ========== ========= ===== ==========
+after the ECO (before)          -8.7       -1.7      9     0
+after incremental routing       +3.1       +5.6      0     0
+after one Vt swap               +12.3      +5.6      0     0
+=============================== ========== ========= ===== ==========
+
+(The hold column counts from the reference register that the touch-up
+chose; the ECO's own report, from ``bs_beat_data[20]/CLK``, read +5.0 ps
+for the same database.)
+
+Sign-off of that database found setup, hold and slew met (``slack`` 42 of
+42, ``electrical`` 19 of 19) but 5 nets open at ``lvs`` and without
+parasitics at ``parasitics``: ``_17645_``, ``_17655_``, ``_17659_``,
+``_17660_`` and ``net9562``, all within 2 um of the one swapped cell,
+``_40203_`` (INVx1 R to SL). The routed database before the swap held
+their wires; the database after it did not. repair_timing, run in the
+routing session, destroyed the wires of the nets that its trial moves
+touched, although it kept only the Vt swap. The swaps are now chosen in a
+child process (flow/vt_swap.tcl) on the written routed database, and the
+routing session applies them with swapMaster, which keeps every wire
+(commit 110a7a9). The child chose the same single swap, and it was
+applied so to the routed database of this round, by hand with the same
+two commands, and adopted by the stamps; the stage as now committed was
+not run end to end.
+
+**Flow 110a7a9** (the committed stage; database of 414aca8's routing with
+the swap applied by swapMaster). ``make core-final``, then ``signoff run
+signoff/core.toml -j 12 --record`` (``make signoff-core
+SIGNOFF_THREADS=12``, 2026-12-24 from 19:55 UTC): ``slack`` 42 of 42,
+``electrical`` 19 of 19, ``parasitics``, ``lvs``, ``ir``, ``clocks``,
+``sdc`` and every other item up to then passed; ``drc`` passed, and the run ended ``SIGNOFF PASS core: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record``.
+
+Own checks on the same netlists (``make -k own-checks``, from 20:00
+UTC): flat timing PASS (func: setup +8.7 ps at SS, hold +23.0 ps at SS
+and +5.6 ps at FF; shift met), idle ratio 6.97% (5.197 against 74.544 mW,
+TT), scan shift 20 of 20 chains (12,557 flops) at the top and 4 of 4 at
+the slice, SLVT 0.71% at the top and 3.14% at the slice, channels 9.83
+to 10.26 um, no withdrawn memory. The slice's sign-off of the same build
+(``make signoff-slice``) was ``SIGNOFF PASS slice: 28 passed``.
+
+Picture: ``core_route.png`` is now the GDS of this top.
+

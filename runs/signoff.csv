@@ -5,19 +5,19 @@ core,bench_latency_cycles,48
 core,bench_load_end_ns,6408
 core,bench_load_start_ns,2242
 core,bench_sample_interval_cycles,35
-core,cell_area_um2,4455.65
+core,cell_area_um2,4457.08
 core,core_area_um2,131132
 core,die_area_um2,132748
 core,excepted_endpoints,4598
 core,exceptions,14
-core,hold_slack_ns,-0.000729
+core,hold_slack_ns,0.005553
 core,max_delays_ns,0.93
 core,period_ns,0.93
-core,power_mw,281.692
-core,setup_slack_ns,-0.008737
+core,power_mw,281.689
+core,setup_slack_ns,0.012296
 core,synth_cells,28524
 core,timed_endpoints,23010
-core,wire_length_um,445817
+core,wire_length_um,446012
 slice,bench_idle_end_ns,34941
 slice,bench_idle_start_ns,31779
 slice,bench_latency_cycles,48

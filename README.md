@@ -24,6 +24,11 @@ from the development checkout compare it and pass. The layouts are the
 same as those of the development runs of the slice of flow 48882ff and
 the top of flow cd3e7dd (the GDS pictures match byte for byte), whose
 records and causes are in runs/closure.rst. The picture is of that top.
+Since the release, the top has a touch-up stage after its ECO
+(flow/touchup.tcl, runs/closure.rst, Sixth round). On commit 110a7a9 the
+top's sign-off run meets setup, hold and slew, LVS, parasitics, IR,
+clocks and constraints; DRC and routing pass too, and the run says `SIGNOFF PASS core`. Rows marked "110a7a9" below come from
+that development run (2026-12-24, build of the development checkout).
 RTL freeze was declared on f1cd625; the RTL has since changed only for
 reasons given in the review of the first full pass (doc/design_review.rst,
 R-1, R-2 and R-9) and one failing bench case (short_reset).
@@ -38,7 +43,7 @@ estimates.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock | 1.0752 GHz (0.930 ns) | slice: setup +8.9 ps, hold +11.2 ps, worst over SS, TT and FF (estimate, pass); core: setup -8.7 ps at SS (2 endpoints), hold -0.7 ps at FF (1 endpoint) (miss) | signoff `slack`, release run |
+| core clock | 1.0752 GHz (0.930 ns) | slice: setup +8.9 ps, hold +11.2 ps, worst over SS, TT and FF (estimate, pass); core: release run setup -8.7 ps at SS (2 endpoints), hold -0.7 ps at FF (1 endpoint) (miss); 110a7a9: signoff `slack` 42 of 42 items pass, flat setup +8.7 ps at SS and hold +5.6 ps at FF | signoff `slack`, release run and 110a7a9 |
 | latency, last input beat to zero-delay output | at most 49 cycles | 45 (DL), 48 (UL), on the RTL and on the routed netlists | bench `workload`, `FIGURE latency_cycles 48`; doc/performance.rst |
 | output interval | 35 cycles | 35 | bench `workload`, `FIGURE sample_interval_cycles 35` |
 | bench | every run passes | 12 of 12 listed runs at both levels, and the hand-run case short_reset | `signoff run --only lock,design,bench`, in CI |
@@ -54,11 +59,11 @@ estimates.
 | scan | every chain shifts | slice 4 of 4 chains (2,125 flops), core 20 of 20 chains (12,557 flops), on the routed netlists | `make scan-shift-slice`, `make scan-shift-core` |
 | no unknown control output after reset | four-state simulation | 0 unknown samples, and the DR-1 fault put back is caught | tests/reset_x, in CI |
 | static IR drop | 0.8% slice, 1.7% top, 2.5% together | slice 0.43% VDD and 0.48% VSS, top 1.34% and 1.09%, together 1.77% and 1.57% (pass) | signoff `ir` |
-| idle power | at most 15% of full load | 6.97% (5.199 against 74.548 mW of standard cells, TT, gate-level workload on the sign-off netlists of the release run with their parasitics; memories left out as estimates) | `make idle-power`, `FIGURE idle_power_ratio_pct 6.97` |
+| idle power | at most 15% of full load | 6.97% (5.199 against 74.548 mW of standard cells, TT, gate-level workload on the sign-off netlists of the release run with their parasitics; memories left out as estimates); 110a7a9: 6.97% (5.197 against 74.544 mW) | `make idle-power`, `FIGURE idle_power_ratio_pct 6.97` |
 | clock tree | clock slew 60 ps at TT, port registers within 46.5 ps of the mean | slice pass; core pass | signoff `clocks` |
-| slew | 0.25 ns | slice pass; core 9 pins over at SS, up to 0.381 ns (miss) | signoff `electrical` |
-| flat timing | measured | func setup -8.7 ps at SS (the top's own miss), hold +12.9 ps at SS and +5.6 ps at FF; shift setup and hold met (the check fails on the setup miss) | `make flat-timing` on both sign-off netlists, each slice's SPEF by instance |
-| DRC, LVS, routing | sign-off | slice pass; core pass | signoff `drc`, `lvs`, `routing` |
+| slew | 0.25 ns | slice pass; core: release run 9 pins over at SS, up to 0.381 ns (miss); 110a7a9 pass (19 of 19 items) | signoff `electrical` |
+| flat timing | measured | release run: func setup -8.7 ps at SS (the top's own miss; the check fails); 110a7a9: PASS, func setup +8.7 ps at SS, hold +23.0 ps at SS and +5.6 ps at FF, shift met | `make flat-timing` on both sign-off netlists, each slice's SPEF by instance |
+| DRC, LVS, routing | sign-off | slice pass; core pass in the release run; 110a7a9: LVS pass, DRC and routing pass | signoff `drc`, `lvs`, `routing` |
 
 ## Status
 
@@ -88,27 +93,20 @@ Closed:
   endpoint class (`make hold-buffers`).
 
 Open (every sign-off miss is listed in signoff/pending with its figure):
-- The top is not signed off. Its record in the release run misses by
-  -8.7 ps of setup at 2 endpoints, -0.7 ps of hold at one input port and
-  9 slew pins up to 0.381 ns. Three rounds of changes at their causes
-  (third, fourth and fifth in runs/closure.rst) took the top from -267 ps
-  and 27 slew pins to these figures; what limits each is written there:
-  six slew pins are 200 um M7 nets across the slices, coupled to both
-  neighbours, where no row takes a buffer (a spacing rule set in the
-  routing session was not taken up by the router); the setup miss is a
-  path that the ECO's full reroute made 30 ps later on an untouched net;
-  the hold miss is an input port whose reference register differs a few
-  picoseconds between the flow's two-corner session and sign-off's
-  fast-corner run. The top's ECO reads its constraints after the
-  extraction and keeps 15 ps of setup margin (flow/pnr.mk); a second ECO
-  pass (ECO_PASSES=2) stays off by default. The top's global-route repair
-  stays off because of an OpenROAD fault (GRT-0183).
-- Flat timing in the release run fails only on the top's own
-  setup miss (-8.7 ps); its hold, across the slice pins too, is met
-  (+5.6 ps at FF).
+- The top is signed off on the development run of 110a7a9 (`SIGNOFF PASS core`, recorded in runs/signoff.csv), not yet in a release. The touch-up stage (hold with
+  8 ps more margin at the input ports, a spacing rule made before the
+  router's first run on the 67 slowest nets, incremental routing, Vt
+  swaps chosen in a child process) took the top from the release run's
+  -8.7 ps, -0.7 ps and 9 slew pins to slack and electrical passing. Its
+  database was adopted from a run by hand of the stage's command (67
+  minutes) with the last step, the Vt swap, applied by hand as the stage
+  now does it; the committed stage has not run end to end (runs/closure.rst,
+  Sixth round). The sign-off run used `SIGNOFF_THREADS=12`.
+- Release 1.0 carries the top's open items of the release run (setup
+  -8.7 ps, hold -0.7 ps, 9 slew pins); a release 1.1 from a clean
+  checkout of the touch-up flow is still to be run (`make signoff`, about
+  four hours with the touch-up).
 - Surviving mutants that no port or register shows (tests/cases/README.rst).
-- Release 1.0 (CHANGES.rst) carries the top's open items above; a
-  later release is needed once the top is signed off.
 
 ## Using it
 
