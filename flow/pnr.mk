@@ -65,13 +65,15 @@ CORE_ECO_ENV = ECO_SDC_ON_EXTRACTION=1 ECO_SETUP_MARGIN=15
 # own on the ECO's routed database: hold repair with 8 ps more margin at
 # the input ports, a spacing rule of twice the minimum on M5 to M7 for the
 # nets whose slew at a load reaches 200 ps, with a BUFx4 or larger driving
-# them, the buffers of such nets that cross the slices moved out of the
-# slices' pin fields, incremental routing of what that touches, and
-# threshold-voltage swaps for setup with 10 ps of margin on the new
-# extraction. The figures that set these are in runs/closure.rst (Fifth and
-# Sixth rounds, and Release 1.2 for the move).
+# them and the driver doubled where one of x4 or more still gives 240 ps
+# (a BUFx6f driving 24 loads in the release run of 1.2), the buffers of
+# such nets that cross the slices moved out of the slices' pin fields,
+# incremental routing of what that touches, and threshold-voltage swaps
+# for setup with 10 ps of margin on the new extraction. The figures that
+# set these are in runs/closure.rst (Fifth and Sixth rounds, and Release
+# 1.2 for the move and the doubling).
 CORE_TOUCHUP_ENV = TOUCHUP_PORT_HOLD_MARGIN=8 TOUCHUP_SLEW=200 TOUCHUP_SPACING="M5:M7 *2" TOUCHUP_MOVE_CROSSING=1 \
-  TOUCHUP_DRIVER_SIZE=4 TOUCHUP_SETUP_MARGIN=10
+  TOUCHUP_DRIVER_SIZE=4 TOUCHUP_UPSIZE_SLEW=240 TOUCHUP_SETUP_MARGIN=10
 
 # Slice views that the core's stages read
 CORE_SLICE_LEF := $(SLICE_VIEWS)/emulator_slice.lef

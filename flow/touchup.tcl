@@ -16,9 +16,12 @@
 #   2. A spacing rule (TOUCHUP_SPACING, per layer as create_ndr takes it)
 #      on every net whose slew at a load is at least TOUCHUP_SLEW ps at any
 #      corner, and a larger driver for those of them driven by a buffer or
-#      inverter of less than TOUCHUP_DRIVER_SIZE (x4 if unset). The rule is
-#      made before the router's first run in this session, so the router
-#      takes it up. With TOUCHUP_MOVE_CROSSING=1, the buffers of those nets
+#      inverter of less than TOUCHUP_DRIVER_SIZE (x4 if unset). A driver
+#      of that size or more, on a net whose slew at a load is still at least
+#      TOUCHUP_UPSIZE_SLEW ps, is doubled to the smallest buffer or inverter
+#      of the kit of at least twice its drive (the f variant first), and
+#      left as it is where the kit has none. The rule is made before the
+#      router's first run in this session, so the router takes it up. With TOUCHUP_MOVE_CROSSING=1, the buffers of those nets
 #      that cross the band of GRT_CHANNEL_MASTER blocks are moved out of
 #      the blocks' pin spans (TOUCHUP_PIN_FIELD_MARGIN um past the end).
 #   3. Incremental global routing and detailed routing of the nets touched
@@ -48,6 +51,7 @@ set port_hold_margin [touchup_setting TOUCHUP_PORT_HOLD_MARGIN 0]
 set slew_floor [touchup_setting TOUCHUP_SLEW 0]
 set spacing [touchup_setting TOUCHUP_SPACING ""]
 set driver_size [touchup_setting TOUCHUP_DRIVER_SIZE 4]
+set upsize_slew [touchup_setting TOUCHUP_UPSIZE_SLEW 0]
 set setup_margin_vt [touchup_setting TOUCHUP_SETUP_MARGIN 0]
 set move_crossing [touchup_setting TOUCHUP_MOVE_CROSSING 0]
 set pin_field_margin [touchup_setting TOUCHUP_PIN_FIELD_MARGIN 2.0]
@@ -213,14 +217,37 @@ foreach entry $slow {
       continue
     }
     if {$size >= $driver_size} {
-      continue
-    }
-    set bigger ${kind}x${driver_size}${fast}_ASAP7_75t_$flavor
-    if {[[ord::get_db] findMaster $bigger] eq "NULL"} {
-      set bigger ${kind}x${driver_size}_ASAP7_75t_$flavor
-    }
-    if {[[ord::get_db] findMaster $bigger] eq "NULL"} {
-      error "touchup: no larger driver for $master"
+      # A driver of the size already, on a net still near the limit, is
+      # doubled where the kit has such a buffer
+      if {$upsize_slew <= 0 || [lindex $entry 1] < $upsize_slew} {
+        continue
+      }
+      set bigger ""
+      foreach candidate {2 3 4 5 6 8 10 12 16 24} {
+        if {$candidate < 2 * $size} {
+          continue
+        }
+        foreach name [list ${kind}x${candidate}f_ASAP7_75t_$flavor ${kind}x${candidate}_ASAP7_75t_$flavor] {
+          if {[[ord::get_db] findMaster $name] ne "NULL"} {
+            set bigger $name
+            break
+          }
+        }
+        if {$bigger ne ""} {
+          break
+        }
+      }
+      if {$bigger eq ""} {
+        continue
+      }
+    } else {
+      set bigger ${kind}x${driver_size}${fast}_ASAP7_75t_$flavor
+      if {[[ord::get_db] findMaster $bigger] eq "NULL"} {
+        set bigger ${kind}x${driver_size}_ASAP7_75t_$flavor
+      }
+      if {[[ord::get_db] findMaster $bigger] eq "NULL"} {
+        error "touchup: no larger driver for $master"
+      }
     }
     replace_cell [$inst getName] $bigger
     puts "touchup: [$inst getName] $master -> $bigger, driving [$net getName] ([format %.1f [lindex $entry 1]] ps)"
