@@ -193,7 +193,36 @@ clean "read_sdc $::env(SDC)" $text
 # input delays are checked port by port after the session, not here.
 set text [captured check_setup {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock \
   -loops -generated_clocks}]
-clean check_setup $text
+# The spare flops (flow/spare_mix.tcl) have their clock pins tied low, so
+# they are the only registers that may be unclocked. The warning and the
+# pins it lists are taken out when every pin is a spare's and the count
+# agrees; anything else is left for clean to stop on.
+source $::env(SPARE_MIX)
+set kept {}
+set listed -1
+set spares 0
+foreach line [split $text "\n"] {
+  if {[regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} $line -> listed]} {
+    continue
+  }
+  if {$listed >= 0 && [regexp {^  (\S+)$} $line -> pin]} {
+    if {[string match "${spare_prefix}*" $pin]} {
+      incr spares
+      continue
+    }
+    stop "check_setup: unclocked register pin $pin is not a spare's (${spare_prefix}*)"
+  }
+  if {$listed >= 0 && $spares != $listed} {
+    stop "check_setup: $listed unclocked register pins announced, $spares spare pins listed"
+  }
+  set listed -1
+  lappend kept $line
+}
+if {$listed >= 0 && $spares != $listed} {
+  stop "check_setup: $listed unclocked register pins announced, $spares spare pins listed"
+}
+clean check_setup [join $kept "\n"]
+puts "HANDOFF unclocked_spares $spares"
 write_sdc -no_timestamp -digits 4 $::env(WORK)/as_read.sdc
 puts "HANDOFF constraints [llength [all_clocks]]"
 

@@ -253,14 +253,16 @@ def timing_session(level, corner, mode, views, kit, work, timeout):
         "SPEF": str(views[level, "spef", corner]),
         "SDC": str(views[level, "sdc", mode]),
         "WORK": str(folder),
+        "SPARE_MIX": str(ROOT / "flow/spare_mix.tcl"),
     }
-    for name in ("VIEW_LIBERTY", "NETLIST", "SPEF", "SDC"):
+    for name in ("VIEW_LIBERTY", "NETLIST", "SPEF", "SDC", "SPARE_MIX"):
         if environment[name]:
             require(environment[name])
     log = folder / "session.log"
     command = [tools()["sta"], "-no_splash", "-threads", "1", "-exit", str(ROOT / "scripts/handoff_timing.tcl")]
     status, text = run(command, log, timeout, environment)
-    keys = ["netlist", "parasitics", "constraints", "setup", "hold"] + (["liberty"] if level == "core" else [])
+    keys = ["netlist", "parasitics", "unclocked_spares", "constraints", "setup", "hold"] + \
+        (["liberty"] if level == "core" else [])
     found = protocol(what, status, text, log, keys)
 
     ports = netlist_ports(views[level, "netlist"], top)
@@ -274,7 +276,8 @@ def timing_session(level, corner, mode, views, kit, work, timeout):
             raise Failure(f"{what}: the Liberty cell's pins differ from the slice netlist's ports "
                           f"(only in the Liberty {extra}, only in the netlist {missing})")
     return (f"{what}: {found['netlist']} cells linked, every loaded net annotated, "
-            f"{found['constraints']} clocks, setup {found['setup']} ps, hold {found['hold']} ps")
+            f"{found['constraints']} clocks, {found['unclocked_spares']} spare flop clock pins tied off, "
+            f"setup {found['setup']} ps, hold {found['hold']} ps")
 
 
 def expand(names):
@@ -618,6 +621,24 @@ def drop_line(source, target, pattern):
     raise Failure(f"{source} has no line matching {pattern}")
 
 
+def rename_spare(netlist, netlist_target, spef, spef_target):
+    """Renames the first spare flop of the netlist, there and in the SPEF, and returns the new name."""
+    text = Path(netlist).read_text()
+    match = re.search(r"^\s*DFFHQNx1_ASAP7_75t_\w+ (eco_spare_\w+) \(", text, re.M)
+    if not match:
+        raise Failure(f"{netlist} has no spare flop to rename")
+    name = match.group(1)
+    new = "unclocked_" + name[len("eco_spare_"):]
+    pattern = re.compile(rf"(?<![\w\\]){re.escape(name)}(?!\w)")
+    renamed_spef, count = pattern.subn(new, Path(spef).read_text())
+    if count == 0:
+        raise Failure(f"{spef} does not name the spare flop {name}")
+    Path(netlist_target).parent.mkdir(parents=True, exist_ok=True)
+    Path(netlist_target).write_text(pattern.sub(new, text))
+    Path(spef_target).write_text(renamed_spef)
+    return new
+
+
 def test(arguments, kit):
     out = ROOT / arguments.out
     manifest = out / "MANIFEST.txt"
@@ -686,6 +707,16 @@ def test(arguments, kit):
     truncate(good["slice", "gds"], views["slice", "gds"])
     cases.append(("truncated GDS", r"KLayout cannot read \S+emulator_slice\.gds: Unexpected end-of-file",
                   lambda views=views: gds_session("slice", views, folder / "gds", timeout)))
+
+    # A spare flop renamed out of the spare names, in the netlist and its
+    # SPEF alike: an unclocked register that is no spare
+    views = damaged(("slice", "netlist"), "renamed_spare/emulator_slice.v")
+    views["slice", "spef", "SS"] = folder / "renamed_spare" / "emulator_slice_SS.spef"
+    spare = rename_spare(good["slice", "netlist"], views["slice", "netlist"],
+                         good["slice", "spef", "SS"], views["slice", "spef", "SS"])
+    cases.append(("unclocked flop that is no spare",
+                  rf"check_setup: unclocked register pin {re.escape(spare)}/CLK is not a spare's",
+                  lambda views=views: timing_session("slice", "SS", "func", views, kit, folder / "renamed", timeout)))
 
     views = damaged(("slice", "spef", "TT"), "missing.spef")
     cases.append(("missing SPEF", r"there is no file \S+missing\.spef",
