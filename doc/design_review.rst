@@ -161,7 +161,8 @@ Spare cells
 
 These came out of reading the layouts for a late logic fix. The spare
 check (``scripts/check_spares.py``) covers both. In the release run of
-11c98f7 it passed on the routed databases of both levels, with 33 groups
+1.2 (commit abc01f3, in which both levels signed off) it passed on the
+routed databases of both levels, with 33 groups
 in the slice and 45 at the top, every spare of the same master, place and
 orientation as at placement, none on a chain or a clock net
 (runs/closure.rst, Release 1.2 run).

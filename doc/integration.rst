@@ -34,8 +34,10 @@ file                                           content                          
 ``netlist/emulator_{slice,core}.v``            final netlists, without taps and fill    ``sta`` ``link_design``
 ``spef/emulator_{slice,core}_{SS,TT,FF}.spef`` parasitics of each level and corner      ``sta`` ``read_spef``, every loaded
                                                                                         net annotated
-``sdc/emulator_{slice,core}_{func,shift}.sdc`` constraints of each level and mode       ``sta`` ``read_sdc``, ``check_setup``,
-                                                                                        a delay on every port
+``sdc/emulator_{slice,core}_{func,shift}.sdc`` constraints of each level and mode       ``sta`` ``read_sdc``, ``check_setup``
+                                                                                        (unclocked registers only where all
+                                                                                        are spare flops), a delay on every
+                                                                                        port
 ``MANIFEST.txt``                               SHA-256 of every view, commit, read-back
 ============================================== ======================================== ======================================
 
@@ -57,8 +59,9 @@ makes a tool whose first Liberty has other units warn.
 ``make test-handoff`` damages a copy of each kind of view under
 ``build/handoff-test/`` (a truncated Liberty file, GDS and LEF, a SPEF with
 a wrong net name, a netlist without one pin connection, an SDC without one
-delay and one without its clock) and shows that each read-back fails for
-its own reason. It also shows that a missing file, a missing tool, a
+delay and one without its clock, and a netlist and SPEF in which a spare
+flop is renamed out of the spare names, so that an unclocked register is
+no spare) and shows that each read-back fails for its own reason. It also shows that a missing file, a missing tool, a
 time-out, a tool that stops early, an output line the reader does not know
 and each of the input checks above fail.
 
@@ -314,7 +317,7 @@ TIELOx1 and a TIEHIx1 of the group's own.
   square, the macros in dark grey, the other cells in light grey and the
   row point farthest from any group in blue, and
   ``build/LEVEL/reports/6_final_spares.rpt`` lists the spares by master.
-  The maps of the release run of 11c98f7 are ``runs/slice_spares.png``
+  The maps of the release run of 1.2 (abc01f3) are ``runs/slice_spares.png``
   (33 groups, farthest row point 16.2 um) and ``runs/core_spares.png``
   (45 groups, 28.1 um). The top's channels between slices hold no rows,
   so no group is placed there.

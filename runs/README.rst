@@ -44,11 +44,13 @@ release 076ee9f            slice    route +8.9     0.0        +11.2 0        0  
 release 076ee9f            core     touch +12.3    0.0        +5.6  0        0    4,457     CHANGES.rst
 release 11c98f7            slice    route +13.6    0.0        +7.1  0        0    4,400     closure.rst
 release 11c98f7            core     touch +11.8    0.0        +4.7  0        0    4,580     closure.rst
+release abc01f3            slice    route +13.6    0.0        +7.1  0        0    4,400     CHANGES.rst
+release abc01f3            core     touch +11.8    0.0        +4.7  0        0    4,580     CHANGES.rst
 ========================== ======== ===== ======== ========== ===== ======== ==== ========= ==========================
 
 Pictures of the placed levels from the commit 2ec2a8b run are
 ``slice_place.png`` and ``core_place.png``. The routed levels' pictures
-come from the release run of 076ee9f (release 1.1): ``slice_units.png``
+come from the release run of abc01f3 (release 1.2): ``slice_units.png``
 and ``core_units.png`` show the floorplan (``make slice-final``,
 ``make core-final``; flow/unit_boxes.tcl): macros in grey with dark
 outlines, the flops coloured by unit in the order of the settings'
@@ -59,8 +61,7 @@ port orange, snapshot store green, interpolator red, coefficients purple,
 scheduler and direction control brown, sample buses pink, rounding cyan,
 register ring and file olive, clock control light blue), other cells in
 light grey, and no straps, fill or wires. ``slice_route.png`` and
-``core_route.png`` show the GDS on M1 to M7 (``slice_route.png`` is byte
-for byte the one of the slice of flow 48882ff). The core row of 7710151 is
+``core_route.png`` show the GDS on M1 to M7. The core row of 7710151 is
 the flow's extraction before its ECO, and its DRC column the violations at
 which the ECO's detailed routing was stopped. The core rows of da7b543 and
 d14fad8 are ``signoff run --only slack,electrical`` after the ECO, not
@@ -92,3 +93,11 @@ off; with setup met at both, their TNS is 0. ``slice_spares.png`` and
 ``core_spares.png`` are the spare check's maps of that run: each group a
 red square, the macros dark grey, other cells light grey, and the row
 point farthest from a group blue.
+The release abc01f3 rows are the recorded sign-off runs of ``make
+signoff`` of release 1.2, on the same clone and build folder as the
+11c98f7 rows, in four sittings (runs/closure.rst, Release 1.2 run): the
+third sitting made the top's touch-up again with the doubled driver of
+net9118 and the fourth signed off both levels. The slice row equals the
+11c98f7 one, since no slice stage ran again; the top's layout differs
+from the 11c98f7 one by that driver and its nets' routing. The maps of
+the fourth sitting are byte for byte those above.

@@ -5,34 +5,34 @@ core,bench_latency_cycles,48
 core,bench_load_end_ns,6408
 core,bench_load_start_ns,2242
 core,bench_sample_interval_cycles,35
-core,cell_area_um2,4457.08
+core,cell_area_um2,4579.68
 core,core_area_um2,131132
 core,die_area_um2,132748
 core,excepted_endpoints,4598
 core,exceptions,14
-core,hold_slack_ns,0.005553
+core,hold_slack_ns,0.004716
 core,max_delays_ns,0.93
 core,period_ns,0.93
-core,power_mw,281.689
-core,setup_slack_ns,0.012296
+core,power_mw,281.81
+core,setup_slack_ns,0.011825
 core,synth_cells,28524
 core,timed_endpoints,23010
-core,wire_length_um,446012
+core,wire_length_um,449898
 slice,bench_idle_end_ns,34941
 slice,bench_idle_start_ns,31779
 slice,bench_latency_cycles,48
 slice,bench_load_end_ns,6408
 slice,bench_load_start_ns,2242
 slice,bench_sample_interval_cycles,35
-slice,cell_area_um2,4315.34
+slice,cell_area_um2,4399.92
 slice,core_area_um2,19771.2
 slice,die_area_um2,19987
 slice,excepted_endpoints,0
 slice,exceptions,1
-slice,hold_slack_ns,0.011156
+slice,hold_slack_ns,0.007057
 slice,period_ns,0.93
-slice,power_mw,64.8311
-slice,setup_slack_ns,0.008866
+slice,power_mw,64.8443
+slice,setup_slack_ns,0.013577
 slice,synth_cells,30544
 slice,timed_endpoints,13216
-slice,wire_length_um,186480
+slice,wire_length_um,187035
