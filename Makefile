@@ -328,6 +328,9 @@ include tests/gds_compare/gds_compare.mk
 include flow/analysis.mk
 -include flow/handoff.mk
 
+# Revision 0xCE02 on the 1.2 layout
+include $(wildcard eco/*.mk)
+
 # Sign-off of both levels, from a clean checkout to GDS
 #
 # The core's flow reads only the slice's views and GDS, so the slice's

@@ -270,7 +270,7 @@ def compare_instances(released, new, limit, reasons):
         reasons.append(f"top instances differ: {len(added)} added, {len(removed)} removed, {len(moved)} moved")
 
 
-def compare_cells(released, new, keys, limit, threads, reasons):
+def compare_cells(released, new, keys, limit, threads, changed, reasons):
     top_names = {released.top.name, new.top.name}
     released_names = set(released.cells) - top_names
     new_names = set(new.cells) - top_names
@@ -307,8 +307,10 @@ def compare_cells(released, new, keys, limit, threads, reasons):
                 pieces = difference(released, new, released_region, new_region, "a ^ b", threads, tiled)
             if not pieces.is_empty():
                 found.append(f"{key[0]}/{key[1]} {pieces_of(pieces)}")
+                changed.add(key)
             if released.texts(released_cell, key) != new.texts(new_cell, key):
                 found.append(f"{key[0]}/{key[1]} texts")
+                changed.add(key)
         if found:
             differing.append(name)
             if len(differing) <= limit:
@@ -333,7 +335,7 @@ def top_source(side, key):
     return side.top.begin_shapes_rec(side.layers[key])
 
 
-def compare_top(released, new, keys, enclosure, limit, threads, reasons):
+def compare_top(released, new, keys, held, enclosure, limit, threads, changed, reasons):
     compared = 0
     differing = 0
     for key in keys:
@@ -345,24 +347,30 @@ def compare_top(released, new, keys, enclosure, limit, threads, reasons):
         if pieces.is_empty() and not texts_differ:
             continue
         differing += 1
+        changed.add(key)
 
         area = pieces.area() * released.layout.dbu ** 2
         summary = f"  {layer_name(key)}: {pieces_of(pieces)} of difference, {area:.4f} um2"
         if texts_differ:
             summary += ", texts differ"
 
-        # M1 may change under a new V1 only, by its enclosure
+        # M1 may change only by the enclosure of a V1 that was added or removed
         if key == M1 and not texts_differ:
-            added_vias = difference(released, new, top_source(released, V1), top_source(new, V1), "b - a", threads, True)
+            vias = difference(released, new, top_source(released, V1), top_source(new, V1), "a ^ b", threads, True)
             margin = round(enclosure / released.layout.dbu)
-            outside = pieces - added_vias.sized(margin)
+            outside = pieces - vias.sized(margin)
             if outside.is_empty():
-                print(f"{summary}, all within {enclosure:g} um of {added_vias.count()} new V1")
+                print(f"{summary}, all within {enclosure:g} um of {vias.count()} added or removed V1")
                 continue
-            print(f"{summary}, {outside.count()} outside new V1 at {locations(released, outside, limit)}")
-            reasons.append(f"M1 19/0 differs outside new V1 ({pieces_of(outside)})")
+            print(f"{summary}, {outside.count()} outside added or removed V1 at {locations(released, outside, limit)}")
+            reasons.append(f"M1 19/0 differs outside added or removed V1 ({pieces_of(outside)})")
             continue
 
+        if key[0] in held:
+            kinds = ([pieces_of(pieces)] if not pieces.is_empty() else []) + (["texts"] if texts_differ else [])
+            print(f"{summary} (held) at {locations(released, pieces, limit)}")
+            reasons.append(f"held {layer_name(key)} differs ({', '.join(kinds)})")
+            continue
         if key[0] in FREE_LAYERS:
             print(f"{summary} (may change)")
             continue
@@ -379,13 +387,24 @@ def main():
     parser.add_argument("new", help="GDS with the metal-only change")
     parser.add_argument("--top", help="top cell, by default the one top cell of each file")
     parser.add_argument("--enclosure", type=float, default=0.005,
-                        help="how far (um) M1 may change around a new V1; the kit's V1.M1.EN.1 is 5 nm, "
-                             "and VIA12 reaches 2 nm past its cut (default 0.005)")
+                        help="how far (um) M1 may change around an added or removed V1; the kit's V1.M1.EN.1 "
+                             "is 5 nm, and VIA12 reaches 2 nm past its cut (default 0.005)")
+    parser.add_argument("--held", default="",
+                        help="routing layers that must stay identical although a metal-only change may use them, "
+                             "by name and comma-separated, for example V4,M5,V5,M6,V6,M7")
     parser.add_argument("--limit", type=int, default=20, help="differences listed for each kind (default 20)")
     parser.add_argument("--threads", type=int, default=4, help="threads of the booleans (default 4)")
     arguments = parser.parse_args()
+    numbers = {name: number for number, name in FREE_LAYERS.items()}
+    held_names = [name.strip() for name in arguments.held.split(",") if name.strip()]
+    unknown = [name for name in held_names if name not in numbers]
+    if unknown:
+        parser.error(f"--held names {', '.join(unknown)}, not one of the routing layers that may change "
+                     f"({' '.join(FREE_LAYERS.values())})")
+    held = {numbers[name] for name in held_names}
 
     reasons = []
+    changed = set()
     try:
         released = Side("RELEASED", arguments.released, arguments.top)
         new = Side("NEW", arguments.new, arguments.top)
@@ -395,6 +414,8 @@ def main():
         if released.top.name != new.top.name:
             reasons.append(f"top cells differ: {released.top.name} and {new.top.name}")
         print(f"top: {released.top.name}, database unit {released.layout.dbu:g} um")
+        if held:
+            print(f"held layers: {' '.join(FREE_LAYERS[number] for number in sorted(held))}")
         for side in (released, new):
             others = sorted(cell.name for cell in side.layout.top_cells() if cell.cell_index() != side.top.cell_index())
             if others:
@@ -402,11 +423,14 @@ def main():
 
         keys = compare_layers(released, new, reasons)
         compare_instances(released, new, arguments.limit, reasons)
-        compare_cells(released, new, keys, arguments.limit, arguments.threads, reasons)
+        compare_cells(released, new, keys, arguments.limit, arguments.threads, changed, reasons)
 
         for side in (released, new):
             flatten_routing(side)
-        compare_top(released, new, keys, arguments.enclosure, arguments.limit, arguments.threads, reasons)
+        compare_top(released, new, keys, held, arguments.enclosure, arguments.limit, arguments.threads, changed,
+                    reasons)
+        mask_set = ", ".join(layer_name(key) for key in sorted(changed))
+        print(f"changed layers: {mask_set or 'none'}")
     except Failure as error:
         reasons.append(str(error))
     except Exception as error:

@@ -1,4 +1,4 @@
-"""Good and bad inputs of scripts/compare_gds.py, made from a released GDS."""
+"""Good and bad inputs of scripts/compare_gds.py and scripts/gds_digests.py, made from a released GDS."""
 
 import argparse
 import os
@@ -12,6 +12,10 @@ ROUTING_LAYERS = CUT_LAYERS | {19, 20, 30, 40, 50, 60, 70, 80, 90}
 # Placement site and row height of the ASAP7 cells (um)
 SITE = 0.054
 ROW = 0.270
+
+# Track of the released M4 wire and M5 strap (um)
+M4_Y = 0.5
+M5_X = 0.7
 
 
 class Failure(Exception):
@@ -65,6 +69,7 @@ def build_released(path):
         "well": (1, 0), "fin": (2, 0), "gate": (7, 0), "active": (11, 0), "nselect": (12, 0),
         "pselect": (13, 0), "lisd": (17, 0), "v0": (18, 0), "m1": (19, 0), "m1_pin": (19, 251),
         "m1_label": (19, 2), "m2": (20, 0), "v1": (21, 0), "v2": (25, 0), "m3": (30, 0),
+        "v3": (35, 0), "m4": (40, 0), "v4": (45, 0), "m5": (50, 0),
         "v7": (75, 0), "m8": (80, 0), "boundary": (100, 0), "die": (235, 0),
     }
     layers = {name: layout.layer(*number) for name, number in numbers.items()}
@@ -107,6 +112,10 @@ def build_released(path):
     end = db.DPoint(pins[0].x + 0.1, pins[0].y)
     top.insert(db.DCellInstArray(via23.cell_index(), db.DTrans(end.x, end.y)))
     box(top, layers["m3"], end.x - 0.009, end.y - 0.014, end.x + 0.009, end.y + 0.4)
+    box(top, layers["v3"], end.x - 0.009, M4_Y - 0.009, end.x + 0.009, M4_Y + 0.009)
+    box(top, layers["m4"], end.x - 0.012, M4_Y - 0.012, 0.8, M4_Y + 0.012)
+    box(top, layers["v4"], M5_X - 0.009, M4_Y - 0.009, M5_X + 0.009, M4_Y + 0.009)
+    box(top, layers["m5"], M5_X - 0.012, 0, M5_X + 0.012, 2 * ROW)
     box(top, layers["m8"], 0, ROW - 0.06, width, ROW + 0.06)
     box(top, layers["v7"], 0.1, ROW - 0.03, 0.16, ROW + 0.03)
     box(top, layers["die"], 0, 0, width, 2 * ROW)
@@ -216,6 +225,116 @@ def rewritten(layout, top):
     return "read and written again"
 
 
+# Routing above and below the held masks
+def first_shape(layout, top, number):
+    for shape in top.shapes(layout.layer(number, 0)).each(db.Shapes.SBoxes | db.Shapes.SPaths | db.Shapes.SPolygons):
+        return shape
+    raise Failure(f"no shape on {number}/0 in the top")
+
+
+def m4_reroute(layout, top):
+    start = first_shape(layout, top, 30).dbbox().center()
+    box(top, layout.layer(35, 0), start.x - 0.009, start.y - 0.009, start.x + 0.009, start.y + 0.009)
+    box(top, layout.layer(40, 0), start.x - 0.012, start.y - 0.012, start.x + 0.5, start.y + 0.012)
+    return f"M4 wire from {start} 0.5 um long, new V3 at {start}"
+
+
+def m5_reroute(layout, top):
+    start = first_shape(layout, top, 40).dbbox().center()
+    box(top, layout.layer(45, 0), start.x - 0.009, start.y - 0.009, start.x + 0.009, start.y + 0.009)
+    box(top, layout.layer(50, 0), start.x - 0.012, start.y - 0.5, start.x + 0.012, start.y + 0.012)
+    return f"M5 wire from {start} 0.5 um long, new V4 at {start}"
+
+
+# Removed vias
+def remove_v1(layout, top):
+    """Delete the V1 via instance of the top that lies farthest right, and return its place."""
+    masters = {cell.cell_index() for cell in layout.each_cell()
+               if is_via(layout, cell) and used_layers(layout, cell) == {(19, 0), (20, 0), (21, 0)}}
+    vias = [instance for instance in top.each_inst() if instance.cell_index in masters]
+    if not vias:
+        raise Failure("no V1 via instance in the top")
+    instance = max(vias, key=lambda instance: (instance.dcplx_trans.disp.x, instance.dcplx_trans.disp.y))
+    name = instance.cell.name
+    place = db.DPoint(instance.dcplx_trans.disp.x, instance.dcplx_trans.disp.y)
+    instance.delete()
+    return name, place
+
+
+def v1_removed(layout, top):
+    name, place = remove_v1(layout, top)
+    return f"removed {name} at {place} with its M1 and M2 pads"
+
+
+def m1_near_removed_v1(layout, top):
+    name, place = remove_v1(layout, top)
+    x = place.x + SITE
+    box(top, layout.layer(19, 0), x - 0.009, place.y - 0.027, x + 0.009, place.y + 0.027)
+    return f"removed {name} at {place}, added M1 one site to its right"
+
+
+# Inputs of the digest check
+def shape_moved(layout, top):
+    shape = first_shape(layout, top, 30)
+    text = str(shape.dbbox())
+    shape.transform(db.DTrans(db.DVector(SITE, 0.0)))
+    return f"moved the M3 shape at {text} by {SITE} um"
+
+
+def refractured(layout, top):
+    """The same geometry drawn in other shapes, and two placements as an array."""
+    m2 = top.shapes(layout.layer(20, 0))
+    halves = 0
+    for shape in list(m2.each(db.Shapes.SBoxes)):
+        whole = shape.box
+        middle = (whole.left + whole.right) // 2
+        m2.insert(db.Box(whole.left, whole.bottom, middle, whole.top))
+        m2.insert(db.Box(middle, whole.bottom, whole.right, whole.top))
+        m2.erase(shape)
+        halves += 1
+
+    m3 = top.shapes(layout.layer(30, 0))
+    paths = 0
+    for shape in list(m3.each(db.Shapes.SBoxes)):
+        whole = shape.box
+        if whole.width() % 2 or whole.height() % 2:
+            continue
+        center = whole.center()
+        if whole.height() > whole.width():
+            ends = [db.Point(center.x, whole.bottom), db.Point(center.x, whole.top)]
+        else:
+            ends = [db.Point(whole.left, center.y), db.Point(whole.right, center.y)]
+        m3.insert(db.Path(ends, min(whole.width(), whole.height())))
+        m3.erase(shape)
+        paths += 1
+
+    by_master = {}
+    for instance in top.each_inst():
+        if instance.is_complex() or instance.is_regular_array() or is_via(layout, instance.cell):
+            continue
+        key = (instance.cell_index, instance.trans.rot, instance.trans.disp.y)
+        if key in by_master:
+            first = by_master[key]
+            step = instance.trans.disp - first.trans.disp
+            top.insert(db.CellInstArray(instance.cell_index, first.trans, step, db.Vector(), 2, 1))
+            name = instance.cell.name
+            first.delete()
+            instance.delete()
+            break
+        by_master[key] = instance
+    else:
+        raise Failure("no two placements of one cell in one orientation and row")
+    return (f"M2 boxes split in two ({halves}), M3 boxes redrawn as paths ({paths}), "
+            f"two {name} placements made an array")
+
+
+def die_removed(layout, top):
+    layer = layout.layer(235, 0)
+    for cell in layout.each_cell():
+        cell.shapes(layer).clear()
+    return "cleared the die area (235/0)"
+
+
 CASES = {
     "rewritten": rewritten,
     "metal_eco": metal_eco,
@@ -224,6 +343,13 @@ CASES = {
     "cell_gate": cell_gate,
     "m1_away": m1_away,
     "unknown_layer": unknown_layer,
+    "m4_reroute": m4_reroute,
+    "m5_reroute": m5_reroute,
+    "v1_removed": v1_removed,
+    "m1_near_removed_v1": m1_near_removed_v1,
+    "shape_moved": shape_moved,
+    "refractured": refractured,
+    "die_removed": die_removed,
 }
 
 

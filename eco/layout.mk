@@ -1,0 +1,51 @@
+# Revision 0xCE02: a metal-only change on the routed 1.2 top
+#
+# The 1.2 top (build/core/6_final.odb) is the start and stays as make built
+# it. The change uses spare cells of the south band only, routes the nets
+# it touches in a scratch session on M2 to M4 with every other net held,
+# and writes the revised top to build/core_eco.
+
+ECO_DIR := $(BUILD)/core_eco
+ECO_THREADS := 8
+ECO_MACRO_LEFS := $(CORE_SLICE_LEF) $(PNR_KIT)/lef/fakeregfile_128x64.lef
+ECO_ENV = LEVEL=core DESIGN=emulator_core KIT=$(PNR_KIT) RESULTS=$(ECO_DIR) \
+  SETTINGS=$(CORE_SETTINGS) NETLIST=$(CORE_NETLIST) SDC=$(CORE_SDC) \
+  MACRO_LEFS="$(ECO_MACRO_LEFS)" \
+  MACRO_LIBS="$(CORE_SLICE_LIBS) $(PNR_KIT)/lib/NLDM/fakeregfile_128x64.lib"
+ECO_PYTHON = $(OPENROAD) -python -no_splash -exit
+
+.PHONY: core-eco-ce02 core-eco-ce02-final
+
+core-eco-ce02: $(ECO_DIR)/6_final.gds
+core-eco-ce02-final: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/6_final.png
+
+# Netlist edit on the spares
+$(eval $(call stage,$(ECO_DIR)/7_1_netlist.odb $(ECO_DIR)/7_1_netlist.def $(ECO_DIR)/7_1_nets.json,\
+  $(CORE_DIR)/6_final.odb,eco/ce02_netlist.py flow/spare_mix.tcl $(CORE_SETTINGS),\
+  START=$(CORE_DIR)/6_final.odb OUT_ODB=$(ECO_DIR)/7_1_netlist.odb OUT_DEF=$(ECO_DIR)/7_1_netlist.def \
+  NETS=$(ECO_DIR)/7_1_nets.json SETTINGS=$(CORE_SETTINGS) SPARE_MIX=flow/spare_mix.tcl \
+  $(ECO_PYTHON) -threads 4 eco/ce02_netlist.py,$(ECO_DIR)/logs/7_1_netlist.log))
+
+# Scratch routing of the changed nets, every other net held
+$(eval $(call stage,$(ECO_DIR)/7_2_scratch.def,$(ECO_DIR)/7_1_netlist.odb,eco/ce02_route.py $(ECO_MACRO_LEFS),\
+  KIT=$(PNR_KIT) MACRO_LEFS="$(ECO_MACRO_LEFS)" DEF=$(ECO_DIR)/7_1_netlist.def NETS=$(ECO_DIR)/7_1_nets.json \
+  OUT_DEF=$(ECO_DIR)/7_2_scratch.def REPORTS=$(ECO_DIR)/reports THREADS=$(ECO_THREADS) \
+  $(ECO_PYTHON) -threads $(ECO_THREADS) eco/ce02_route.py,$(ECO_DIR)/logs/7_2_scratch.log))
+
+# The new wiring spliced into the patched DEF, read back as a database
+$(eval $(call stage,$(ECO_DIR)/7_3_spliced.odb,$(ECO_DIR)/7_2_scratch.def,eco/ce02_splice.py eco/ce02_database.tcl,\
+  $(PYTHON) eco/ce02_splice.py $(ECO_DIR)/7_1_netlist.def $(ECO_DIR)/7_2_scratch.def $(ECO_DIR)/7_1_nets.json \
+  $(ECO_DIR)/7_3_spliced.def && KIT=$(PNR_KIT) MACRO_LEFS="$(ECO_MACRO_LEFS)" DEF=$(ECO_DIR)/7_3_spliced.def \
+  OUT_ODB=$(ECO_DIR)/7_3_spliced.odb $(OPENROAD) -threads 1 -no_init -no_splash -exit eco/ce02_database.tcl,\
+  $(ECO_DIR)/logs/7_3_spliced.log))
+
+# Final database, netlist and reports, and the GDS, as for the 1.2 top
+$(eval $(call stage,$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def,$(ECO_DIR)/7_3_spliced.odb,\
+  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/final.tcl flow/libraries.tcl flow/spare_mix.tcl,\
+  $(ECO_ENV) FINAL_INPUT=$(ECO_DIR)/7_3_spliced.odb $(OPENROAD_RUN) flow/final.tcl,$(ECO_DIR)/logs/6_final.log))
+
+$(eval $(call stage,$(ECO_DIR)/6_final.gds,$(ECO_DIR)/6_final.odb,$(STREAM_FILES) $(CORE_SLICE_LEF) $(SLICE_DIR)/6_final.gds,\
+  $(ECO_ENV) $(STREAM) $(ECO_DIR) emulator_core $(PNR_KIT) $(SLICE_DIR)/6_final.gds,$(ECO_DIR)/logs/6_stream.log))
+
+$(eval $(call stage,$(ECO_DIR)/reports/6_final.png,$(ECO_DIR)/6_final.gds,flow/gds_picture.py,\
+  $(call gds_picture,$(ECO_DIR),1000,640),$(ECO_DIR)/logs/6_final_picture.log))
