@@ -349,9 +349,15 @@ signoff-core: $(CORE_DIR)/6_final.gds
 
 own-checks: checks-slice checks-core scan-shift-slice scan-shift-core flat-timing idle-power
 
+# Revision 0xCE02 follows the 1.2 top: the revised top is built from it
+# (eco/layout.mk) and signed off in its own run, the rebuilt 1.2 GDS of
+# both levels is held to the release's digests, and the revised top's GDS
+# is compared with the 1.2 top's, M5 and above held.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-slice $(CORE_DIR)/6_final.gds || status=1; \
 	$(MAKE) --no-print-directory signoff-core || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-core-eco || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-eco check-base-gds compare-gds || status=1; \
 	exit $$status

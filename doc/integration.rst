@@ -337,28 +337,41 @@ the layout misses.
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
-A fix made after the base layers are frozen follows these steps on the
-released routed database of the level:
+A fix made after the base layers are frozen is a script on the released
+routed database of the level, as revision 0xCE02 is on the 1.2 top
+(``eco/layout.mk``, ``make core-eco-ce02``, written to
+``build/core_eco``):
 
-1. Choose spares near the logic to change, from the map and
-   ``6_final_spares.rpt``. A flop for ``core_clk`` is a ``flop`` spare
-   whose ``CLK`` is moved from its tie to a leaf net of the clock tree
-   next to it; the skew that this adds is judged by the sign-off run.
+1. Choose spares by query near the logic to change. ``eco/ce02_netlist.py``
+   takes the two complete south-band groups nearest the cells that the
+   change reads (g11 and g4 on the 1.2 top, 3.6 and 23.4 um away). A flop
+   for ``core_clk`` is a ``flop`` spare whose ``CLK`` moves from its tie to
+   the ``core_clk`` leaf with an M4 segment nearest it.
 2. Edit the netlist in the database alone: take the chosen spare inputs
    off their tie nets and onto the logic nets, and move the loads to the
    spare outputs. No cell is added, removed, moved, resized or swapped to
    another threshold voltage, since the flavour is drawn in the base
    layers (SLVT 97/0 and LVT 98/0 in the kit's layer map). A tie whose
    loads are all taken stays in place.
-3. Route: ``global_route -start_incremental``, ``odb::dbWire_destroy`` on
-   every net whose pins changed, ``global_route -end_incremental``,
-   ``detailed_route``, then the final stage and the GDS from that
-   database.
-4. Check: a sign-off run with ``[frozen]`` set to the released database
-   and ``keep = ["placement", "base_layers", "pins", "outline"]``, which
-   fails on any cell that was added, removed, moved or changed; the spare
-   check with the used spares listed as used; and a comparison of the
-   released GDS with the new one, which must find every cell and every
+3. Route the changed nets in a scratch session (``eco/ce02_route.py``).
+   The router moves neighbouring nets and clock trunks when it repairs a
+   routed database in place, even with their wiring marked FIXED, so the
+   session reads the patched DEF and makes every other net special: the
+   router then keeps their wiring as fixed shapes. Nets that lost a pin
+   are routed again from nothing. A net that only gains loads keeps its
+   wiring, and in the scratch session gets a pin on a piece of its own
+   segment nearest the new loads, so that only the branch is routed. The
+   session routes on M2 to M4 alone, and ``eco/ce02_splice.py`` adds the
+   new wiring to the patched DEF. The clock branch is the short jog below
+   M4 that this allows: the flow routes clocks on M4 and up, and the
+   branch joins the leaf's M4 segment with M2 and M3 from the flop pins.
+4. Read the spliced DEF as a database, and run the level's final stage
+   and stream on it.
+5. Check: a sign-off run with ``[frozen]`` set to the released database,
+   keeping placement, base layers, ports, pins, pin order and outline, and
+   M5 to M9 with V4 to V8 as held layers (``signoff/core_eco.toml``); the
+   spare check with the used spares counted as used; and a comparison of
+   the released GDS with the new one, which must find every cell and every
    layer that stays identical unchanged (see below).
 
 Layers, by the kit's GDS layer map (layer/datatype):
@@ -380,24 +393,35 @@ unchanged in use   the power grid: the M1 and M2 rails, the M5 and M6 straps,
                    (75), M8 (80), V8 (85) and M9 (90) carry no signal
 ================== ===========================================================
 
-The GDS comparison of step 4 is ``scripts/compare_gds.py`` (``make
-compare-gds RELEASED=old.gds NEW=new.gds``, with KLayout's Python module in
-``PYTHON_EXE``). It passes only when the top cells hold the same cell
-instances with the same transformations, every cell definition that both
-files use is unchanged on every layer, and the top's own shapes are unchanged
-on every layer that must stay identical, but for M1 inside a V1 that only the
-new file has (5 nm around it, the kit's V1 enclosure). The router's vias are
-cells of their own in the flow's GDS, so they are compared as shapes of the
-top. The substrate pins (3/251), the die area (235/0) and the core's fence
-regions (31/0) count as layers that must stay identical, and a shape on any
-other layer that the table does not list fails the comparison. Removing an
-old V1 also fails, because its M1 pad goes with it. ``make
-test-gds-compare`` shows it failing on a moved cell, a removed cell, a
-changed cell definition, an M1 shape away from any new V1, an unknown layer
-and a missing file, and passing on a new M2 wire with its V1 and M1 pads
-(tests/cases/gds_compare). On the slice of release 1.1 it compared the file
-with itself in about 12 s and failed on a copy with one inverter moved by
-0.054 um. The top took 46 s against itself.
+The GDS comparison of step 5 is ``scripts/compare_gds.py`` (``make
+compare-gds``, by default the 1.2 top against the revised top with
+``HELD=V4,M5,V5,M6,V6,M7``, or ``RELEASED=old.gds NEW=new.gds``, with
+KLayout's Python module in ``PYTHON_EXE``). It passes only when the top
+cells hold the same cell instances with the same transformations, every
+cell definition that both files use is unchanged on every layer, and the
+top's own shapes are unchanged on every layer that must stay identical and
+every held layer, but for M1 within 5 nm (the kit's V1 enclosure) of a V1
+that was added or removed. A net routed again leaves its old V1 on a cell
+pin behind, so a removed V1 counts as well. The router's vias are cells of
+their own in the flow's GDS, so they are compared as shapes of the top.
+The substrate pins (3/251), the die area (235/0) and the core's fence
+regions (31/0) count as layers that must stay identical, and a shape on
+any other layer that the table does not list fails the comparison. Its
+last lines list the layers that changed, which are the masks of the
+change. ``make test-gds-compare`` shows it failing on a moved cell, a
+removed cell, a changed cell definition, M1 changed away from any added or
+removed V1, an unknown layer, a held M5 wire that moved and a missing
+file, and passing on a new M2 wire with its V1 and M1 pads, a removed V1
+and an M4 reroute with M5 and above held (tests/cases/gds_compare, 15
+cases). The top took 45 to 49 s against the revised top on 4 threads.
+
+The rebuilt 1.2 GDS of both levels is held to per-layer digests of the
+1.2 release (``eco/base_1.2_slice.digests`` and
+``eco/base_1.2_core.digests``, written by ``scripts/gds_digests.py`` from
+the release build of abc01f3): ``make check-base-gds``. ``make
+test-base-gds`` shows the digest check failing on a moved shape, a moved
+cell, an extra layer, a missing layer, an unparsed or empty digest file
+and a missing file, and passing on a rewrite of the same geometry.
 
 Register ring
 -------------
@@ -407,7 +431,8 @@ The core is one station of a byte-wide ring on ``ring_clk``. It passes
 frames with its own address, which an ENUMERATE frame gives it after a
 ring reset. The frame format and the register map are in ``interface.rst``
 (Register ring and Registers). A host can check the block by reading
-IDENTIFICATION at 0x00, which returns 0xCE01.
+IDENTIFICATION at 0x00, which returns 0xCE01 in release 1.2 and 0xCE02
+in revision 0xCE02.
 
 Latencies
 ---------

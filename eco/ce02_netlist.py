@@ -80,18 +80,15 @@ def driver(net):
 # Nets of the frozen netlist that the change reads
 read_flops = {bit: instance(f"u_register_ring.read_result[{bit}]$_SDFFCE_PN0P_") for bit in (0, 1, 7)}
 read_data = {bit: net_of(flop, "D") for bit, flop in read_flops.items()}
-state_open = instance("u_direction_control.state[0]$_DFF_P_")
 reset_flop = instance("register_file_reset_n$_DFF_P_")
 reset = net_of(reset_flop, "QN")
 
-# The one-hot direction state keeps the open state in state[0], so its
-# inverted output feeds an inverter whose output is high while open.
-open_state = None
-for iterm in net_of(state_open, "QN").getITerms():
-    if iterm.getMTerm().getName() == "A" and iterm.getInst().getMaster().getName().startswith("INV"):
-        open_state = iterm.getInst().findITerm("Y").getNet()
-if open_state is None:
-    fail("no inverter on the open state flop")
+# The direction state is one-hot. Its closing and draining flops give the
+# switch in progress, as synthesis of the patched RTL takes it.
+closing_flop = instance("u_direction_control.closing$_DFF_P_")
+draining_flop = instance("draining$_DFF_P_")
+closing_n = net_of(closing_flop, "QN")
+draining_n = net_of(draining_flop, "QN")
 
 
 # Synthesis named these, so each is checked by the cell that drives it
@@ -108,7 +105,16 @@ def named(name, master_prefix):
 read_load = named("_20600_", "AND2")     # perform & !request_write, the read capture
 access_write = named("_20437_", "AND2")  # perform & request_write
 status_select = named("_20722_", "AND3")  # access_address == 8'h02
-identification_select = named("_20610_", "INV")  # access_address == 8'h00
+identification_other = named("_20609_", "NAND2")  # access_address != 8'h00
+
+# The read capture's inverse, from its own inverter
+read_load_n = None
+for iterm in read_load.getITerms():
+    inst = iterm.getInst()
+    if iterm.isInputSignal() and inst.getMaster().getName().startswith("INV"):
+        read_load_n = inst.findITerm("Y").getNet()
+if read_load_n is None:
+    fail(f"no inverter on {read_load.getName()}")
 
 # The request crosses the die as its inverse through a buffer chain; the
 # copy is taken from the chain's net with a load nearest the change.
@@ -123,7 +129,7 @@ while front:
         if iterm.isInputSignal() and inst.getMaster().getName().startswith("BUF"):
             front.append(inst.findITerm("Y").getNet())
 
-anchor_cells = [read_flops[0], read_flops[1], read_flops[7], state_open, reset_flop]
+anchor_cells = [read_flops[0], read_flops[1], read_flops[7], closing_flop, draining_flop, reset_flop]
 anchor = (sum(center(c)[0] for c in anchor_cells) / len(anchor_cells),
           sum(center(c)[1] for c in anchor_cells) / len(anchor_cells))
 
@@ -172,25 +178,28 @@ request_copy = min(chain, key=lambda net: min(
 # The patch: cell, its inputs, and the net its output drives
 new = "eco_ce02_"
 patch = [
+    # Flag
     (near["flop0"], {"D": request_copy}, "QN", new + "requested_previous"),
     (near["xor0"], {"A": request_copy, "B": new + "requested_previous"}, "Y", new + "request_unchanged"),
+    (near["aoi21_0"], {"A1": closing_n, "A2": draining_n, "B": new + "request_unchanged"}, "Y",
+     new + "overrun_set"),
     (near["nand0"], {"A": access_write, "B": status_select}, "Y", new + "status_write_n"),
-    (near["inv_small0"], {"A": new + "status_write_n"}, "Y", new + "status_write"),
-    (near["oai22_0"], {"A1": new + "request_unchanged", "A2": open_state,
-                       "B1": new + "overrun_n", "B2": new + "status_write"}, "Y", new + "overrun_next"),
-    (near["inv_small1"], {"A": new + "overrun_next"}, "Y", new + "overrun_next_n"),
+    (near["inv_large0"], {"A": new + "overrun_n"}, "Y", new + "overrun"),
+    (near["aoi22_0"], {"A1": new + "overrun_set", "A2": new + "overrun_set",
+                       "B1": new + "overrun", "B2": new + "status_write_n"}, "Y", new + "overrun_next_n"),
     (near["nor0"], {"A": reset, "B": new + "overrun_next_n"}, "Y", new + "overrun_d"),
     (near["flop1"], {"D": new + "overrun_d"}, "QN", new + "overrun_n"),
+    # STATUS bit 7 into the read result
     (near["nand1"], {"A": read_load, "B": status_select}, "Y", new + "status_read_n"),
-    (second["inv_small0"], {"A": read_data[7]}, "Y", new + "read_data7_n"),
+    (near["inv_small0"], {"A": read_data[7]}, "Y", new + "read_data7_n"),
     (near["oai21_0"], {"A1": new + "status_read_n", "A2": new + "overrun_n",
                        "B": new + "read_data7_n"}, "Y", new + "read_result7_d"),
-    (near["aoi21_0"], {"A1": read_load, "A2": identification_select, "B": read_data[1]}, "Y",
-     new + "read_result1_d_n"),
-    (second["inv_small1"], {"A": new + "read_result1_d_n"}, "Y", new + "read_result1_d"),
-    (second["inv_large0"], {"A": read_data[0]}, "Y", new + "read_data0_n"),
-    (second["aoi21_0"], {"A1": read_load, "A2": identification_select, "B": new + "read_data0_n"}, "Y",
-     new + "read_result0_d"),
+    # IDENTIFICATION bits 1 and 0, from 0xCE01 to 0xCE02
+    (near["nor1"], {"A": read_load_n, "B": identification_other}, "Y", new + "identification_read"),
+    (second["nor0"], {"A": read_data[1], "B": new + "identification_read"}, "Y", new + "read_result1_d_n"),
+    (second["inv_small0"], {"A": new + "read_result1_d_n"}, "Y", new + "read_result1_d"),
+    (second["inv_small1"], {"A": read_data[0]}, "Y", new + "read_data0_n"),
+    (second["nor1"], {"A": new + "read_data0_n", "B": new + "identification_read"}, "Y", new + "read_result0_d"),
 ]
 moved_loads = [(read_flops[bit], "D", new + f"read_result{bit}_d") for bit in (0, 1, 7)]
 flops = [near["flop0"], near["flop1"]]

@@ -14,7 +14,7 @@ ECO_ENV = LEVEL=core DESIGN=emulator_core KIT=$(PNR_KIT) RESULTS=$(ECO_DIR) \
   MACRO_LIBS="$(CORE_SLICE_LIBS) $(PNR_KIT)/lib/NLDM/fakeregfile_128x64.lib"
 ECO_PYTHON = $(OPENROAD) -python -no_splash -exit
 
-.PHONY: core-eco-ce02 core-eco-ce02-final
+.PHONY: core-eco-ce02 core-eco-ce02-final signoff-core-eco
 
 core-eco-ce02: $(ECO_DIR)/6_final.gds
 core-eco-ce02-final: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/6_final.png
@@ -49,3 +49,26 @@ $(eval $(call stage,$(ECO_DIR)/6_final.gds,$(ECO_DIR)/6_final.odb,$(STREAM_FILES
 
 $(eval $(call stage,$(ECO_DIR)/reports/6_final.png,$(ECO_DIR)/6_final.gds,flow/gds_picture.py,\
   $(call gds_picture,$(ECO_DIR),1000,640),$(ECO_DIR)/logs/6_final_picture.log))
+
+# Sign-off of the revised top, with the patched RTL as its design and the
+# patched RTL's synthesis as the netlist that equivalence proves it against
+signoff-core-eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/6_final.png eco-synth
+	$(SIGNOFF) run signoff/core_eco.toml -j $(SIGNOFF_THREADS) --record
+
+# The change's paths at the slow and fast corners, from sign-off's
+# database and extraction, for the 1.2 top and the revised top
+ECO_PATHS = KIT=$(PNR_KIT) NETS=$(ECO_DIR)/7_1_nets.json SDC=$(CORE_SDC) \
+  $(OPENROAD) -threads 4 -no_init -no_splash -exit eco/ce02_paths.tcl
+
+.PHONY: eco-paths
+eco-paths: $(ECO_DIR)/7_1_nets.json
+	@mkdir -p $(ECO_DIR)/reports
+	@for level in core core_eco; do for corner in ss ff; do \
+	  test -f $(BUILD)/signoff/$$level/layout/final.odb || { echo "eco-paths: no sign-off run of $$level" >&2; exit 1; }; \
+	  CORNER=$$corner ODB=$(BUILD)/signoff/$$level/layout/final.odb \
+	    SPEF=$(BUILD)/signoff/$$level/parasitics/$$(echo $$corner | tr a-z A-Z).spef \
+	    MACRO_LIBS="$(SLICE_VIEWS)/emulator_slice_$$corner.lib $(PNR_KIT)/lib/NLDM/fakeregfile_128x64.lib" \
+	    OUT=$(ECO_DIR)/reports/7_paths_$${level}_$$corner.rpt $(ECO_PATHS) > $(ECO_DIR)/logs/7_paths_$${level}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(ECO_DIR)/logs/7_paths_$${level}_$$corner.log; exit 1; }; \
+	  cat $(ECO_DIR)/reports/7_paths_$${level}_$$corner.rpt; \
+	done; done
