@@ -178,3 +178,31 @@ R-16  minor    Spare flops or gates that the tools could        Spares are do-no
                                                                 tie of their group.                            tie rows; ``make
                                                                                                                test-spares``
 ===== ======== ================================================ ============================================== ==========================
+
+Revision 0xCE02
+---------------
+
+These came out of working revision 0xCE02 through the 1.2 layout, the RTL
+and the bench. The rules that follow from them are given under Switch
+overrun in doc/specification.rst and doc/interface.rst.
+
+===== ======== ================================================ ============================================== ==========================
+id    severity failing case                                     fix                                            covered by
+===== ======== ================================================ ============================================== ==========================
+R-18  serious  A flag set from tdd_strobe needs a flop in the   The flag is set by a change of                 ``overrun``, sign-off
+               north band, beside the tdd pins and the request  requested_uplink against a copy one cycle      timing of the revised top
+               register, or two spare stages on the strobe's    older, and both flops are spares of the south
+               input path, which missed its 510 ps budget when  band.
+               that register stood in the south band.
+R-19  serious  The masks of M5 and above were to stay as in     The changed nets are routed in a scratch       ``make compare-gds`` on
+               1.2, but the flow's ECO step and the incremental session with every other net held as special   the revised top (the held
+               router move untouched neighbours and clock       wiring, and spliced into the 1.2 database.     masks)
+               trunks.
+R-20  serious  A strobe held for three edges with a new         Only a change of the request counts, so a      ``overrun``
+               direction. A flag set by the strobe counts the   repeated request and the later edges of a held
+               second and third edges, in the closing state, as strobe set nothing.
+               an overrun although nothing came late.
+R-21  minor    The ``ring`` run writes STATUS and expects       The register table and the conflict entry for  ``ring`` (the clear, other
+               nothing to change. In 0xCE02 that write clears   writes to read-only registers are rewritten    bits unchanged)
+               bit 7.                                           for STATUS.
+===== ======== ================================================ ============================================== ==========================

@@ -5,6 +5,14 @@ This is what is seen at the ports and registers of ``emulator_core``, and
 what the testbench checks. Timing of the datapath and the reasons behind
 the rules are in ``specification.rst``.
 
+Two revisions are described. Release 1.2 reads 0xCE01 in IDENTIFICATION.
+Revision 0xCE02 is a metal-only change of the 1.2 layout that adds the
+switch overrun flag in STATUS bit 7 and reads 0xCE02. Everything else at
+the ports and registers is the same in both, and a statement that holds for
+one revision only names it. The bench runs of 0xCE02 are those of 1.2 with
+the identifier and the flag in their expected values, a new run
+``overrun`` and a ``ring`` run that also writes STATUS with the flag set.
+
 Ports
 -----
 
@@ -99,7 +107,9 @@ Direction
 Every edge with ``tdd_strobe`` high writes ``tdd_uplink`` into the
 requested direction, so a strobe is normally one cycle long. Strobes may
 come at any time, during a drain too. Which of them the end of a drain
-still sees is given under Conflicts.
+still sees is given under Conflicts. In revision 0xCE02 a change of the
+request while a switch is under way sets STATUS bit 7 (see Switch overrun
+below).
 
 Register ring
 -------------
@@ -179,10 +189,13 @@ writes.
 ======= =================== ====== ======= ================================
 address name                access reset   content
 ======= =================== ====== ======= ================================
-0x00    IDENTIFICATION      RO     0xCE01  design identifier and version
+0x00    IDENTIFICATION      RO     0xCE01  design identifier and version,
+                                   0xCE02  0xCE01 in 1.2 and 0xCE02 in
+                                           revision 0xCE02
 0x01    CONTROL             RW     0x000B  [4:0] output shift,
                                            [10:8] interpolation steps log2
-0x02    STATUS              RO     0x0000  see below
+0x02    STATUS              RO     0x0000  see below; in 0xCE02 a write
+                                           clears bit 7
 0x03    BS_DROPPED          RC     0x0000  BS beats dropped
 0x04    USER_DROPPED        RC     0x0000  user beats dropped
 0x05    PARTIAL_PERIODS     RC     0x0000  incomplete periods discarded
@@ -205,7 +218,65 @@ bit    STATUS field
 4      sweep in progress
 5      coefficients active (a snapshot has been used)
 6      snapshot pending
+7      switch overrun (SWITCH_OVERRUN), in revision 0xCE02; zero in 1.2
+15:8   zero
 ====== ==============================================================
+
+Switch overrun
+~~~~~~~~~~~~~~
+
+This flag exists in revision 0xCE02 only. A direction switch takes the
+closing of the running side and a drain of 256 zero slots, about 8,960
+cycles, and a strobe in that time only rewrites the requested direction.
+A host that switches faster than the core can follow therefore sees a
+switch come late or merge with the next. SWITCH_OVERRUN tells it so. The
+flag is set when the requested direction changes while the direction
+control is closing or draining, and it stays set until a WRITE of STATUS or
+a core reset clears it. The host reads STATUS and then writes it, and a
+later read shows any overrun since that write.
+
+A strobe that writes a new value on edge N is seen as a change in the
+cycle after N. The flag is set on edge N+1 if the direction control is
+closing or draining in that cycle, that is, after edge N. A strobe that
+repeats the current request, and the later edges of a strobe held high for
+several cycles, change nothing and set nothing. A change taken in the open
+state is no overrun, even though it starts a switch. Run ``overrun``
+holds a strobe high for three edges from the open state and repeats the
+request in a drain.
+
+Around the end of a drain the outcome follows from X, the admission edge
+of the last drain slot (see Conflicts). The drain ends on X+1, where the
+direction control returns to the open state and the comparison picks the
+side that opens. For a change of the request while a drain runs, and for
+changes in the zero sweep after a core reset, the flag behaves as follows.
+
+=================== ======== ================================================
+change written on   flag     what follows
+=================== ======== ================================================
+X or earlier        set      the comparison on X+1 acts on the last request
+X+1                 not set  the drain ends on this edge, and the request is
+                             compared in the open state, so one that differs
+                             starts another switch at once
+X+2 or later        not set  as any change in the open state
+sweep, first change not set  the change starts a switch, whose running side
+                             closes in the sweep
+sweep, next edge    set      the switch is closing by then
+=================== ======== ================================================
+
+So a change on X sets the flag although the switch at the end of the drain
+takes it, and a change on X+1 does not although it starts a new switch.
+Run ``overrun`` places a change on X, X+1 and X+2 of three drains, and two
+changes on consecutive edges in the sweep after a core reset.
+
+Any accepted WRITE of STATUS clears the flag on the core edge that performs
+it, whatever the data. The other STATUS bits are read-only and ignore the
+data. A change seen in the cycle before that edge sets the flag on the same
+edge, and the set wins, as a count does against the write of an RC
+counter, so no overrun is lost. A core reset clears the flag, and a strobe
+during the reset is ignored as before. Run ``overrun`` shows the clear by
+WRITEs with data 0x0000, 0x0080 and 0xFFFF, WRITEs of the eight addresses
+one bit away from STATUS that leave the flag set, the set on the write's
+edge and the clear by a core reset.
 
 Conflicts
 ---------
@@ -226,9 +297,15 @@ Registers and ring
   left at the count of that cycle, which is 1, or 2 for PARTIAL_PERIODS
   when a restart falls on the last edge of a closing window (see
   Direction changes below). Run ``conflicts``.
-* A write to a read-only register the core updates, such as STATUS or
-  SLOT_INDEX. It is ignored in every cycle, so it never meets an update.
-  Run ``ring``.
+* A write to a read-only register the core updates, such as SLOT_INDEX,
+  and in 1.2 also STATUS. It is ignored in every cycle, so it never meets
+  an update. Run ``ring``.
+* A write to STATUS in revision 0xCE02. It clears SWITCH_OVERRUN and
+  changes no other bit, whatever its data. A change of the request seen in
+  the cycle before the write's edge sets the flag on that edge and the flag
+  stays set, while a change seen one cycle earlier is cleared by the write.
+  Runs ``ring`` (the clear, with the other bits of a drain unchanged) and
+  ``overrun`` (a set one edge before the write's edge and on it).
 * A write to CONTROL while results are rounded. The write takes effect on
   one core edge, a few cycles after the last byte of its frame, and every
   result rounded after that edge uses the new shift. Each result is
@@ -247,6 +324,9 @@ Registers and ring
   answer is decided at byte 0, and the reset state reaches the ring side
   through a synchronizer, so a frame within a few ring cycles of the
   reset's start or of the sweep's end may see either state. Run ``ring``.
+  In revision 0xCE02 a WRITE of STATUS in the reset is refused the same
+  way, so it clears no flag that a change in the sweep sets after it. Run
+  ``overrun``.
 * A register access during a ring reset. An access whose request was
   raised before the reset may or may not be performed, and it is
   performed at most once. Read data not yet delivered is lost. Run
@@ -267,9 +347,14 @@ Direction changes
   reset in DL. Run ``resets``.
 * A strobe during the zero sweep is kept. The running side closes in the
   sweep without taking a beat, and the drain starts when the sweep ends.
-  Run ``directions``.
+  Run ``directions``. In revision 0xCE02 that strobe sets no
+  SWITCH_OVERRUN, and a change on the next edge, while the switch closes,
+  does. Run ``overrun``.
 * A strobe during a drain updates the requested direction, and only the
-  comparison at the end of the drain acts on it. Run ``switch``.
+  comparison at the end of the drain acts on it. Run ``switch``. In
+  revision 0xCE02 a strobe that changes the request while the direction
+  control closes or drains sets SWITCH_OVERRUN, and one that repeats it
+  does not. Run ``overrun``.
 * A strobe at the end of a drain. Let X be the admission edge of the last
   drain slot. A strobe taken on X or earlier is seen by the comparison at
   the end of the drain. One taken on X+1 or later is not, and it is
@@ -278,6 +363,8 @@ Direction changes
   direction and such a strobe reverses it, the old side's ready is high
   for the edge X+3 alone, and a beat taken then is handled as in any
   close. Run ``directions`` strobes DL on X and UL on X+1.
+  In revision 0xCE02 a change taken on X sets SWITCH_OVERRUN and one
+  taken on X+1 or later does not. Run ``overrun``.
 * A strobe and a partial BS period. Let S be the edge that takes a strobe
   which closes the BS side. A partial period can still complete on the
   first 35 edges from S+2 on at which ``bs_in_ready`` is high. A beat 0

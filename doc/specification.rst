@@ -12,7 +12,11 @@ at 30.72 MS/s on a core clock of 1.0752 GHz, so every sample period is exactly
 
 This document is the reference for the RTL, the reference model in
 ``model/`` and the testbench. The ports, beat layouts, ring frames and
-registers are given in ``interface.rst``.
+registers are given in ``interface.rst``. It describes release 1.2 and
+revision 0xCE02, a metal-only change of the 1.2 layout that adds the switch
+overrun flag (Directions) and the identifier 0xCE02. Where the two differ,
+the text names the revision. Latency, interval, the ring protocol and its
+timing are the same in both.
 
 Data flow
 ---------
@@ -276,6 +280,43 @@ A direction switch does not touch the slot index, the steps or the pages.
 A strobe during the zero sweep after a core reset is kept, and its drain
 runs once the sweep has ended.
 
+Switch overrun (revision 0xCE02)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 1.2 a strobe during a switch only rewrites the requested direction. A
+test system that switches faster than the core can follow then sees a
+switch come late or merge with the next, and nothing tells the host.
+Revision 0xCE02 adds a sticky flag for this, SWITCH_OVERRUN in STATUS bit
+7. The rules at the register, with the exact edges and the bench runs that
+show them, are in ``interface.rst`` (Switch overrun).
+
+The flag watches the request, not the strobe. ``direction_control`` gives
+``switching``, high while its state is closing or draining. The register
+file keeps ``requested_previous``, a copy of ``requested_uplink`` one cycle
+older, and sets ``switch_overrun`` in every cycle in which the two differ
+while ``switching`` is high. A write of STATUS clears it, a set in the same
+cycle wins, and the core reset clears it.
+
+Take a drain whose last slot is admitted on edge X. A strobe to DL taken on
+X changes ``requested_uplink`` on X. In the cycle after X the copy still
+holds UL and the state is still draining, so the flag is set on X+1. That
+is also the edge on which the drain ends, and the comparison there already
+takes DL, so the flag reports a change that came in time. A strobe taken on
+X+1 is first seen in the open state. It starts a switch and sets nothing.
+
+A strobe held high for three edges with a new direction writes the new
+value on its first edge, in the open state, and the same value on the next
+two, while the side closes. A flag set by the strobe would count those two
+edges as an overrun although nothing came late. Sampling the strobe would
+also need a flop in the north band, next to the tdd pins and the request
+register, or two spare stages on the strobe's input path, which missed its
+510 ps budget when the request register stood in the south band
+(``flow/core_floorplan.tcl``). Both flops of the flag are spare flops of
+the south band, next to the register file and the direction control, and
+they are plain flops, so they join no scan chain. The copy has no reset,
+because a core reset holds the request at DL and the state open, so the
+copy equals the request before the reset ends.
+
 Reset
 -----
 
@@ -441,7 +482,8 @@ three chains of its own ``core_clk`` flops on ports 16 to 18 and one of
 ``ring_clk`` flops on port 19, and shifts at 100 MHz with every clock gate
 opened by ``scan_en``. The reset synchronizers and crossing synchronizers
 stay out of the chains. The chains are stitched by location after
-placement.
+placement. In revision 0xCE02 the two flops of the switch overrun flag are
+spare flops, which are not scan flops, so scan does not reach them.
 
 Planned size
 ------------
@@ -466,6 +508,14 @@ snapshot banks and the four slices), which are macros. The sign-off
 ceilings on synthesized cells (key ``cells`` in
 ``signoff/slice.limits.toml`` and ``signoff/core.limits.toml``) leave room
 above these counts.
+
+The RTL of revision 0xCE02, synthesized with the same command by ``make
+eco-synth`` (``build/eco/synth/cells.txt``), gives 28,577 cells at the top,
+4,080 of them flops and clock gates, against 28,534 and 4,078 for the 1.2
+top of the release build (``build/core/synth/cells.txt``). The two extra
+flops are the flag and the copy of the request. The layout takes the
+change from spare cells, and this netlist serves only the sign-off's
+comparison with the RTL.
 
 Cells by unit
 ~~~~~~~~~~~~~
@@ -770,4 +820,12 @@ RTL freeze
 The RTL is frozen as of commit f1cd625, the RTL that the first full
 layout pass took to GDS at both levels. From then on an RTL change needs a
 reason from a report, a review or a failing test, and each such change is
-listed below with its reason. None has been made since the freeze.
+listed below with its reason. None was made up to release 1.2.
+
+Revision 0xCE02 is the first change since, made as a metal-only change on
+the 1.2 layout. It adds the output ``switching`` of ``direction_control``,
+STATUS bit 7 in ``register_file`` and the identifier 0xCE02, because a
+strobe during a switch was lost or merged without notice (Directions,
+Switch overrun). The frozen sources stay as they are. The change stands as
+a patch, ``eco/revision_ce02.patch``, which ``make eco-src`` applies to a
+copy under ``build/eco/src``.

@@ -65,6 +65,7 @@ def main():
     parser.add_argument("scratch", help="DEF of the scratch session")
     parser.add_argument("nets", help="the netlist stage's list of changed nets")
     parser.add_argument("out", help="spliced DEF")
+    parser.add_argument("--window", help="file for the box around the new wiring, x0,y0,x1,y1 in um")
     arguments = parser.parse_args()
 
     patched = open(arguments.patched).readlines()
@@ -85,6 +86,7 @@ def main():
             fail(f"via {name} differs between the two DEFs")
 
     replacements = {}
+    points = []
     counts = {"new": 0, "rerouted": 0, "extended": 0}
     for kind in ("new", "rerouted", "extended"):
         names = changes[kind] if kind != "extended" else sorted(changes[kind])
@@ -100,6 +102,8 @@ def main():
                 fail(f"extended net {name} has no wiring of its own")
             if not branch and len(re.findall(r"\(\s*\S+\s+\S+\s*\)", " ".join(connectivity))) > 1:
                 fail(f"net {name} got no wiring in the scratch session")
+            for line in branch:
+                points.extend(re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", line))
             if wiring and branch:
                 branch[0] = branch[0].replace("+ ROUTED", "NEW", 1)
             replacements[first] = (last, connectivity + wiring + branch)
@@ -121,6 +125,14 @@ def main():
                 line = f"VIAS {int(line.split()[1]) + sum(1 for l in added_vias if l.lstrip().startswith('- '))} ;\n"
             out.write(line)
             k += 1
+    if arguments.window:
+        units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", "".join(patched[:100]), re.M).group(1))
+        xs = [int(x) for x, _ in points if x != "*"]
+        ys = [int(y) for _, y in points if y != "*"]
+        margin = 3 * units
+        box = (min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin)
+        with open(arguments.window, "w") as handle:
+            handle.write(",".join(f"{value / units:.3f}" for value in box) + "\n")
     print(f"ce02_splice: {counts['new']} new, {counts['rerouted']} routed again and {counts['extended']} extended nets "
           f"spliced, {len(scratch_vias) - len(set(scratch_vias) & set(patched_vias))} vias added, DEF {arguments.out}")
 

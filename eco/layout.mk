@@ -17,7 +17,7 @@ ECO_PYTHON = $(OPENROAD) -python -no_splash -exit
 .PHONY: core-eco-ce02 core-eco-ce02-final signoff-core-eco
 
 core-eco-ce02: $(ECO_DIR)/6_final.gds
-core-eco-ce02-final: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/6_final.png
+core-eco-ce02-final: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/6_final.png $(ECO_DIR)/reports/7_change.png
 
 # Netlist edit on the spares
 $(eval $(call stage,$(ECO_DIR)/7_1_netlist.odb $(ECO_DIR)/7_1_netlist.def $(ECO_DIR)/7_1_nets.json,\
@@ -35,7 +35,7 @@ $(eval $(call stage,$(ECO_DIR)/7_2_scratch.def,$(ECO_DIR)/7_1_netlist.odb,eco/ce
 # The new wiring spliced into the patched DEF, read back as a database
 $(eval $(call stage,$(ECO_DIR)/7_3_spliced.odb,$(ECO_DIR)/7_2_scratch.def,eco/ce02_splice.py eco/ce02_database.tcl,\
   $(PYTHON) eco/ce02_splice.py $(ECO_DIR)/7_1_netlist.def $(ECO_DIR)/7_2_scratch.def $(ECO_DIR)/7_1_nets.json \
-  $(ECO_DIR)/7_3_spliced.def && KIT=$(PNR_KIT) MACRO_LEFS="$(ECO_MACRO_LEFS)" DEF=$(ECO_DIR)/7_3_spliced.def \
+  $(ECO_DIR)/7_3_spliced.def --window $(ECO_DIR)/7_3_window.txt && KIT=$(PNR_KIT) MACRO_LEFS="$(ECO_MACRO_LEFS)" DEF=$(ECO_DIR)/7_3_spliced.def \
   OUT_ODB=$(ECO_DIR)/7_3_spliced.odb $(OPENROAD) -threads 1 -no_init -no_splash -exit eco/ce02_database.tcl,\
   $(ECO_DIR)/logs/7_3_spliced.log))
 
@@ -50,9 +50,15 @@ $(eval $(call stage,$(ECO_DIR)/6_final.gds,$(ECO_DIR)/6_final.odb,$(STREAM_FILES
 $(eval $(call stage,$(ECO_DIR)/reports/6_final.png,$(ECO_DIR)/6_final.gds,flow/gds_picture.py,\
   $(call gds_picture,$(ECO_DIR),1000,640),$(ECO_DIR)/logs/6_final_picture.log))
 
+# The change on M2 to M4 against the 1.2 top, in the box around its wiring
+$(eval $(call stage,$(ECO_DIR)/reports/7_change.png,$(ECO_DIR)/6_final.gds,eco/change_picture.py $(CORE_DIR)/6_final.gds,\
+  QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r eco/change_picture.py -rd released=$(CORE_DIR)/6_final.gds \
+  -rd new=$(ECO_DIR)/6_final.gds -rd window=$$$$(cat $(ECO_DIR)/7_3_window.txt) -rd image=$(ECO_DIR)/reports/7_change.png \
+  -rd width=1400 -rd height=400,$(ECO_DIR)/logs/7_change_picture.log))
+
 # Sign-off of the revised top, with the patched RTL as its design and the
 # patched RTL's synthesis as the netlist that equivalence proves it against
-signoff-core-eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/6_final.png eco-synth
+signoff-core-eco: core-eco-ce02-final eco-synth
 	$(SIGNOFF) run signoff/core_eco.toml -j $(SIGNOFF_THREADS) --record
 
 # The change's paths at the slow and fast corners, from sign-off's

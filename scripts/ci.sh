@@ -54,9 +54,22 @@ collect() {
 signoff_step "$work/core-function.out" run signoff/core.toml --only lock,design,bench,coverage,mutants \
   -j "$jobs" --out "$work/core-function" > /dev/null 2>&1 &
 core_function=$!
+
+# Revision 0xCE02 on its patched copy of the sources
+eco_function() {
+  local log=$1
+  shift
+  make --no-print-directory eco-src > "$log" 2>&1 || return 1
+  signoff_step "$log" "$@"
+}
+
+eco_function "$work/core-eco-function.out" run signoff/core_eco.toml --only lock,design,bench,coverage,mutants \
+  -j "$jobs" --out "$work/core-eco-function" > /dev/null 2>&1 &
+core_eco_function=$!
 step slice-function signoff_step "$work/slice-function.out" run signoff/slice.toml \
   --only lock,design,bench,coverage,mutants -j "$jobs" --out "$work/slice-function"
 step core-function collect "$core_function" "$work/core-function.out"
+step core-eco-function collect "$core_eco_function" "$work/core-eco-function.out"
 
 # The slice, the main partition, through placement
 step slice-place make slice-place
@@ -67,6 +80,7 @@ step slice-floorplan make check-floorplan-slice
 step floorplan-tests make test-floorplan
 step spare-tests make test-spares
 step gds-compare-tests make test-gds-compare
+step base-gds-tests make test-base-gds
 
 echo "ci: $passed passed, $failed failed"
 if [ $failed -ne 0 ]; then
