@@ -359,5 +359,5 @@ signoff:
 	$(MAKE) --no-print-directory signoff-core || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-core-eco || status=1; \
-	$(MAKE) --no-print-directory -k own-checks-eco check-base-gds compare-gds || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-eco test-ir-levels check-base-gds compare-gds || status=1; \
 	exit $$status

@@ -423,6 +423,111 @@ test-base-gds`` shows the digest check failing on a moved shape, a moved
 cell, an extra layer, a missing layer, an unparsed or empty digest file
 and a missing file, and passing on a rewrite of the same geometry.
 
+Own checks of the revised top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make own-checks-eco`` (``eco/checks.mk``) runs the own checks of 1.2 on
+the revised top. It calls the same targets as ``make own-checks``, with
+their inputs pointed at the revised files and their outputs moved to
+folders of their own, so the 1.2 build is neither read in place of the
+revised top nor written over. Every step runs even after one has failed,
+and the target fails at the end. ``build/core_eco/checks/summary.txt``
+gives each step's verdict with the lines that carry its figures, and each
+step's log is beside it.
+
+=========== ========================================== ======================================= ===============
+step        what it checks                             files read                              output
+=========== ========================================== ======================================= ===============
+layout      ``make checks-core``: SLVT share,          ``build/core_eco/6_final`` (.odb, .v,   build/core_eco/
+            channels, no withdrawn memory, the spare   .def, .gds), the patched synthesis      checks/layout
+            check with the used spares, the spare map  ``build/eco/synth/emulator_core.v``,
+                                                       the 1.2 placed top and chain file
+flat_timing ``make flat-timing``: func and shift at    sign-off netlist and SPEF of the slice  build/
+            SS and FF, through the four slices         and of core_eco                         analysis-eco/flat
+idle_power  ``make idle-power``: idle against load     the same, and the corner, mode and      build/
+            standard-cell power, at most 15%           workload of ``signoff/core_eco.toml``   analysis-eco/power
+scan_shift  ``make scan-shift-core``: all 20 chains    ``build/core_eco/6_final.v``, the 1.2   build/
+            of the top, 16 of them through the slices  chain files and the slice's netlist     scan-shift-eco/core
+ir_levels   worst static drop of both levels added     ``ir/`` of the sign-off runs of the     build/core_eco/
+            per rail, at most 2.5%                     slice and of core_eco                   checks/ir_levels.txt
+=========== ========================================== ======================================= ===============
+
+The flat timing, the idle power and the drop of both levels read the full
+sign-off run of core_eco (``build/signoff/core_eco``: ``layout/final.v``,
+``parasitics/{SS,TT,FF}.spef`` and ``ir/``), so they fail until that run
+exists. The layout checks and the scan shift need only the revised top and
+its patched synthesis. Before the full run, a trial can take the files of
+another run of core_eco, for example
+``make own-checks-eco ECO_SIGNOFF=build/signoff-work/core_eco-timing``,
+whose ``ir_levels`` step then fails for want of an ``ir/`` folder.
+
+The idle power step builds its gate-level bench from the repository's
+``tb/emulator_core_tb.sv``, which is the 1.2 bench, and runs its workload
+on the revised netlists. The patch does not change the workload, but the
+revision's own bench is not the one simulated there.
+
+Spare check on a changed level
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+On the revised top the spare check is given the change's list of used
+spares, the ``spares`` list of ``build/core_eco/7_1_nets.json``
+(``scripts/check_spares.py --used``, which also takes a plain list with
+one instance name a line). Every listed spare must be a gate or flop of a
+group that exists, have each input on a logic net (not floating and not
+driven by a spare tie) and drive a load. The tie, open-output and
+clock-net rules leave the listed spares out, so a used flop may be clocked
+from a ``core_clk`` leaf, and every other rule still holds for them. A
+spare that is connected but not listed fails as before, and so does a
+listed one that is still tied, a tie, or a name that is no spare.
+
+Used spares are counted apart (``spare_used``). The spare count and the
+share of the summary give the unused ones, against the other standard
+cells with the used spares among them. A partly used group still counts
+for the spread and fence rules while it holds one unused gate or flop,
+since a metal-only change cannot move or add a group. A group whose every
+gate and flop is used drops out of them. The check also prints, for each
+role that the change used, the distance from the farthest row point to an
+unused cell of that role in a complete group (``spare_max_distance_ROLE_um``).
+These distances are not held to the 30 um bound, but they tell the next
+change how far it may have to reach.
+
+Static drop of both levels
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off holds each level to its own share of the static drop (0.8% in a
+slice, 1.7% at the top). The specification's limit of 2.5% is for both
+together (doc/specification.rst, Power grid), and ``scripts/ir_levels.py``
+checks it. For each rail it takes the worst drop of each level from the
+voltage map that sign-off writes (``ir/VDD.voltage.csv``), which must agree
+with the solver's report in ``ir/VDD.log`` to the report's last digit, and
+divides it by the level's supply. It prints one line per rail with both
+levels and their sum, and a verdict. A missing report or rail, a report
+for another net, an unparsed line or a map that disagrees with its report
+fails. On the sign-off reports of the 1.2 release build, for example:
+
+.. code-block:: text
+
+   ir_levels: VDD slice 0.433% (3.031 mV at u_lane0.u_coefficient_bank.u_macro/VDD) + core 1.289% (9.022 mV at u_slice2/VDD) = 1.722%, limit 2.5%, PASS
+   ir_levels: VSS slice 0.479% (3.355 mV at u_lane3.u_coefficient_bank.u_macro/VSS) + core 1.167% (8.166 mV at clkbuf_4_15_0_clknet_region_2_2/VSS) = 1.646%, limit 2.5%, PASS
+
+Bad inputs
+^^^^^^^^^^
+
+``make test-spares-used`` makes a change on two spares of group 3 of the
+placed slice (``tests/cases/checks/spare_used.tcl``), which must pass with
+its list as text and as JSON and fail without it. It then shows the check
+failing on a connected spare left off the list, a listed spare that is
+still tied, a memory instance, a group that does not exist, a cell that
+the mix does not hold, a tie, an unparsed list and a missing list. It needs
+only the placed slice and a chain file, as ``make test-spares`` does.
+
+``make test-ir-levels`` links the sign-off reports of the slice and the
+1.2 top (``TEST_IR_SLICE``, ``TEST_IR_CORE``) and shows the sum failing on
+a lower limit, a missing level, a missing rail, a report of the wrong net,
+an unparsed report line, a log without its report, a voltage map of
+another level and an unparsed map row. It needs sign-off runs of both
+levels, so it is not a CI step.
+
 Register ring
 -------------
 

@@ -208,8 +208,9 @@ flops = [near["flop0"], near["flop1"]]
 flop_center = ((center(flops[0])[0] + center(flops[1])[0]) / 2, (center(flops[0])[1] + center(flops[1])[1]) / 2)
 
 
-def segments(net):
-    """Wire segments of a net as (layer, x0, y0, x1, y1) in database units."""
+def segments(net, vias=None):
+    """Wire segments of a net as (layer, x0, y0, x1, y1) in database units; the
+    vias' places go into vias, by layer, when it is given."""
     found = []
     wire = net.getWire()
     if wire is None:
@@ -233,6 +234,9 @@ def segments(net):
             last = tuple(point)
         elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
             via = decoder.getVia() if op == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            if vias is not None and last is not None:
+                for end in (via.getTopLayer(), via.getBottomLayer()):
+                    vias.setdefault(end.getName(), []).append(last)
             layer = via.getTopLayer() if layer == via.getBottomLayer() else via.getBottomLayer()
     return found
 
@@ -304,8 +308,10 @@ for name in rerouted:
     if len([i for i in net.getITerms()]) < 2:
         print(f"ce02_netlist: net {name} keeps {len(list(net.getITerms()))} pin and no wiring")
 
-# Anchor of each extended net: a piece of its own segment nearest its new
-# pins, on M2 to M4 (M4 for the clock, which the flow routes on M4 and up)
+# Anchor of each extended net: a point on its own segment nearest its new
+# pins, on M2 to M4 (M4 for the clock, which the flow routes on M4 and up),
+# with room around it for the gap that the scratch session cuts there:
+# three wire widths beside a pin two widths long, and 50 nm more to any via.
 anchors = {}
 for name, pins in sorted(extended.items()):
     if name in rerouted:
@@ -317,14 +323,26 @@ for name, pins in sorted(extended.items()):
         points.append(center(block.findInst(inst_name)))
     target = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
     layers = {"M4"} if net.getSigType() == "CLOCK" else {"M2", "M3", "M4"}
+    vias = {}
     choice = None
-    for segment in segments(net):
-        if segment[0] in layers:
-            gap, point = distance(segment, target)
+    for segment in segments(net, vias):
+        if segment[0] not in layers:
+            continue
+        width = block.getTech().findLayer(segment[0]).getWidth()
+        room = 4 * width + 50
+        _, x0, y0, x1, y1 = segment
+        horizontal = y0 == y1
+        low, high = (min(x0, x1), max(x0, x1)) if horizontal else (min(y0, y1), max(y0, y1))
+        for step in range(low + room, high - room + 1, 9):
+            point = (step, y0) if horizontal else (x0, step)
+            if any(abs((vx if horizontal else vy) - step) < room and (vy == y0 if horizontal else vx == x0)
+                   for vx, vy in vias.get(segment[0], [])):
+                continue
+            gap = math.hypot(point[0] - target[0], point[1] - target[1])
             if choice is None or gap < choice[0]:
                 choice = (gap, segment, point)
     if choice is None:
-        fail(f"extended net {name} has no segment on {' '.join(sorted(layers))}")
+        fail(f"extended net {name} has no segment on {' '.join(sorted(layers))} with room for a branch")
     anchors[name] = {"layer": choice[1][0], "segment": list(choice[1][1:]), "point": list(choice[2]),
                      "new_pins": pins, "distance_um": round(choice[0] / dbu, 3)}
     print(f"ce02_netlist: {name} gets {len(pins)} pins, anchor on {choice[1][0]} {choice[0] / dbu:.2f} um away")

@@ -71,6 +71,7 @@ def main():
     patched = open(arguments.patched).readlines()
     scratch = open(arguments.scratch).readlines()
     changes = json.load(open(arguments.nets))
+    branches = json.load(open(arguments.scratch + ".branches.json"))
 
     patched_entries = entries(patched, *sections(patched, "NETS"))
     scratch_entries = entries(scratch, *sections(scratch, "NETS"))
@@ -91,11 +92,12 @@ def main():
     for kind in ("new", "rerouted", "extended"):
         names = changes[kind] if kind != "extended" else sorted(changes[kind])
         for name in names:
-            if name not in patched_entries or name not in scratch_entries:
+            source = branches[name] if kind == "extended" else name
+            if name not in patched_entries or source not in scratch_entries:
                 fail(f"net {name} is missing from a DEF")
             first, last = patched_entries[name]
             connectivity, wiring = split_entry(patched[first:last + 1])
-            _, branch = split_entry(scratch[scratch_entries[name][0]:scratch_entries[name][1] + 1])
+            _, branch = split_entry(scratch[scratch_entries[source][0]:scratch_entries[source][1] + 1])
             if kind != "extended" and wiring:
                 fail(f"net {name} ({kind}) still has wiring in the patched DEF")
             if kind == "extended" and not wiring:

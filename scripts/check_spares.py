@@ -26,9 +26,33 @@ check fails unless:
   level's other standard cells (taps, fill and scan ties aside).
 --boxes writes the map for flow/picture.py: macros, cells, each group as a
 4 um square, and the point farthest from any group.
+
+A level on which a metal-only change has used spares is checked with
+--used FILE, which lists them one instance name a line, or is the change's
+JSON with a "spares" list. Each listed spare must be a gate or flop of an
+existing group (a tie is never used), with every input on a logic net (not
+floating and not driven by a spare tie) and an output that drives a load.
+The tie, open-output and clock-net rules leave the listed spares out, and
+every other rule still holds for them: a used spare keeps its group, master,
+place and orientation, and stays off the chains. A spare that is connected
+but not listed still fails the tie rules.
+
+Used spares are counted apart (figure spare_used). The spare count and the
+share give the unused ones, against the other standard cells with the used
+spares among them, since those are now logic of the design. A partly used
+group still counts as complete for the spread and fence rules as long as it
+holds one unused gate or flop. A metal-only change can neither move nor
+add a group, so the rule asks only that no part of the rows be left without
+spares. A group whose every gate and flop is used drops out, and the bound
+must then hold for the groups that remain. How far the change has thinned each
+role is printed apart, as the distance from the farthest row point to a
+complete group with an unused cell of that role (figures
+spare_max_distance_ROLE_um), for the next change to plan with. Those
+distances are not held to the bound.
 """
 
 import argparse
+import json
 import math
 import os
 import re
@@ -71,10 +95,14 @@ def limited(failures, lines, what):
         failures.append(f"{what}: {len(lines)}, for example: " + "; ".join(lines[:REPORTED]))
 
 
+def spare_pattern(prefix, mix):
+    roles = sorted([role for role, _, _ in mix] + list(TIES), key=len, reverse=True)
+    return re.compile(r"^" + re.escape(prefix) + r"g(\d+)_(" + "|".join(map(re.escape, roles)) + r")(\d+)$")
+
+
 def parse_spares(block, prefix, mix):
     """{group: {role_index: inst}}, and the names that do not parse."""
-    roles = sorted([role for role, _, _ in mix] + list(TIES), key=len, reverse=True)
-    pattern = re.compile(r"^" + re.escape(prefix) + r"g(\d+)_(" + "|".join(map(re.escape, roles)) + r")(\d+)$")
+    pattern = spare_pattern(prefix, mix)
     groups = {}
     unparsed = []
     for inst in block.getInsts():
@@ -129,7 +157,7 @@ def check_groups(groups, mix, ties, failures):
     return complete
 
 
-def check_ties(block, groups, prefix, high_pins, failures):
+def check_ties(block, groups, prefix, high_pins, failures, used=frozenset()):
     floating = []
     wrong = []
     loaded = []
@@ -137,6 +165,8 @@ def check_ties(block, groups, prefix, high_pins, failures):
         own = f"{prefix}g{group}_"
         for (role, index), inst in sorted(groups[group].items()):
             name = inst.getName()
+            if name in used:
+                continue
             for iterm in signal_pins(inst, "OUTPUT"):
                 net = iterm.getNet()
                 if net is None:
@@ -168,6 +198,111 @@ def check_ties(block, groups, prefix, high_pins, failures):
     limited(failures, floating, "floating spare inputs")
     limited(failures, wrong, "spare inputs not tied by their group")
     limited(failures, loaded, "spare outputs that are not open")
+
+
+# Spares used by a metal-only change
+
+def read_used(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"{path}: list of used spares not found")
+    with open(path) as handle:
+        text = handle.read()
+    if text.lstrip().startswith(("{", "[")):
+        try:
+            data = json.loads(text)
+        except ValueError as error:
+            raise CheckError(f"{path}: unparsed JSON ({error})")
+        if isinstance(data, dict):
+            data = data.get("spares")
+        if not isinstance(data, list) or not all(isinstance(name, str) for name in data):
+            raise CheckError(f"{path}: no list of instance names, nor one under 'spares'")
+        names = [name.strip() for name in data]
+    else:
+        names = []
+        for number_, line in enumerate(text.splitlines(), 1):
+            stripped = line.strip()
+            if not stripped or stripped.startswith("#"):
+                continue
+            if len(stripped.split()) != 1:
+                raise CheckError(f"{path}:{number_}: unparsed line")
+            names.append(stripped)
+    if not names:
+        raise CheckError(f"{path}: names no spare")
+    twice = sorted({name for name in names if names.count(name) > 1})
+    if twice:
+        raise CheckError(f"{path}: {', '.join(twice)} listed twice")
+    return names
+
+
+def find_used(names, block, groups, prefix, mix, path, failures):
+    """{name: inst} of the listed spares that exist; the others fail."""
+    pattern = spare_pattern(prefix, mix)
+    used = {}
+    problems = []
+    for name in names:
+        match = pattern.match(name)
+        if not match:
+            known = "a cell of the design" if block.findInst(name) else "no instance of the design"
+            problems.append(f"{name} is not a spare ({known})")
+            continue
+        group, role, index = int(match.group(1)), match.group(2), int(match.group(3))
+        if group not in groups:
+            problems.append(f"{name}: group {group} does not exist")
+        elif (role, index) not in groups[group]:
+            problems.append(f"{name}: group {group} has no {role}{index}")
+        elif role in TIES:
+            problems.append(f"{name} is a tie, which no change uses")
+        else:
+            used[name] = groups[group][(role, index)]
+    limited(failures, problems, f"entries of {path} that are no usable spare")
+    return used
+
+
+def check_used(used, prefix, failures):
+    tie = re.compile(r"^" + re.escape(prefix) + r"g\d+_(" + "|".join(TIES) + r")\d+$")
+    tied = []
+    unconnected = []
+    for name, inst in sorted(used.items()):
+        for iterm in signal_pins(inst, "INPUT"):
+            pin = iterm.getMTerm().getName()
+            net = iterm.getNet()
+            if net is None:
+                unconnected.append(f"{name}/{pin} is floating")
+                continue
+            drivers = [other.getInst().getName() for other in net.getITerms() if other.isOutputSignal()]
+            ties = [driver for driver in drivers if tie.match(driver)]
+            if ties:
+                tied.append(f"{name}/{pin} is still tied, on {net.getName()} from {ties[0]}")
+            elif not drivers and not net.getBTerms():
+                unconnected.append(f"{name}/{pin} is on {net.getName()}, which nothing drives")
+        loads = 0
+        for iterm in signal_pins(inst, "OUTPUT"):
+            net = iterm.getNet()
+            if net is None:
+                continue
+            loads += len(net.getBTerms()) + sum(1 for other in net.getITerms()
+                                                if other.isInputSignal() and other.getInst().getName() != name)
+        if not loads:
+            unconnected.append(f"{name} drives no load")
+    limited(failures, tied, "used spares still tied")
+    limited(failures, unconnected, "used spares not connected")
+
+
+def role_distances(groups, complete, used, mix, points):
+    """Farthest row point from a complete group with an unused cell, for each role that the change used."""
+    distances = {}
+    for role, _, _ in mix:
+        if not any(inst.getName() in used for cells in groups.values()
+                   for (name, _), inst in cells.items() if name == role):
+            continue
+        holding = [group for group in complete if any(name == role and inst.getName() not in used
+                                                       for (name, _), inst in groups[group].items())]
+        centres = group_centres(groups, holding)
+        if not centres:
+            distances[role] = None
+            continue
+        distances[role] = max(min(math.hypot(x - cx, y - cy) for cx, cy in centres.values()) for x, y in points)
+    return distances
 
 
 def read_chain_names(path):
@@ -297,13 +432,24 @@ def check(arguments):
         raise CheckError(f"{arguments.odb}: no spare cells named {prefix}*")
     limited(failures, unparsed, "unparsed spare names")
 
+    used = {}
+    if arguments.used:
+        names = read_used(arguments.used)
+        used = find_used(names, block, groups, prefix, mix, arguments.used, failures)
+        check_used(used, prefix, failures)
+
     complete = check_groups(groups, mix, ties, failures)
-    check_ties(block, groups, prefix, high_pins, failures)
+    check_ties(block, groups, prefix, high_pins, failures, used)
     chained = check_chains(groups, prefix, arguments.chains, failures)
     since = check_since_placement(block, arguments.placed, prefix, failures)
 
-    # Spread
-    centres = group_centres(groups, complete)
+    # Spread, over the groups that still hold an unused gate or flop
+    serving = [group for group in complete if any(role not in TIES and inst.getName() not in used
+                                                  for (role, _), inst in groups[group].items())]
+    used_up = sorted(set(complete) - set(serving))
+    if used_up:
+        print(f"spares: groups with every cell used, left out of the spread: {', '.join(map(str, used_up))}")
+    centres = group_centres(groups, serving)
     points = row_points(block, sample, halo_x, halo_y)
     farthest = None
     largest = 0.0
@@ -336,10 +482,12 @@ def check(arguments):
             if role in TIES:
                 tie_cells += 1
                 continue
+            if inst.getName() in used:
+                continue
             spare_cells += 1
             name = inst.getMaster().getName()
             counts[name] = counts.get(name, 0) + 1
-    others = count_cells(block, prefix)
+    others = count_cells(block, prefix) + len(used)
     share = 100.0 * spare_cells / others if others else 0.0
     if not arguments.min_pct <= share <= arguments.max_pct:
         failures.append(f"spare cells are {share:.2f}% of the other {others} standard cells, "
@@ -354,6 +502,24 @@ def check(arguments):
     figures += [("spare_groups", len(groups)), ("spare_cells", spare_cells), ("spare_ties", tie_cells),
                 ("spare_share_pct", f"{share:.2f}"), ("spare_max_distance_um", f"{largest_um:.1f}")]
     figures += [(f"spare_cells_{name}", count) for name, count in sorted(counts.items())]
+    if arguments.used:
+        by_group = {}
+        for inst in used.values():
+            group = int(spare_pattern(prefix, mix).match(inst.getName()).group(1))
+            by_group[group] = by_group.get(group, 0) + 1
+        print(f"spares: {len(used)} used spares, counted apart, in {len(by_group)} "
+              f"group{'s' if len(by_group) != 1 else ''}: "
+              + ", ".join(f"g{group} {count}" for group, count in sorted(by_group.items())))
+        figures += [("spare_used", len(used)), ("spare_groups_used", len(by_group))]
+        for role, distance in role_distances(groups, complete, used, mix, points).items():
+            label = role.rstrip("_")
+            if distance is None:
+                print(f"spares: note: no complete group has an unused {label} left")
+                continue
+            distance_um = microns(block, distance)
+            print(f"spares: note: the farthest row point is {distance_um:.1f} um from an unused {label} "
+                  f"of a complete group")
+            figures.append((f"spare_max_distance_{label}_um", f"{distance_um:.1f}"))
     lines = [f"FIGURE {name} {value}" for name, value in figures]
     if arguments.figures:
         with open(arguments.figures, "w") as handle:
@@ -372,6 +538,7 @@ def main():
     parser.add_argument("--chains", required=True, help="the level's scan chain file")
     parser.add_argument("--min-pct", type=float, required=True)
     parser.add_argument("--max-pct", type=float, required=True)
+    parser.add_argument("--used", help="spares that a metal-only change used: instance names, or its JSON")
     parser.add_argument("--figures")
     parser.add_argument("--boxes")
     arguments = parser.parse_args()

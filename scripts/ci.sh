@@ -79,6 +79,7 @@ step core-early make early-core
 step slice-floorplan make check-floorplan-slice
 step floorplan-tests make test-floorplan
 step spare-tests make test-spares
+step spare-used-tests make test-spares-used
 step gds-compare-tests make test-gds-compare
 step base-gds-tests make test-base-gds
 
