@@ -105,6 +105,7 @@ def main():
             if not branch and len(re.findall(r"\(\s*\S+\s+\S+\s*\)", " ".join(connectivity))) > 1:
                 fail(f"net {name} got no wiring in the scratch session")
             for line in branch:
+                line = re.sub(r"RECT \([^)]*\)", "", line)
                 points.extend(re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", line))
             if wiring and branch:
                 branch[0] = branch[0].replace("+ ROUTED", "NEW", 1)
