@@ -356,15 +356,19 @@ routed database of the level, as revision 0xCE02 is on the 1.2 top
 3. Route the changed nets in a scratch session (``eco/ce02_route.py``).
    The router moves neighbouring nets and clock trunks when it repairs a
    routed database in place, even with their wiring marked FIXED, so the
-   session reads the patched DEF and makes every other net special: the
-   router then keeps their wiring as fixed shapes. Nets that lost a pin
-   are routed again from nothing. A net that only gains loads keeps its
-   wiring, and in the scratch session gets a pin on a piece of its own
-   segment nearest the new loads, so that only the branch is routed. The
-   session routes on M2 to M4 alone, and ``eco/ce02_splice.py`` adds the
-   new wiring to the patched DEF. The clock branch is the short jog below
-   M4 that this allows: the flow routes clocks on M4 and up, and the
-   branch joins the leaf's M4 segment with M2 and M3 from the flop pins.
+   session reads the patched DEF and makes every other net special. The
+   router reads a special net's wiring from its special wiring alone, so
+   each held net's wires and vias are copied to special wiring of the same
+   shapes. Nets that lost a pin are routed again from nothing. A net that
+   only gains loads keeps its wiring and is held like the others; its new
+   pins move to a branch net, which ends on a pin in a gap cut out of the
+   held copy of the net's nearest segment, so that the router reaches the
+   net there and nowhere else. The session routes on M2 to M4 alone, stops
+   on any routing violation but a branch touching its own net's segment,
+   and ``eco/ce02_splice.py`` adds the new wiring to the patched DEF, each
+   branch to its net. The clock branch is the short jog below M4 that this
+   allows: the flow routes clocks on M4 and up, and the branch joins the
+   leaf's M4 segment with M2 and M3 from the flop pins.
 4. Read the spliced DEF as a database, and run the level's final stage
    and stream on it.
 5. Check: a sign-off run with ``[frozen]`` set to the released database,

@@ -46,6 +46,11 @@ release 11c98f7            slice    route +13.6    0.0        +7.1  0        0  
 release 11c98f7            core     touch +11.8    0.0        +4.7  0        0    4,580     closure.rst
 release abc01f3            slice    route +13.6    0.0        +7.1  0        0    4,400     CHANGES.rst
 release abc01f3            core     touch +11.8    0.0        +4.7  0        0    4,580     CHANGES.rst
+eco layout 1 b2757b3       core_eco eco   n/a      n/a        n/a   0        n/a  4,580     closure.rst
+eco layout 2 (no commit)   core_eco eco   n/a      n/a        n/a   0        n/a  4,580     closure.rst
+release 33e23fd            slice    route +13.6    0.0        +7.1  0        0    4,400     CHANGES.rst
+release 33e23fd            core     touch +11.8    0.0        +4.7  0        0    4,580     CHANGES.rst
+release 33e23fd            core_eco eco   +11.7    0.0        +4.7  0        0    4,580     CHANGES.rst
 ========================== ======== ===== ======== ========== ===== ======== ==== ========= ==========================
 
 Pictures of the placed levels from the commit 2ec2a8b run are
@@ -101,3 +106,20 @@ net9118 and the fourth signed off both levels. The slice row equals the
 11c98f7 one, since no slice stage ran again; the top's layout differs
 from the 11c98f7 one by that driver and its nets' routing. The maps of
 the fourth sitting are byte for byte those above.
+The rows of revision 0xCE02 (runs/closure.rst, Revision 0xCE02) are the
+revised top, built from the 1.2 top by ``make core-eco-ce02``. The two
+eco layout rows are the first and second layouts of the change's scratch
+routing, which ``signoff run --only lvs`` failed with 11 and 2 shorts;
+the second came from scripts between b2757b3 and 33e23fd that were not
+committed in that state (their overflow is that of the scratch session's global routing, which
+routes the changed nets only, and timing was not read). The release
+33e23fd rows are the recorded sign-off runs of ``make signoff`` on a fresh
+clone of 33e23fd whose build folder was a copy of the 1.2 release build:
+the slice and core rows equal the abc01f3 ones, and the core_eco row is
+the revised top (the third layout). ``core_eco_change.png`` shows the
+change on M2 to M4 in the box around its wiring (added wiring red, removed
+blue, the rest grey), drawn by ``make core-eco-ce02-final`` at f8993e8
+from the same layout: the GDS digests of the revised top of the
+development build and of the release build are equal, and the release
+build's own picture of 33e23fd has a box too wide (fixed in f8993e8).
+

@@ -18,6 +18,25 @@ core,setup_slack_ns,0.011825
 core,synth_cells,28524
 core,timed_endpoints,23010
 core,wire_length_um,449898
+core_eco,bench_idle_end_ns,34941
+core_eco,bench_idle_start_ns,31779
+core_eco,bench_latency_cycles,48
+core_eco,bench_load_end_ns,6408
+core_eco,bench_load_start_ns,2242
+core_eco,bench_sample_interval_cycles,35
+core_eco,cell_area_um2,4579.68
+core_eco,core_area_um2,131132
+core_eco,die_area_um2,132748
+core_eco,excepted_endpoints,4602
+core_eco,exceptions,14
+core_eco,hold_slack_ns,0.004739
+core_eco,max_delays_ns,0.93
+core_eco,period_ns,0.93
+core_eco,power_mw,281.814
+core_eco,setup_slack_ns,0.011728
+core_eco,synth_cells,28567
+core_eco,timed_endpoints,23014
+core_eco,wire_length_um,450212
 slice,bench_idle_end_ns,34941
 slice,bench_idle_start_ns,31779
 slice,bench_latency_cycles,48

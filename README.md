@@ -16,28 +16,41 @@ snapshot banks in grey, the top's flops coloured by unit, other cells in
 light grey, power straps left out (runs/README.rst gives the colours;
 runs/slice_units.png is the slice).
 
-Release 1.2 (CHANGES.rst, tag v1.2) adds spare cells at both levels for
-metal-only changes. Its sign-off commit is abc01f3, and every figure below
-comes from its release run: `make signoff` on a fresh clone into an empty
-build folder, with the thread counts pinned in the Makefile and nothing
-run by hand, in four sittings on that clone as the clone was moved to the
-commits that fixed what each sitting found (2026-12-25; runs/closure.rst,
-Release 1.2 run). **Both levels are signed off**: `SIGNOFF PASS slice: 28
-passed` and `SIGNOFF PASS core: 29 passed`, with `lock` compared and
-passing at both; every own check, the spare check included, passes on the
-same build. Release 1.1 (tag v1.1, commit 076ee9f) signed off both levels
-without spares; release 1.0 (tag v1.0) signed off the slice only; their
-figures are kept in CHANGES.rst. RTL freeze was declared on f1cd625; the
-RTL has since changed only for reasons given in the review of the first
-full pass (doc/design_review.rst, R-1, R-2 and R-9) and one failing bench
-case (short_reset).
+Release 1.3 (CHANGES.rst, tag v1.3) is revision 0xCE02: a sticky
+SWITCH_OVERRUN flag in STATUS bit 7 for a direction request that changes
+while a switch is under way, and IDENTIFICATION 0xCE02 (doc/interface.rst,
+Switch overrun). It is a metal-only change on the signed-off 1.2 layout:
+the 1.2 design stays frozen and make rebuilds it, the RTL and bench change
+is a patch in `eco/` that make applies to a copy, and a script on the 1.2
+routed top connects 16 spare cells and routes the changed nets on M2 to M4
+alone (doc/integration.rst, Metal-only change). Its sign-off commit is
+33e23fd. The release run was `make signoff` on a fresh clone of that
+commit, with its build folder seeded by a copy of the 1.2 release build, so
+that the 1.2 stages were kept by their content stamps and the revised top
+was built from the 1.2 database (2026-12-25, 20:58 to 23:02 UTC;
+runs/closure.rst, Revision 0xCE02). **All three levels are signed off**:
+`SIGNOFF PASS slice: 28 passed`, `SIGNOFF PASS core: 29 passed` (the 1.2
+top) and `SIGNOFF PASS core_eco: 30 passed` (the revised top,
+signoff/core_eco.toml), with `lock` compared and passing at each; every own
+check passes on the same build, on the 1.2 top and on the revised top. A
+second clone of b2757b3 rebuilt both 1.2 levels from an empty build folder
+(19:56 to 23:01), and their GDS match the per-layer digests of the 1.2
+release (`make check-base-gds`). Release 1.2 (tag v1.2, commit abc01f3)
+added the spare cells; 1.1 (tag v1.1) signed off both levels without them;
+1.0 (tag v1.0) signed off the slice only; their figures are kept in
+CHANGES.rst. RTL freeze was declared on f1cd625; the 1.2 RTL has since
+changed only for reasons given in the review of the first full pass
+(doc/design_review.rst, R-1, R-2 and R-9) and one failing bench case
+(short_reset).
 
 ## Targets and results
 
-Every figure comes from the release run of commit abc01f3 (sign-off
-records in runs/signoff.csv, own checks in the same `make signoff`;
-runs/closure.rst, Release 1.2 run). Figures that rest on the memories'
-typical-only views are estimates.
+Every figure of the first table comes from the release run of 1.2 (commit
+abc01f3; sign-off records of that run in CHANGES.rst and runs/closure.rst,
+Release 1.2 run), and the 1.3 release run gave the same figures at the
+slice and the 1.2 top (runs/signoff.csv unchanged for both, own checks
+alike). Figures that rest on the
+memories' typical-only views are estimates.
 
 | target | specification | result | source |
 |---|---|---|---|
@@ -63,6 +76,26 @@ typical-only views are estimates.
 | flat timing | measured | func setup +6.5 ps at SS, hold +23.9 ps at SS and +5.5 ps at FF, shift met (pass) | `make flat-timing` on both sign-off netlists, each slice's SPEF by instance |
 | DRC, LVS, routing | sign-off | pass at both levels | signoff `drc`, `lvs`, `routing` |
 
+### Revision 0xCE02 (release 1.3)
+
+The targets of the revised top are its own (signoff/core_eco.toml and
+this table); the limits of the locked files apply to it unchanged. Every
+figure comes from the 1.3 release run of 33e23fd (runs/closure.rst,
+Revision 0xCE02), except the rebuild from an empty folder, which is the
+b2757b3 clone's.
+
+| target | specification | result | source |
+|---|---|---|---|
+| sign-off of the revised top | SIGNOFF PASS under the top's limits, with the patched RTL as design and its resynthesis as `files.synth` | `SIGNOFF PASS core_eco: 30 passed`; `equiv` 6 of 6 against the resynthesised patched RTL | `make signoff-core-eco` |
+| metal only | no cell added, removed, moved or resized; placement, base layers, ports, pins, pin order and outline kept; M5 to M9 and V4 to V8 held | `frozen` 16 of 16; cells added, removed, moved and resized 0; 33 nets routed | signoff `frozen` |
+| GDS against 1.2 | base layers, power grid and M5 and above identical; the changed layers listed | PASS; changed layers M1 (only within 5 nm of 96 added or removed V1), M2, V1, V2, M3, V3, M4; 0 of 222 cell definitions differ | `make compare-gds` |
+| slice and rebuilt 1.2 GDS | identical to 1.2 | slice and 1.2 top match the 1.2 release digests, on the seeded release build and on the rebuild from an empty folder | `make check-base-gds` |
+| timing of the revised top | setup and hold not negative at every corner and mode | setup +11.7 ps (SS), hold +4.7 ps (FF); new paths: flag flop D hold +11.7 ps at FF (from the register file's reset), read result bit 7 hold +33.2 ps at FF, setup of the new paths at least +343 ps at SS | signoff `slack`, `make eco-paths` |
+| clock leaf with two more sinks | sign-off | clknet_leaf_22_clknet_region_1_0: 16 to 18 sinks, arrival 532.2 to 533.3 ps at SS (1.2: 531.4 to 532.3), worst slew 24.4 ps (23.1) | `make eco-paths` |
+| function | bench, gate-level simulation, coverage, mutants | 12 listed runs pass, `overrun` among them; gatesim pass; coverage 99.5% lines and 99.1% branches; mutants 28 of 30 and 16 of 20 | signoff `bench`, `gatesim`, `coverage`, `mutants` |
+| latency and interval | 48 cycles and 35, unchanged | 48 and 35 | bench `workload` on the patched design |
+| own checks of the revised top | as for 1.2 | flat timing func setup +6.4 ps SS, hold +23.9 ps SS and +5.5 ps FF; IR of both levels 1.72% VDD and 1.65% VSS (2.5%); idle ratio 7.03%; scan shift 20 of 20 chains; SLVT 0.92%; channels 9.83 to 10.26 um; no withdrawn memory; spares 16 used in 2 groups, 749 unused (2.16%), farthest row point 28.1 um | `make own-checks-eco` |
+
 ## Status
 
 Closed:
@@ -75,7 +108,7 @@ Closed:
   (tb/emulator_core_tb.sv, twelve listed runs and the hand-run case
   short_reset), and a four-state reset check in Icarus (tests/reset_x),
   shown to fail on the DR-1 fault.
-- Both levels signed off in the release runs of 1.1 and 1.2, by the
+- Both levels signed off in the release runs of 1.1, 1.2 and 1.3, by the
   committed flow alone, with their own checks passing on the same build:
   the slice and the top with its ECO and touch-up stages
   (runs/closure.rst).
@@ -90,15 +123,32 @@ Closed:
   runs/slice_spares.png and runs/core_spares.png), and the GDS comparison
   that a metal-only change will need (`make compare-gds`,
   doc/integration.rst), each shown failing on its bad inputs in CI.
+- Revision 0xCE02 (release 1.3): the patch in `eco/` with the bench run
+  `overrun`, the scripted change on the 1.2 routed top (`make
+  core-eco-ce02`), its sign-off configuration with the `[frozen]` table,
+  the GDS comparison with M5 and above held, the per-layer digests of the
+  1.2 release GDS, and the own checks of the revised top, the spare check
+  counting the used spares, and the drop of both levels added per rail
+  (`make own-checks-eco`), with their bad inputs in CI where they need no
+  sign-off run (`make test-spares-used`, `make test-base-gds`,
+  `make test-gds-compare`).
 
 Open:
-- The release run of 1.2 was made in four sittings on one clone and build
-  folder, moved forward to the commit that fixed what each sitting found;
-  the stages kept between sittings were kept by their content stamps. No
-  single uninterrupted run of abc01f3 from an empty build folder was made.
-- The hand-off read-back ran at 96da563, after the sign-off commit, since
-  it failed on the spare flops at abc01f3 (runs/closure.rst, Release 1.2
-  run); the hand-off scripts are outside `make signoff`.
+- The 1.3 release run kept the 1.2 stages of a copy of the 1.2 release
+  build by their content stamps, so within that run the 1.2 GDS digests
+  pass by construction. The rebuild of both 1.2 levels from an empty build
+  folder was a separate clone (b2757b3, same 1.2 flow), run to the GDS only
+  (`make gds`), and its GDS match the digests; no single uninterrupted
+  `make signoff` of 33e23fd from an empty folder was made. The release run
+  of 1.2 itself was made in four sittings (CHANGES.rst, 1.2).
+- Hand-off views (`make handoff`) exist for 1.2 only; none was written for
+  the revised top.
+- The idle-power step of the revised top simulates the 1.2 testbench's
+  workload on the revised netlists, since `idle_power.py` builds its bench
+  from `tb/`; the workload is the same in both revisions.
+- The router's check in `eco/ce02_route.py` (only a branch's short with
+  its own net is accepted) was tried by hand on a made-up report and has
+  no committed bad input.
 - Surviving mutants that no port or register shows (tests/cases/README.rst).
 
 ## Using it
@@ -118,12 +168,14 @@ The test command, which CI runs through `.ci/run`, is:
 It builds the kit copy and both netlists, lists the top's output drivers,
 shows the output-driver and unit-count checks failing on
 their bad inputs, runs `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, takes the slice
+lock,design,bench,coverage,mutants` at both levels and on the patched
+design of revision 0xCE02, takes the slice
 through placement, runs `signoff run --early` on each level, holds the
 placed slice to its floorplan and scan-chain targets and shows that check
 failing on its bad inputs, shows the spare check failing on its bad
-inputs on the placed slice, shows the GDS comparison of a metal-only
-change failing on its bad inputs, and runs the four-state reset check on
+inputs on the placed slice (also with used spares listed), shows the GDS
+comparison of a metal-only change and the check of the 1.2 GDS digests
+failing on their bad inputs, and runs the four-state reset check on
 the RTL and on a copy with the DR-1 fault put back.
 
 Other targets: `make synth`, `make pnr` (both levels through placement and
@@ -141,7 +193,19 @@ doc/integration.rst), `make handoff` (the views for chip integration,
 with a manifest, into build/handoff), `make hold-buffers` and
 `make unit-cells`. `make signoff` rebuilds both
 levels from a clean checkout to GDS, runs `signoff run` on each with
-`--record`, and then the own checks. It takes several hours.
+`--record`, and then the own checks; it then builds the revised top of
+revision 0xCE02 from the 1.2 top, signs it off (signoff/core_eco.toml),
+runs its own checks (`make own-checks-eco`, `make test-ir-levels`), holds
+the rebuilt 1.2 GDS to the release's digests (`make check-base-gds`) and
+compares the two tops' GDS (`make compare-gds`). It takes several hours
+from an empty folder.
+
+Revision 0xCE02 alone: `make eco-src` (the patched copy of the sources in
+build/eco/src), `make eco-synth` (its synthesis), `make core-eco-ce02` and
+`make core-eco-ce02-final` (the revised top in build/core_eco, with a GDS
+picture and a picture of the change), `make signoff-core-eco`, `make
+own-checks-eco`, and `make eco-paths` (the change's paths at SS and FF in
+both tops, from their sign-off runs).
 
 A stage is redone only when the content of its inputs changes, because
 each stage depends on a stamp under `build/stamps/` with the SHA-256 of its
@@ -159,7 +223,8 @@ what a run would redo.
 | tests/ | generated bench cases, the reset check, the withdrawn-memory case |
 | constraints/ | SDC by level and mode |
 | flow/ | kit set-up, synthesis, floorplan, power grid, placement, views |
+| eco/ | revision 0xCE02: the RTL and bench patch, the change on the 1.2 layout, its checks, the 1.2 GDS digests |
 | signoff/ | sign-off configurations, locked limits, pending items |
 | designs/ | design descriptions for sign-off |
 | doc/ | specification, interface, integration notes, design review |
-| runs/ | run table, run records, layout pictures |
+| runs/ | run table, run records, layout pictures (core_eco_change.png: the change of revision 0xCE02) |
