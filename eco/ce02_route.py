@@ -167,18 +167,13 @@ json.dump(branches, open(out_def + ".branches.json", "w"), indent=1)
 # The router's own violations. A short between a branch and the held copy
 # of its own net is the branch reaching the segment it ends on, so it is
 # no short in the spliced DEF; any other violation stops the change.
-own = {branch: name for name, branch in branches.items()}
-accepted = 0
-others = []
-report = open(f"{reports}/7_2_scratch_drc.rpt").read()
-for entry in re.split(r"(?m)^violation type: ", report)[1:]:
-    kind = entry.split("\n", 1)[0].strip()
-    sources = re.findall(r"net:(\S+)", entry)
-    if kind == "Short" and len(sources) == 2 and own.get(sources[0]) == sources[1] \
-            or kind == "Short" and len(sources) == 2 and own.get(sources[1]) == sources[0]:
-        accepted += 1
-    else:
-        others.append(f"{kind} {' '.join(sources)}")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from route_violations import ReportError, judge  # noqa: E402
+
+try:
+    accepted, others = judge(open(f"{reports}/7_2_scratch_drc.rpt").read(), branches)
+except (OSError, ReportError) as error:
+    fail(f"router's report: {error}")
 if others:
     fail(f"{len(others)} routing violations: {'; '.join(others[:5])}")
 print(f"ce02_route: no routing violation but {accepted} shorts of a branch with its own net")

@@ -27,7 +27,7 @@ $(eval $(call stage,$(ECO_DIR)/7_1_netlist.odb $(ECO_DIR)/7_1_netlist.def $(ECO_
   $(ECO_PYTHON) -threads 4 eco/ce02_netlist.py,$(ECO_DIR)/logs/7_1_netlist.log))
 
 # Scratch routing of the changed nets, every other net held
-$(eval $(call stage,$(ECO_DIR)/7_2_scratch.def,$(ECO_DIR)/7_1_netlist.odb,eco/ce02_route.py $(ECO_MACRO_LEFS),\
+$(eval $(call stage,$(ECO_DIR)/7_2_scratch.def,$(ECO_DIR)/7_1_netlist.odb,eco/ce02_route.py eco/route_violations.py $(ECO_MACRO_LEFS),\
   KIT=$(PNR_KIT) MACRO_LEFS="$(ECO_MACRO_LEFS)" DEF=$(ECO_DIR)/7_1_netlist.def NETS=$(ECO_DIR)/7_1_nets.json \
   OUT_DEF=$(ECO_DIR)/7_2_scratch.def REPORTS=$(ECO_DIR)/reports THREADS=$(ECO_THREADS) \
   $(ECO_PYTHON) -threads $(ECO_THREADS) eco/ce02_route.py,$(ECO_DIR)/logs/7_2_scratch.log))
@@ -78,3 +78,26 @@ eco-paths: $(ECO_DIR)/7_1_nets.json
 	    || { tail -n 20 $(ECO_DIR)/logs/7_paths_$${level}_$$corner.log; exit 1; }; \
 	  cat $(ECO_DIR)/reports/7_paths_$${level}_$$corner.rpt; \
 	done; done
+
+# Bad inputs of the check on the scratch router's violations, each of
+# which must fail for its own reason; a report with only a branch's short
+# with its own net, and an empty one, must pass.
+ROUTE_VIOLATIONS = $(PYTHON) eco/route_violations.py
+ROUTE_CASES := tests/cases/eco_route
+
+# route_case NAME, PASS or FAIL, text of the last line
+route_case = \
+  out="$$($(ROUTE_VIOLATIONS) $(ROUTE_CASES)/$(1).rpt $(ROUTE_CASES)/branches.json)"; status=$$?; \
+  if [ "$(2)" = PASS ]; then [ $$status -eq 0 ]; else [ $$status -eq 1 ] && case "$$out" in *"$(3)"*) true ;; *) false ;; esac; fi \
+    || { echo "test-eco-route: FAIL, $(1) gave status $$status: $$out"; exit 1; }; \
+  echo "test-eco-route: $(1) $(2) as expected: $$out"
+
+.PHONY: test-eco-route
+test-eco-route:
+	@$(call route_case,own_short,PASS,)
+	@$(call route_case,empty,PASS,)
+	@$(call route_case,other_short,FAIL,Short _05524_ eco_ce02_branch2)
+	@$(call route_case,spacing,FAIL,Metal Spacing)
+	@$(call route_case,unparsed,FAIL,unparsed line)
+	@$(call route_case,absent,FAIL,No such file)
+	@echo "test-eco-route: PASS, 6 cases as expected"

@@ -131,7 +131,7 @@ Closed:
   counting the used spares, and the drop of both levels added per rail
   (`make own-checks-eco`), with their bad inputs in CI where they need no
   sign-off run (`make test-spares-used`, `make test-base-gds`,
-  `make test-gds-compare`).
+  `make test-gds-compare`, `make test-eco-route`).
 
 Open:
 - The 1.3 release run kept the 1.2 stages of a copy of the 1.2 release
@@ -146,9 +146,6 @@ Open:
 - The idle-power step of the revised top simulates the 1.2 testbench's
   workload on the revised netlists, since `idle_power.py` builds its bench
   from `tb/`; the workload is the same in both revisions.
-- The router's check in `eco/ce02_route.py` (only a branch's short with
-  its own net is accepted) was tried by hand on a made-up report and has
-  no committed bad input.
 - Surviving mutants that no port or register shows (tests/cases/README.rst).
 
 ## Using it
