@@ -135,12 +135,13 @@ Closed:
 
 Open:
 - The 1.3 release run kept the 1.2 stages of a copy of the 1.2 release
-  build by their content stamps, so within that run the 1.2 GDS digests
-  pass by construction. The rebuild of both 1.2 levels from an empty build
-  folder was a separate clone (b2757b3, same 1.2 flow), run to the GDS only
-  (`make gds`), and its GDS match the digests; no single uninterrupted
-  `make signoff` of 33e23fd from an empty folder was made. The release run
-  of 1.2 itself was made in four sittings (CHANGES.rst, 1.2).
+  build by their content stamps, so within it the 1.2 GDS digests pass by
+  construction. A second clone built everything from an empty folder in
+  two sittings: `make gds` at b2757b3 (19:56 to 23:01, same 1.2 flow) and
+  `make signoff` at b674a9b (23:22 to 01:11), which passed at all three
+  levels with every own check, the digests and the GDS comparison, and
+  left runs/signoff.csv unchanged (runs/closure.rst, Revision 0xCE02). No
+  single uninterrupted run from an empty folder was made.
 - Hand-off views (`make handoff`) exist for 1.2 only; none was written for
   the revised top.
 - The idle-power step of the revised top simulates the 1.2 testbench's
