@@ -114,12 +114,11 @@ reset pin to its synchronizers by ``set_max_delay 930`` ps with no hold
 check.
 
 After ``core_rst_n`` rises, the core sweeps zeros through every delay line
-and coefficient bank. The bench measures the input ready outputs rising
-264 ``core_clk`` cycles after the pin is released (``input ready 264 cycles
-after the core reset release`` in the ``workload`` log of commit 9ba67a3).
-Until then every ready output is low, and the ring answers frames for the
-chip with CORE_RESET. Every ready and valid output falls asynchronously
-with its reset pin.
+and coefficient bank. Every ready output is low until the sweep ends, on
+the edge given in ``interface.rst`` (Ports), and the ring answers frames
+for the chip with CORE_RESET. After ``ring_rst_n`` rises, the ring takes
+bytes from the edge given in ``specification.rst`` (Ring reset alone).
+Every ready and valid output falls asynchronously with its reset pin.
 
 Port budgets
 ------------

@@ -55,8 +55,9 @@ scan_out            out 20          scan chain outputs
 =================== === ===== ===== ==========================================
 
 After a core reset the input ready outputs and ``snapshot_ready`` stay low
-until the zero sweep ends, 260 cycles after the synchronized reset
-releases. ``tdd_strobe`` is ignored while the core is in reset.
+until the zero sweep ends. They rise on the 264th ``core_clk`` edge after
+``core_rst_n`` rises, so the first transfer is on the 265th. ``tdd_strobe``
+is ignored while the core is in reset.
 
 Sample beats
 ~~~~~~~~~~~~
@@ -84,13 +85,17 @@ On input, a beat is accepted and handled as follows.
 * Any other beat is dropped and counted in BS_DROPPED or USER_DROPPED.
 
 Input ready is low on the side that is not running, during a drain, and
-during reset and the sweep. It is also low for the beat that would
-complete a period whenever that period's slot could not start in the same
-cycle, for lack of an output credit or of the 35-cycle spacing, since a
-period is admitted in the cycle its last beat is transferred. Output beats carry the same layout, with
-bits 127:98 zero. A DL result is one user beat with index 0, sample u
-being user u. A UL result is four BS beats with indices 0 to 3, sent in
-order, sample l of beat k being BS port 4k+l.
+during reset and the sweep. It is also low while the next beat in order
+would complete a period whose slot could not start in the same cycle, for
+lack of an output credit or of the 35-cycle spacing, since a period is
+admitted in the cycle its last beat is transferred. Ready does not depend
+on the beat offered, so it is then low for a BS beat 0 or a beat with
+another index as well.
+
+Output beats carry the same layout, with bits 127:98 zero. A DL result is
+one user beat with index 0, sample u being user u. A UL result is four BS
+beats with indices 0 to 3, sent in order, sample l of beat k being BS port
+4k+l.
 
 Snapshots
 ~~~~~~~~~
@@ -118,8 +123,8 @@ The ring is byte wide and runs on ``ring_clk``. Each chip passes the ring
 on through one register stage, so ``ring_out`` is ``ring_in`` one cycle
 later, except where the chip answers a frame as below. A frame is five
 bytes on five consecutive cycles with ``ring_in_valid`` high. A cycle with
-valid low ends a frame early, and the chip forwards the rest of such a
-frame unchanged.
+valid low ends a frame early. The next byte with valid high is byte 0 of a
+new frame.
 
 ==== ================================================================
 byte content from the host
@@ -135,7 +140,8 @@ byte content from the host
 command name        action
 ======= =========== =================================================
 0       ENUMERATE   every chip takes the address as its own and
-                    passes the frame on with the address plus one
+                    passes the frame on with the address plus one,
+                    modulo 64, with the command bits kept
 1       WRITE       write the register
 2       READ        start a read of the register
 3       POLL        only collect status and read data
@@ -160,21 +166,24 @@ bit     name         meaning
 ======= ============ ==================================================
 7       ACCEPTED     this frame's WRITE or READ was started
 6       READ_VALID   bytes 1 to 3 carry the result of an earlier READ
-5       BUSY         an earlier access was still outstanding
+5       BUSY         an earlier access was still outstanding, or the
+                     crossing was still completing the READ whose data
+                     this frame returns
 4       CORE_RESET   the core was in reset or its sweep
 3:0                  zero
 ======= ============ ==================================================
 
 The answer is decided when byte 0 arrives. A WRITE or READ is started
-after its fifth byte when neither BUSY nor CORE_RESET is set, so a frame
-cut short starts nothing. It then crosses into
-``core_clk`` and is performed exactly once. A POLL never sets ACCEPTED.
-The data of a completed READ is held until one answered frame has
-delivered it with READ_VALID, and it is then released. A READ's data
-therefore comes back in a later frame, never in the frame that started
-it. A host that posts a second access while one is outstanding sees BUSY
-and no ACCEPTED, so each frame's status describes that frame alone, and
-READ_VALID always refers to the register address returned in byte 1.
+after its fifth byte when neither BUSY nor CORE_RESET is set, so a WRITE
+or READ cut short starts nothing. An ENUMERATE takes effect at its byte 0,
+even in a frame cut short. A started access crosses into ``core_clk`` and
+is performed exactly once. A POLL never sets ACCEPTED. The data of a
+completed READ is held until one answered frame has delivered it with
+READ_VALID, and it is then released. A READ's data therefore comes back in
+a later frame, never in the frame that started it. A host that posts a
+second access while one is outstanding sees BUSY and no ACCEPTED, so each
+frame's status describes that frame alone, and READ_VALID always refers to
+the register address returned in byte 1.
 
 The core's reset, and the zero sweep after it, drop an outstanding access
 and set CORE_RESET for every answered frame until the sweep ends. The next
@@ -193,29 +202,35 @@ address name                access reset   content
                                    0xCE02  0xCE01 in 1.2 and 0xCE02 in
                                            revision 0xCE02
 0x01    CONTROL             RW     0x000B  [4:0] output shift,
-                                           [10:8] interpolation steps log2
+                                           [10:8] interpolation steps
+                                           log2, other bits read as zero
 0x02    STATUS              RO     0x0000  see below; in 0xCE02 a write
                                            clears bit 7
-0x03    BS_DROPPED          RC     0x0000  BS beats dropped
-0x04    USER_DROPPED        RC     0x0000  user beats dropped
-0x05    PARTIAL_PERIODS     RC     0x0000  incomplete periods discarded
-0x06    SNAPSHOT_ERRORS     RC     0x0000  wrong-length snapshots
-0x07    SNAPSHOT_UNDERRUNS  RC     0x0000  intervals ended without a
+0x03    BS_DROPPED          WC     0x0000  BS beats dropped
+0x04    USER_DROPPED        WC     0x0000  user beats dropped
+0x05    PARTIAL_PERIODS     WC     0x0000  incomplete periods discarded
+0x06    SNAPSHOT_ERRORS     WC     0x0000  wrong-length snapshots
+0x07    SNAPSHOT_UNDERRUNS  WC     0x0000  intervals ended without a
                                            new snapshot
 0x08    SLOT_INDEX          RO     0x0000  slots admitted, low 16 bits
 ======= =================== ====== ======= ================================
 
-RC counters saturate at 0xFFFF. Any write to one clears it. A write in a
-cycle that also counts leaves the count of that cycle, so no event is lost.
+WC marks a counter that a read leaves unchanged and any write clears,
+whatever the data. The counters saturate at 0xFFFF. A write in a cycle
+that also counts leaves the count of that cycle, so no event is lost.
 
 ====== ==============================================================
 bit    STATUS field
 ====== ==============================================================
 0      running direction, 1 for UL
 1      requested direction
-2      drain in progress
-3      input open on the running side
-4      sweep in progress
+2      drain in progress, 1 from the end of the close until the chosen
+       side opens
+3      input open on the running side, 0 from the edge after the
+       strobe that starts a switch until the chosen side opens, the
+       window of a partial BS period included
+4      sweep in progress (always 0 in a completed read, because accesses
+       are refused until the sweep ends)
 5      coefficients active (a snapshot has been used)
 6      snapshot pending
 7      switch overrun (SWITCH_OVERRUN), in revision 0xCE02; zero in 1.2
@@ -258,8 +273,8 @@ X+1                 not set  the drain ends on this edge, and the request is
                              compared in the open state, so one that differs
                              starts another switch at once
 X+2 or later        not set  as any change in the open state
-sweep, first change not set  the change starts a switch, whose running side
-                             closes in the sweep
+sweep, first change not set  the change starts a switch, whose drain
+                             follows the sweep
 sweep, next edge    set      the switch is closing by then
 =================== ======== ================================================
 
@@ -271,7 +286,7 @@ changes on consecutive edges in the sweep after a core reset.
 Any accepted WRITE of STATUS clears the flag on the core edge that performs
 it, whatever the data. The other STATUS bits are read-only and ignore the
 data. A change seen in the cycle before that edge sets the flag on the same
-edge, and the set wins, as a count does against the write of an RC
+edge, and the set wins, as a count does against the write of a WC
 counter, so no overrun is lost. A core reset clears the flag, and a strobe
 during the reset is ignored as before. Run ``overrun`` shows the clear by
 WRITEs with data 0x0000, 0x0080 and 0xFFFF, WRITEs of the eight addresses
@@ -293,7 +308,7 @@ its admission edge lies 45 cycles before its DL result is transferred, or
 Registers and ring
 ~~~~~~~~~~~~~~~~~~
 
-* A write to an RC counter in a cycle that also counts. The counter is
+* A write to a WC counter in a cycle that also counts. The counter is
   left at the count of that cycle, which is 1, or 2 for PARTIAL_PERIODS
   when a restart falls on the last edge of a closing window (see
   Direction changes below). Run ``conflicts``.
@@ -335,7 +350,13 @@ Registers and ring
   not started, and the first completes. Run ``ring``.
 * An access in the frame that delivers earlier read data. The frame
   returns that data with READ_VALID and starts the new access, whose own
-  result comes in a later frame. Run ``ring`` (a WRITE).
+  result comes in a later frame, unless BUSY is also set because the
+  crossing is still completing the READ. That happens when the frame's
+  byte 0 closely follows the READ's frame. For example, a READ and two POLLs sent
+  back to back are answered 0x80, 0x20 and 0x60, and with a WRITE in the
+  third frame the answer is again 0x60, without ACCEPTED. The host then
+  sends the WRITE again, so nothing is lost. Run ``ring`` starts a WRITE
+  in such a frame.
 * An ENUMERATE while an access is outstanding. The chip takes the new
   address at once. The access completes, and a READ's data is delivered
   by the next frame answered at the new address. Run ``conflicts``.
@@ -347,9 +368,13 @@ Direction changes
   reset in DL. Run ``resets``.
 * A strobe during the zero sweep is kept. The running side closes in the
   sweep without taking a beat, and the drain starts when the sweep ends.
-  Run ``directions``. In revision 0xCE02 that strobe sets no
-  SWITCH_OVERRUN, and a change on the next edge, while the switch closes,
-  does. Run ``overrun``.
+  Run ``directions``. A strobe on one of the three edges before the inputs
+  become ready (see Ports) instead leaves ``bs_in_ready`` high for one
+  edge only, the first that can take a beat, as in the X+3 case below. A
+  beat taken then is handled as in any close, and the drain follows. In
+  revision 0xCE02 a strobe in the sweep sets no SWITCH_OVERRUN, and a
+  change on the next edge, while the switch closes, does. Run
+  ``overrun``.
 * A strobe during a drain updates the requested direction, and only the
   comparison at the end of the drain acts on it. Run ``switch``. In
   revision 0xCE02 a strobe that changes the request while the direction
@@ -365,12 +390,17 @@ Direction changes
   close. Run ``directions`` strobes DL on X and UL on X+1.
   In revision 0xCE02 a change taken on X sets SWITCH_OVERRUN and one
   taken on X+1 or later does not. Run ``overrun``.
-* A strobe and a partial BS period. Let S be the edge that takes a strobe
-  which closes the BS side. A partial period can still complete on the
-  first 35 edges from S+2 on at which ``bs_in_ready`` is high. A beat 0
-  taken on the last of them restarts the period and is discarded with
-  it, so PARTIAL_PERIODS counts two in that cycle and ``bs_in_ready`` is
-  low from the next edge. Run ``directions``.
+* The close after a strobe, and a partial BS period. Let S be the edge
+  that takes a strobe which closes the running side. Ready on S+2 is still that of the open
+  state on either side, and a beat taken then is handled as in the open
+  state. A user beat on S+2 therefore completes its period, whose slot is
+  admitted, and a BS beat 0 on S+2 starts a period. A BS period still
+  partial after S+2 can complete on the first 35 edges from S+2 on at
+  which ``bs_in_ready`` is high. With no period partial, the side is
+  closed from S+3. A beat 0 taken on the last of those 35 edges restarts
+  the period and is discarded with it, so PARTIAL_PERIODS counts two in
+  that cycle and ``bs_in_ready`` is low from the next edge. Run
+  ``directions``.
 * Beats on both sample ports at once. Only the running side can be ready,
   so a beat on the other side waits, untaken, until its direction runs.
   Neither side is ready during a drain. Run ``switch``.
@@ -392,8 +422,9 @@ Snapshots and coefficients
   its role, and a snapshot not complete at an interval end lets that
   interval end in an underrun. Run ``snapshots``.
 * A second snapshot while one is pending. ``snapshot_ready`` stays low,
-  so the second waits at the link until the first is used. Run
-  ``snapshots``.
+  so the second waits at the link until the first is used. It rises again
+  on the third edge after the admission edge of the step slot that takes
+  the pending snapshot. Run ``snapshots``.
 * A snapshot cut off by a core reset. Its beats are lost with the banks,
   and once the sweep has ended the link starts again at beat 0. Run
   ``conflicts``.
@@ -424,8 +455,5 @@ Outputs
   and no output is valid until the next result. Run ``gating``.
 * Slots in flight at a core reset, however short. Their results are lost,
   and no output is valid until a slot admitted after the sweep completes.
-  Run ``conflicts`` places a reset shorter than one clock period while a
-  result is in the slices' reduction registers. The hand-run case
-  ``short_reset`` moves that reset over 20 cycles and shows one cycle in
-  which the current RTL lets the result out (``tests/cases/README.rst``,
-  Misses).
+  Run ``conflicts`` places a core reset shorter than one clock period at
+  38, 39, 40 and 41 cycles after the admission of a DL slot.

@@ -384,11 +384,11 @@ Core reset alone
 
 Every ``core_clk`` flop returns to its reset value. All delay lines and
 coefficient banks are then swept with zeros in 256 cycles, since the
-memories power up random. The input ports stay not ready until the sweep
-ends, 260 cycles after the units' reset registers release. All snapshot
-banks become empty, the direction returns to DL, the registers return to
-their reset values and the counters clear. Output beats waiting in the
-core are lost.
+memories power up random. The input ports and the snapshot link stay not
+ready until the sweep ends, on the edge that ``interface.rst`` gives
+(Ports). All snapshot banks become empty, the direction returns to DL, the
+registers return to their reset values and the counters clear. Output
+beats waiting in the core are lost.
 
 The ring keeps forwarding frames. Frames addressed to the chip are
 answered as refused from the reset until the sweep ends, an outstanding
@@ -403,9 +403,10 @@ Ring reset alone
 
 The ring side forgets its address, its outstanding request and any read
 data not yet delivered, and ``ring_out_valid`` falls. A frame in transit is
-lost. The datapath and the registers are not touched. A register access
-whose request was raised before the reset may or may not be performed,
-and it is performed at most once.
+lost. The ring takes bytes again from the third ``ring_clk`` edge after
+``ring_rst_n`` rises. The datapath and the registers are not touched. A
+register access whose request was raised before the reset may or may not
+be performed, and it is performed at most once.
 
 Clocks and gating
 -----------------

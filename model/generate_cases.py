@@ -1023,6 +1023,19 @@ def completing_beat(case, slot):
     raise em.ModelError(f"slot {slot} was not admitted")
 
 
+def place_short_resets(case, offsets):
+    """A short core reset at each offset from the admission of slot 40."""
+    for offset in offsets:
+        case.send_snapshot(case.snapshot(1024, (0, 20)), exact=True)
+        case.wait_snapshot()
+        start = len(case.inputs["bs"])
+        case.pace("bs", 45)
+        case.core_reset_at(case.reference("input", "bs", start + 40 * em.BS_BEATS + 3), offset)
+        case.op(OP_CHECK_SWEEP)
+        case.op(OP_RING_WAIT_CLEAR)
+        case.write(em.REGISTER_CONTROL, control(13))
+
+
 def conflicts():
     case = Case("conflicts", 11, 60)
     case.start(control(13))
@@ -1072,32 +1085,19 @@ def conflicts():
     case.settle()
     case.read(em.REGISTER_CONTROL)
 
-    # A core reset shorter than a clock period while the result of slot 40
-    # is in the first reduction register of the slices. It must not come out.
-    start = len(case.inputs["bs"])
-    case.pace("bs", 45)
-    case.core_reset_at(case.reference("input", "bs", start + 40 * em.BS_BEATS + 3),
-                       SHORT_RESET_OFFSET)
-    case.op(OP_CHECK_SWEEP)
-    case.op(OP_RING_WAIT_CLEAR)
+    # Short core resets with the result of slot 40 in the reduction or rounding
+    place_short_resets(case, range(SHORT_RESET_OFFSET, SHORT_RESET_OFFSET + 4))
     case.check_counters()
     case.end()
     return case
 
 
 def short_reset():
-    """Not in the sign-off list. It fails on the current RTL, see the README."""
+    """Passes on the current RTL and is run by hand. The listed conflicts run
+    covers the placements 38 to 41."""
     case = Case("short_reset", 13, 80)
     case.start(control(13))
-    for offset in range(30, 50):
-        case.send_snapshot(case.snapshot(1024, (0, 20)), exact=True)
-        case.wait_snapshot()
-        start = len(case.inputs["bs"])
-        case.pace("bs", 45)
-        case.core_reset_at(case.reference("input", "bs", start + 40 * em.BS_BEATS + 3), offset)
-        case.op(OP_CHECK_SWEEP)
-        case.op(OP_RING_WAIT_CLEAR)
-        case.write(em.REGISTER_CONTROL, control(13))
+    place_short_resets(case, range(30, 50))
     case.check_counters()
     case.end()
     return case

@@ -56,6 +56,7 @@ module emulator_core_tb;
   localparam int OP_CHECK_READY_AT = 'h20;
   localparam int OP_COUNTER_RACE = 'h21;
   localparam int OP_CORE_RESET_AT = 'h22;
+  localparam int OP_RING_STOPPED_CLOCK_RESET = 'h24;
 
   // Events that a placed operation counts its cycles from
   localparam int REFERENCE_INPUT = 0;
@@ -114,6 +115,7 @@ module emulator_core_tb;
   // Clocks and resets
   real period_ns = 0.93;
   logic core_clk = 1'b0;
+  bit core_clock_running = 1'b1;
   logic ring_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
@@ -293,7 +295,10 @@ module emulator_core_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.93;
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (core_clock_running || core_clk) core_clk = ~core_clk;
+    end
   end
 
   initial begin
@@ -940,6 +945,29 @@ module emulator_core_tb;
     end
   endtask
 
+  // A core reset asserted while core_clk is stopped low, with the ring
+  // running. Once the synchronizer has had a few ring cycles, a POLL and a
+  // WRITE must both be refused with CORE_RESET alone. The clock then returns
+  // and the reset is released.
+  task automatic ring_stopped_clock_reset(input logic [7:0] register, input logic [15:0] data,
+                                          input int ring_cycles);
+    logic [7:0] status;
+    @(negedge core_clk);
+    core_clock_running = 1'b0;
+    #(period_ns);
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_assert_cycle = cycle;
+    stop_sources();
+    if (read_pending) read_maybe_dropped = 1'b1;
+    repeat (ring_cycles) @(posedge ring_clk);
+    ring_access(COMMAND_POLL, 8'h00, 16'h0000, STATUS_CORE_RESET, 8'hF0, status);
+    ring_access(COMMAND_WRITE, register, data, STATUS_CORE_RESET, 8'hF0, status);
+    core_clock_running = 1'b1;
+    core_reset_hold = SHORT_RESET_CYCLES;
+    core_reset_release();
+  endtask
+
   task automatic ring_reset_access(input logic [7:0] register, input logic [15:0] data);
     logic [7:0] bytes [5];
     int number;
@@ -1268,6 +1296,11 @@ module emulator_core_tb;
         end while (reference < 0 || cycle < reference + int'(arg2[7:0]) - 1);
         if (cycle != reference + int'(arg2[7:0]) - 1) fail("core reset placed too late");
         core_reset_glitch(1'b1);
+      end
+      OP_RING_STOPPED_CLOCK_RESET: begin
+        ring_acquire();
+        ring_stopped_clock_reset(arg0[7:0], arg1[15:0], int'(arg2));
+        ring_release();
       end
       OP_COUNTER_RACE: begin
         ring_acquire();
