@@ -352,29 +352,30 @@ signoff-core: $(CORE_DIR)/6_final.gds
 
 own-checks: checks-slice checks-core scan-shift-slice scan-shift-core flat-timing idle-power
 
-# Release 1.4
+# Release 1.3.1
 #
-# The 1.2 slice, the 1.2 top and the 1.3 top are rebuilt from their frozen
-# sources and held to their releases' GDS digests; their own sign-off is
-# not run again. The 1.4 slice is built and signed off beside the 1.2 top's
-# stages, which take most of the run, and the 1.4 top follows the 1.3 top.
-# The own checks of both 1.4 levels, the hand-off of the current design
-# and the bad-input tests of the 1.4 checks come last, side by side. Every step runs even after one has failed, and
-# the target fails at the end.
+# The 1.2 slice, the 1.2 top and the 0xCE02 top are rebuilt from their
+# frozen sources and held to their releases' GDS digests, and the top with
+# the core reset state fix is built on the 0xCE02 top. The slice's sign-off
+# and own checks run beside the top's stages, the fixed top's sign-off
+# after them, and its own checks, the GDS comparison, the hand-off and the
+# bad-input tests that need a build come last, side by side. The 1.2 and
+# 0xCE02 tops' own sign-off is not run again. Every step runs even after
+# one has failed, and the target fails at the end.
 RELEASE_TOP_THREADS := 12
 
-.PHONY: release-slice14 release-tests release-handoff
-release-slice14: slice14 $(SLICE_DIR)/6_final.odb $(SLICE_VIEWS)/emulator_slice_ff.lib
+.PHONY: release-slice release-tests release-handoff
+release-slice: $(SLICE_DIR)/6_final.gds $(SLICE_VIEWS)/emulator_slice_tt.lib $(SLICE_VIEWS)/emulator_slice_ff.lib
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-slice14 || status=1; \
-	for step in slice14-area check-slice14-inputs compare-slice-views own-checks-slice14; do \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	for step in checks-slice scan-shift-slice; do \
 	  $(MAKE) --no-print-directory $$step || status=1; done; \
 	exit $$status
 
 release-tests:
 	@status=0; \
-	for step in test-slice14-inputs test-compare-slice-views test-base-gds-13 test-compare-gds-14 test-own-checks-14; do \
-	  $(MAKE) --no-print-directory $$step || status=1; done; \
+	for step in test-base-gds-13 test-ir-levels; do \
+	  $(MAKE) --no-print-directory $$step TEST_IR_CORE=$(BUILD)/signoff/core_fix || status=1; done; \
 	exit $$status
 
 release-handoff:
@@ -383,8 +384,34 @@ release-handoff:
 
 signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 core-fix-final release-slice || status=1; \
+	$(MAKE) --no-print-directory check-base-gds-13 || status=1; \
+	$(MAKE) --no-print-directory signoff-core-fix SIGNOFF_THREADS=$(RELEASE_TOP_THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 own-checks-fix compare-gds-fix release-handoff release-tests || status=1; \
+	exit $$status
+
+# Release 1.4 (in development): the 1.4 slice beside the 1.2 top's stages,
+# then the 1.4 top on the 0xCE02 top, their own checks and hand-off
+.PHONY: release-slice14 release-tests-14 signoff-14
+release-slice14: slice14 $(SLICE_DIR)/6_final.odb $(SLICE_VIEWS)/emulator_slice_ff.lib
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-slice14 || status=1; \
+	for step in slice14-area check-slice14-inputs compare-slice-views own-checks-slice14; do \
+	  $(MAKE) --no-print-directory $$step || status=1; done; \
+	exit $$status
+
+release-tests-14:
+	@status=0; \
+	for step in test-slice14-inputs test-compare-slice-views test-base-gds-13 test-compare-gds-14 test-own-checks-14; do \
+	  $(MAKE) --no-print-directory $$step || status=1; done; \
+	exit $$status
+
+signoff-14:
+	@status=0; \
 	$(MAKE) --no-print-directory -k -j 2 core-eco-ce02-final release-slice14 || status=1; \
 	$(MAKE) --no-print-directory check-base-gds-13 || status=1; \
 	$(MAKE) --no-print-directory signoff-core14 SIGNOFF_THREADS=$(RELEASE_TOP_THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k -j 4 own-checks-14 compare-gds-14 release-handoff release-tests || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 own-checks-14 compare-gds-14 release-tests-14 || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_SLICE=build/slice14 HANDOFF_SLICE_SIGNOFF=build/signoff/slice14 \
+	  HANDOFF_CORE=build/core14 HANDOFF_CORE_SIGNOFF=build/signoff/core14 HANDOFF_DIR=build/handoff14 || status=1; \
 	exit $$status

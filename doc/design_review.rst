@@ -96,12 +96,12 @@ R-1   serious  Slice clock enable late by 297 ps at SS. The     Each need reache
                one net. The slice's clock port was not on the   set from the units' next values.
                path (launch 465 ps, capture 431 ps).
 R-2   serious  snapshot_ready late by 213 ps: the output gate   Every output is driven by a register beside    sign-off output timing,
-               took the reset synchronizer's flop from across   its pin, gated only by a release flop of its    ``make output-drivers``
+               took the reset synchronizer's flop from across   its pin, gated only by a release flop of its   ``make output-drivers``
                the die.                                         port group (u_reset_sync_*_out).
-R-3   serious  Hold of -350 ps at every SE pin in shift mode.   The shift SDC no longer checks scan_en's        sign-off in shift mode,
+R-3   serious  Hold of -350 ps at every SE pin in shift mode.   The shift SDC no longer checks scan_en's       sign-off in shift mode,
                scan_en's ring_clk budget launched at the ring   ring_clk budget against core_clk flops.        scan-shift simulation on
                tree's mean arrival against core_clk flops.                                                     the routed core
-R-4   serious  No working post-route ECO. In a new session the  The ECO runs in the routing session, where      before and after figures
+R-4   serious  No working post-route ECO. In a new session the  The ECO runs in the routing session, where     before and after figures
                router assigned tracks to every guide over the   the router reroutes only what changed, and     of the ECO stage at both
                existing wires (324,107 violations), and the     extracts in a child process, because           levels
                flow's extraction had no process corner, so      extraction drops the router's patches.
@@ -245,4 +245,29 @@ R-27  minor    No release since 1.1 had one uninterrupted run   The release run 
                1.3 on a seeded build.                           sitting.
 R-28  minor    Hand-off views were written for 1.2 only, one    ``make signoff`` writes and reads back the     the 1.4 release run
                commit after its sign-off commit; 1.3 has none.  views of the current design after sign-off.
+===== ======== ================================================ ============================================== ==========================
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is revision 0xCE02 with the core reset state fix, a second
+metal-only change (doc/integration.rst, Core reset state fix). These rows
+came from cases worked through the 0xCE02 RTL and its listed runs.
+
+===== ======== ================================================ ============================================== ==========================
+id    severity failing case                                     fix                                            covered by
+===== ======== ================================================ ============================================== ==========================
+R-29  serious  ``core_clk`` stops, then ``core_rst_n`` falls.   ``core_held``, set asynchronously by the core  ``ring`` (core_clk
+               The flag that carries the reset state to the     synchronizer's output and cleared one cycle    stopped, POLL and WRITE
+               ring side is a plain ``core_clk`` register, so   after the sweep, feeds the ring side, and an   refused with CORE_RESET
+               POLLs are answered 0x00 and a WRITE 0x80, and    answer with CORE_RESET never sets BUSY. A      alone, CONTROL then
+               the accepted WRITE is lost in the sweep. At      spare flop with an asynchronous set carries    0x000B) on the fixed
+               power-up with ``ring_clk`` first, the answers    it on the 0xCE02 layout.                       top, sign-off of
+               depend on that flag's and the acknowledge's                                                     core_fix (``crossings``)
+               power-up values, 0x30 among them.
+R-30  serious  A core reset shorter than one clock period, 39   ``conflicts`` places the reset at 38, 39, 40   ``conflicts`` at every
+               cycles after a DL slot's admission, let the      and 41 cycles after the admission. With the    level, which fails with
+               slot's result out after the reset. The listed    rounding units' reset taken from the           the fault put back
+               ``conflicts`` run placed its reset at 38 cycles, synchronizer again, it fails at 39.
+               so no listed run saw the fault come back.
 ===== ======== ================================================ ============================================== ==========================

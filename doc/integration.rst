@@ -108,7 +108,11 @@ Resets
 
 ``core_rst_n`` and ``ring_rst_n`` are active low. They may be asserted at
 any time, without a clock, and their release is synchronized inside the
-core by a two-flop synchronizer in each clock domain. The chip therefore
+core by a two-flop synchronizer in each clock domain. In the 1.2 top and in
+revision 0xCE02 before release 1.3.1, the ring side sees a core reset only
+once ``core_clk`` has run for two edges (specification, Core reset alone),
+so a chip using those must keep ``core_clk`` running while ``core_rst_n``
+is low and send no ring access before the core clock runs. The chip therefore
 needs no reset synchronizer of its own for the core. The SDC bounds each
 reset pin to its synchronizers by ``set_max_delay 930`` ps with no hold
 check.

@@ -186,8 +186,12 @@ frame's status describes that frame alone, and READ_VALID always refers to
 the register address returned in byte 1.
 
 The core's reset, and the zero sweep after it, drop an outstanding access
-and set CORE_RESET for every answered frame until the sweep ends. The next
-access after that works normally.
+and set CORE_RESET for every answered frame until the sweep ends, also
+while ``core_clk`` is stopped or has not yet started. An answer with
+CORE_RESET never sets BUSY. The next access after
+the sweep works normally. The 1.2 top and revision 0xCE02 before release
+1.3.1 see a core reset only on ``core_clk`` edges (specification, Core
+reset alone).
 
 Registers
 ---------
@@ -338,8 +342,9 @@ Registers and ring
   data not yet delivered, and no access is replayed after the sweep. The
   answer is decided at byte 0, and the reset state reaches the ring side
   through a synchronizer, so a frame within a few ring cycles of the
-  reset's start or of the sweep's end may see either state. Run ``ring``.
-  In revision 0xCE02 a WRITE of STATUS in the reset is refused the same
+  reset's start or of the sweep's end may see either state. Run ``ring``,
+  which also stops ``core_clk`` before a core reset and sends a POLL and
+  a WRITE eight ring cycles later. In revision 0xCE02 a WRITE of STATUS in the reset is refused the same
   way, so it clears no flag that a change in the sweep sets after it. Run
   ``overrun``.
 * A register access during a ring reset. An access whose request was

@@ -393,10 +393,26 @@ beats waiting in the core are lost.
 The ring keeps forwarding frames. Frames addressed to the chip are
 answered as refused from the reset until the sweep ends, an outstanding
 register access is dropped, and read data not yet delivered is dropped.
-The core side ignores the request line until the sweep ends. The core's reset state is carried
-into the ring domain from a flop that stays asserted until the sweep
-ends, which is at least 12 ring cycles, so the ring side sees even the
-shortest core reset.
+The core side ignores the request line until the sweep ends.
+
+The core's reset state reaches the ring domain through a two-flop
+synchronizer from the flop ``core_held``. The core synchronizer's output
+sets it asynchronously, so it needs no ``core_clk`` edge, and it clears one
+cycle after the sweep ends, at least 12 ring cycles after the reset. The
+ring side therefore sees even the shortest core reset, and one asserted
+while ``core_clk`` is stopped or has not yet started. The core side's
+acknowledge is cleared only on ``core_clk`` edges and may hold any value
+then, so the answer's BUSY bit is masked while the ring side sees the core
+in reset. Like the release flops, ``core_held`` counts as a synchronizer
+stage and stays out of the scan chains.
+
+In the 1.2 top and in revision 0xCE02 before release 1.3.1 the flag is the
+sweep flag itself, a plain ``core_clk`` register set on the second edge of
+the reset. A core reset asserted while ``core_clk`` is stopped then reaches
+the ring side only once the clock runs, and until then a WRITE is accepted
+and lost when the sweep clears the registers. At power-up with ``ring_clk``
+running first, the answers depend on the power-up state of that flag and
+of the acknowledge.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~

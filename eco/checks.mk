@@ -13,6 +13,7 @@ ECO_SIGNOFF ?= $(BUILD)/signoff/core_eco
 ECO_SLICE_SIGNOFF ?= $(BUILD)/signoff/slice
 ECO_SPARES_USED ?= $(ECO_LAYOUT)/7_1_nets.json
 ECO_SYNTH_NETLIST ?= $(BUILD)/eco/synth/emulator_core.v
+ECO_CONFIG ?= signoff/core_eco.toml
 
 # The specification's static drop limit for a slice and the top together
 IR_LEVELS_MAX_PCT := 2.5
@@ -37,7 +38,7 @@ ECO_ANALYSIS_INPUTS = ANALYSIS_DIR=$(ECO_ANALYSIS_DIR) \
   ANALYSIS_CORE_SPEF='$(ECO_SIGNOFF)/parasitics/{corner}.spef'
 ECO_FLAT_TIMING = $(MAKE) --no-print-directory flat-timing $(ECO_ANALYSIS_INPUTS)
 ECO_IDLE_POWER = $(MAKE) --no-print-directory idle-power $(ECO_ANALYSIS_INPUTS) \
-  'IDLE_POWER=$(IDLE_POWER) --config signoff/core_eco.toml'
+  'IDLE_POWER=$(IDLE_POWER) --config $(ECO_CONFIG)'
 
 # Shift through the 20 chains of the top and the slices on the revised netlist
 ECO_SCAN_SHIFT = $(MAKE) --no-print-directory scan-shift-core SCAN_SHIFT_WORK=$(ECO_SCAN_SHIFT_WORK) \

@@ -2,19 +2,19 @@
 
 PYTHON ?= python3
 
-# Levels of release 1.4. The 1.4 top is the 1.3 routed top with the 1.4
-# slice merged. Another release is handed off by naming its folders, for
-# example the 1.2 levels:
-#   make handoff HANDOFF_SLICE=build/slice HANDOFF_SLICE_SIGNOFF=build/signoff/slice \
-#     HANDOFF_CORE=build/core HANDOFF_CORE_SIGNOFF=build/signoff/core HANDOFF_DIR=build/handoff
-HANDOFF_SLICE ?= build/slice14
-HANDOFF_SLICE_SIGNOFF ?= build/signoff/slice14
+# Levels of release 1.3.1: the 1.2 slice and the top with the core reset
+# state fix. Another release is handed off by naming its folders, for
+# example the 1.4 development levels:
+#   make handoff HANDOFF_SLICE=build/slice14 HANDOFF_SLICE_SIGNOFF=build/signoff/slice14 \
+#     HANDOFF_CORE=build/core14 HANDOFF_CORE_SIGNOFF=build/signoff/core14 HANDOFF_DIR=build/handoff14
+HANDOFF_SLICE ?= build/slice
+HANDOFF_SLICE_SIGNOFF ?= build/signoff/slice
 HANDOFF_SLICE_VIEWS ?= $(HANDOFF_SLICE)/views
-HANDOFF_CORE ?= build/core14
-HANDOFF_CORE_SIGNOFF ?= build/signoff/core14
+HANDOFF_CORE ?= build/core_fix
+HANDOFF_CORE_SIGNOFF ?= build/signoff/core_fix
 
-# Output folders of release 1.4, away from the 1.2 hand-off in build/handoff
-HANDOFF_DIR ?= build/handoff14
+# Output folders, away from the 1.2 hand-off in build/handoff
+HANDOFF_DIR ?= build/handoff131
 HANDOFF_WORK ?= $(HANDOFF_DIR)-work
 HANDOFF_TEST_DIR ?= $(HANDOFF_DIR)-test
 HANDOFF_JOBS := 4

@@ -52,28 +52,29 @@ collect() {
   return $status
 }
 
-signoff_step "$work/core-function.out" run signoff/core.toml --only lock,design,bench,coverage,mutants \
+# Patched copies of the sources for the two metal-only changes, made once
+# here so that the runs below do not make them side by side
+step revision-sources make eco-src fix-src
+
+signoff_step "$work/core-function.out" run signoff/core.toml --only lock,design,bench,coverage,mutants,faults \
   -j "$jobs" --out "$work/core-function" > /dev/null 2>&1 &
 core_function=$!
 
-# Revision 0xCE02 on its patched copy of the sources
-eco_function() {
-  local log=$1
-  shift
-  make --no-print-directory eco-src > "$log" 2>&1 || return 1
-  signoff_step "$log" "$@"
-}
-
-eco_function "$work/core-eco-function.out" run signoff/core_eco.toml --only lock,design,bench,coverage,mutants \
+# Revision 0xCE02 and the core reset state fix on their patched copies
+signoff_step "$work/core-eco-function.out" run signoff/core_eco.toml --only lock,design,bench,coverage,mutants,faults \
   -j "$jobs" --out "$work/core-eco-function" > /dev/null 2>&1 &
 core_eco_function=$!
+signoff_step "$work/core-fix-function.out" run signoff/core_fix.toml --only lock,design,bench,coverage,mutants,faults \
+  -j "$jobs" --out "$work/core-fix-function" > /dev/null 2>&1 &
+core_fix_function=$!
 signoff_step "$work/slice14-function.out" run signoff/slice14.toml --only lock,design,bench,coverage,mutants \
   -j "$jobs" --out "$work/slice14-function" > /dev/null 2>&1 &
 slice14_function=$!
 step slice-function signoff_step "$work/slice-function.out" run signoff/slice.toml \
-  --only lock,design,bench,coverage,mutants -j "$jobs" --out "$work/slice-function"
+  --only lock,design,bench,coverage,mutants,faults -j "$jobs" --out "$work/slice-function"
 step core-function collect "$core_function" "$work/core-function.out"
 step core-eco-function collect "$core_eco_function" "$work/core-eco-function.out"
+step core-fix-function collect "$core_fix_function" "$work/core-fix-function.out"
 step slice14-function collect "$slice14_function" "$work/slice14-function.out"
 
 # The slice, the main partition, through placement

@@ -185,7 +185,7 @@ reason = "four-phase acknowledge back into ring_clk"
 [[crossing]]
 scheme = "synchroniser"
 from = ["sweep_active"]
-reason = "core reset state into ring_clk, held from the reset to the end of the sweep, at least 12 ring cycles"
+reason = "core reset state into ring_clk, set on the second core_clk edge of a reset and held to the end of the sweep, at least 12 ring cycles, so a reset while core_clk is stopped reaches it only once the clock runs"
 
 [[crossing]]
 scheme = "qualified"
@@ -196,3 +196,8 @@ reason = "address, data and direction are held while the request is up, and core
 scheme = "qualified"
 from = ["u_register_ring.read_result"]
 reason = "read data is held while the acknowledge is up, and ring_clk takes it only behind the synchronized acknowledge"
+
+# A fault that the listed runs must catch
+[[fault]]
+patch = "tests/cases/faults/rounding_reset_ce02.patch"
+fails = "bench"

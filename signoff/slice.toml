@@ -108,3 +108,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after placement, and scan_en only shifts"
+
+# A fault that the listed runs must catch
+[[fault]]
+patch = "tests/cases/faults/rounding_reset_1.2.patch"
+fails = "bench"
