@@ -15,13 +15,14 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of the current design's final layout
-into ``build/handoff14/`` and reads each of them back with a tool that uses
-it. Since release 1.4 the current design is the 1.4 slice (layout
-``build/slice14``, sign-off run ``build/signoff/slice14``) under the 1.4
-top (layout ``build/core14``, sign-off run ``build/signoff/core14``). The
+into ``build/handoff131/`` and reads each of them back with a tool that
+uses it. Since release 1.3.1 the current design is the 1.2 slice (layout
+``build/slice``, sign-off run ``build/signoff/slice``) under the top with
+the core reset state fix (layout ``build/core_fix``, sign-off run
+``build/signoff/core_fix``). The
 make variables ``HANDOFF_SLICE``, ``HANDOFF_SLICE_SIGNOFF``,
 ``HANDOFF_SLICE_VIEWS``, ``HANDOFF_CORE`` and ``HANDOFF_CORE_SIGNOFF`` name
-other folders, for example the 1.2 levels, and the manifest gives the
+other folders, for example the 1.4 development levels, and the manifest gives the
 folders that each level was read from. It builds nothing itself. It stops with a message when a final view is
 missing, when the sign-off parasitics are not of the final netlist, or when
 the slice views or the core GDS are older than what they come from. It
@@ -63,7 +64,7 @@ how it was made. Times are in ps and loads in fF, and a ``set_units`` line
 makes a tool whose first Liberty has other units warn.
 
 ``make test-handoff`` damages a copy of each kind of view under
-``build/handoff14-test/`` (a truncated Liberty file, GDS and LEF, a SPEF with
+``build/handoff131-test/`` (a truncated Liberty file, GDS and LEF, a SPEF with
 a wrong net name, a netlist without one pin connection, an SDC without one
 delay and one without its clock, and a netlist and SPEF in which a spare
 flop is renamed out of the spare names, so that an unclocked register is
@@ -541,6 +542,42 @@ a lower limit, a missing level, a missing rail, a report of the wrong net,
 an unparsed report line, a log without its report, a voltage map of
 another level and an unparsed map row. It needs sign-off runs of both
 levels, so it is not a CI step.
+
+Core reset state fix
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1 is revision 0xCE02 with a second metal-only change on the
+routed 0xCE02 top (``build/core_eco``), made in the same steps
+(``eco/reset_fix.mk``, ``make core-fix-final``, written to
+``build/core_fix``). The RTL, model and case change is
+``eco/core_held.patch``, which ``make fix-src`` applies to the 0xCE02 copy
+of the sources under ``build/fix/src``. IDENTIFICATION still reads 0xCE02.
+
+``eco/held_netlist.py`` takes the unused south-band group nearest the
+cells that the change reads and uses five of its cells:
+
+============================ ==================================================
+spare                        function
+============================ ==================================================
+``nand0`` (NAND2)            next state, ``!sweep_reset_n | sweep_active``
+``flop_async0`` (DFFASRHQN)  ``core_held``: SETN from the core synchronizer's
+                             output, RESETN on the group's tie-high, clock from
+                             the leaf of the sweep flops with an M4 segment
+                             nearest it
+``inv_small0`` (INVx2)       ``core_held`` into the ring's synchronizer, whose
+                             first stage leaves the sweep flag
+``oai21_0``, ``inv_small1``  the answer's BUSY term masked with the synchronized
+                             reset state, into the OA211 in front of the BUSY
+                             flop
+============================ ==================================================
+
+The scratch routing, splice, final stage and stream are those of 0xCE02.
+``signoff/core_fix.toml`` holds the fixed top to the routed 0xCE02 top in
+``[frozen]``, with M5 and above held, and ``make compare-gds-fix`` compares
+the two GDS with V4 and above held. ``make own-checks-fix`` runs the own
+checks of 0xCE02 on the fixed top, with the spares of both changes counted
+as used, and ``make fix-paths`` reports the change's paths from the
+sign-off run.
 
 Register ring
 -------------
