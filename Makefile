@@ -384,7 +384,7 @@ release-handoff:
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 core-fix-final release-slice || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 core-eco-ce02-final core-fix-final release-slice || status=1; \
 	$(MAKE) --no-print-directory check-base-gds-13 || status=1; \
 	$(MAKE) --no-print-directory signoff-core-fix SIGNOFF_THREADS=$(RELEASE_TOP_THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k -j 4 own-checks-fix compare-gds-fix release-handoff release-tests || status=1; \
