@@ -564,14 +564,18 @@ spare                        function
                              output, RESETN on the group's tie-high, clock from
                              the leaf of the sweep flops with an M4 segment
                              nearest it
-``inv_small0`` (INVx2)       ``core_held`` into the ring's synchronizer, whose
-                             first stage leaves the sweep flag
+``flop0`` (DFFHQN)           first stage of the ring's synchronizer, on its
+                             ``ring_clk`` leaf, whose QN gives ``core_held``
+                             to the second stage
 ``oai21_0``, ``inv_small1``  the answer's BUSY term masked with the synchronized
                              reset state, into the OA211 in front of the BUSY
                              flop
 ============================ ==================================================
 
-The scratch routing, splice, final stage and stream are those of 0xCE02.
+The old first stage of that synchronizer takes the sweep flag from a net
+with wiring on M5, which a metal-only change below M5 cannot cut, so it
+stays on that net and its output drives nothing. The scratch routing,
+splice, final stage and stream are those of 0xCE02.
 ``signoff/core_fix.toml`` holds the fixed top to the routed 0xCE02 top in
 ``[frozen]``, with M5 and above held, and ``make compare-gds-fix`` compares
 the two GDS with V4 and above held. ``make own-checks-fix`` runs the own

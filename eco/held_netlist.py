@@ -1,7 +1,8 @@
 # Core reset state fix on the routed 0xCE02 top: the netlist edit
 #
 # The flag that tells the ring side about a core reset becomes a spare
-# flop with an asynchronous set, and BUSY in a ring answer is masked while
+# flop with an asynchronous set, read by a spare flop as the first stage of
+# the ring's synchronizer, and BUSY in a ring answer is masked while
 # the ring side sees the core in reset. Everything comes from spare cells
 # of the south band, and nets are branched, moved or routed again as in
 # the 0xCE02 change (eco/ce02_netlist.py).
@@ -206,17 +207,23 @@ if not tie_high.getName().startswith(spare_prefix):
     fail(f"SETN of {group['flop_async0'].getName()} is on {tie_high.getName()}, not a tie")
 
 # The patch: cell, its inputs, and the net its output drives
+#
+# The synchronizer's first stage takes the sweep flag from a long net with
+# wiring on M5, which cannot lose a pin here. A spare flop becomes the first
+# stage instead, and the second stage's input moves to it. The old first
+# stage is left on the sweep flag, driving nothing.
 new = "eco_held_"
 patch = [
     # Core reset state: set with the synchronizer, next state !sweep_reset_n | sweep_active
     (group["nand0"], {"A": sweep_reset, "B": sweep_active_n}, "Y", new + "next"),
     (group["flop_async0"], {"D": new + "next", "SETN": core_reset_n, "RESETN": tie_high}, "QN", new + "core_held_n"),
-    (group["inv_small0"], {"A": new + "core_held_n"}, "Y", new + "core_held"),
+    # First stage of the ring's synchronizer, whose output is core_held again
+    (group["flop0"], {"D": new + "core_held_n"}, "QN", new + "first_stage"),
     # BUSY term masked with the synchronized reset state
     (group["oai21_0"], {"A1": first_byte_n, "A2": reset_seen_n, "B": busy_term}, "Y", new + "busy_term_n"),
     (group["inv_small1"], {"A": new + "busy_term_n"}, "Y", new + "busy_term"),
 ]
-moved_loads = [(first_stage, "D", new + "core_held"), (busy_gate, "B", new + "busy_term")]
+moved_loads = [(reset_seen_flop, "D", new + "first_stage"), (busy_gate, "B", new + "busy_term")]
 flop = group["flop_async0"]
 
 # Clock: the core_clk leaf with an M4 segment nearest the flop, among the
@@ -307,6 +314,10 @@ for inst, inputs, output, output_net in patch:
     inst.findITerm(output).connect(net_named(output_net))
 flop.findITerm("CLK").connect(clock_leaf)
 extended.setdefault(clock_leaf.getName(), []).append(f"{flop.getName()}/CLK")
+ring_leaf = net_of(reset_seen_flop, "CLK")
+group["flop0"].findITerm("CLK").connect(ring_leaf)
+extended.setdefault(ring_leaf.getName(), []).append(f"{group['flop0'].getName()}/CLK")
+print(f"held_netlist: first stage on {ring_leaf.getName()}")
 lost = set()
 for inst, pin, name in moved_loads:
     iterm = inst.findITerm(pin)

@@ -183,11 +183,17 @@ scheme = "synchroniser"
 from = ["u_register_ring.acknowledge"]
 reason = "four-phase acknowledge back into ring_clk"
 
-# The flag is a spare flop of the fix, named by its output net
+# The flag is a spare flop of the fix, named by its output net, and a spare
+# flop is the synchronizer's first stage
 [[crossing]]
 scheme = "synchroniser"
 from = ["eco_held_core_held_n"]
 reason = "core reset state into ring_clk, from a flop that the synchronized core reset sets without a clock edge and that clears one cycle after the sweep, at least 12 ring cycles later"
+
+[[crossing]]
+scheme = "other"
+from = ["sweep_active"]
+reason = "the 0xCE02 first stage of the ring's reset state synchronizer stays on the sweep flag, whose net has wiring on the held M5, and its output drives nothing once the second stage takes the new first stage"
 
 [[crossing]]
 scheme = "qualified"
