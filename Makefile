@@ -375,7 +375,7 @@ release-slice: $(SLICE_DIR)/6_final.gds $(SLICE_VIEWS)/emulator_slice_tt.lib $(S
 release-tests:
 	@status=0; \
 	for step in test-base-gds-13 test-ir-levels; do \
-	  $(MAKE) --no-print-directory $$step TEST_IR_CORE=$(BUILD)/signoff/core_fix || status=1; done; \
+	  $(MAKE) --no-print-directory $$step TEST_IR_CORE=$(BUILD)/signoff/core_fix/ir || status=1; done; \
 	exit $$status
 
 release-handoff:

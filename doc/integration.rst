@@ -489,7 +489,9 @@ spares, the ``spares`` list of ``build/core_eco/7_1_nets.json``
 (``scripts/check_spares.py --used``, which also takes a plain list with
 one instance name a line). Every listed spare must be a gate or flop of a
 group that exists, have each input on a logic net (not floating and not
-driven by a spare tie) and drive a load. The tie, open-output and
+driven by a spare tie) and drive a load. A flop's asynchronous set or
+reset that the change does not need may stay on its group's tie-high,
+which holds it inactive. The tie, open-output and
 clock-net rules leave the listed spares out, so a used flop may be clocked
 from a ``core_clk`` leaf, and every other rule still holds for them. A
 spare that is connected but not listed fails as before, and so does a
@@ -530,7 +532,10 @@ Bad inputs
 
 ``make test-spares-used`` makes a change on two spares of group 3 of the
 placed slice (``tests/cases/checks/spare_used.tcl``), which must pass with
-its list as text and as JSON and fail without it. It then shows the check
+its list as text and as JSON and fail without it. A second change uses the
+group's asynchronous flop with its reset on the tie-high, which must pass,
+and fail with the reset left on its tie-low
+(``tests/cases/checks/spare_used_async.tcl``). It then shows the check
 failing on a connected spare left off the list, a listed spare that is
 still tied, a memory instance, a group that does not exist, a cell that
 the mix does not hold, a tie, an unparsed list and a missing list. It needs

@@ -76,6 +76,9 @@ TEST_SPARES_USED := $(ECO_CHECK_TESTS)/spares-used
 used_check = $(call SPARE_CHECK,$(CHECK_TESTS)/spare_used.odb,$(TEST_SLICE_ODB),flow/slice_floorplan.tcl,\
   $(TEST_SPARE_CHAINS)) --used $(1)
 
+async_check = $(call SPARE_CHECK,$(CHECK_TESTS)/$(1).odb,$(TEST_SLICE_ODB),flow/slice_floorplan.tcl,\
+  $(TEST_SPARE_CHAINS)) --used $(CHECK_CASES)/spare_used_async.txt
+
 test-spares-used: CHECK_TESTS := $(TEST_SPARES_USED)
 test-spares-used:
 	@test -f $(TEST_SLICE_ODB) || { echo "test-spares-used: $(TEST_SLICE_ODB) is missing" >&2; exit 1; }
@@ -90,6 +93,14 @@ test-spares-used:
 	    { cat $(CHECK_TESTS)/good_$$list.log; echo "test-spares-used: FAIL, $$list gives no 2 used spares" >&2; exit 1; }; \
 	done
 	@echo "test-spares-used: the good change passes with its list as text and as JSON"
+	@$(call bad_database,spare_used_async,$(TEST_SLICE_ODB))
+	@$(call bad_database,spare_used_async_low,$(TEST_SLICE_ODB))
+	@timeout $(CHECK_TIMEOUT) $(call async_check,spare_used_async) > $(CHECK_TESTS)/good_async.log 2>&1 && \
+	  grep -q '^spares: 2 used spares' $(CHECK_TESTS)/good_async.log || \
+	  { cat $(CHECK_TESTS)/good_async.log; echo "test-spares-used: FAIL, the asynchronous flop with its reset on the tie-high fails" >&2; exit 1; }
+	@echo "test-spares-used: the asynchronous flop with its reset on the tie-high passes"
+	@$(call expect_fail,used_async_reset_low,$(call async_check,spare_used_async_low),\
+	  eco_spare_g3_flop_async0/RESETN is still tied)
 	@$(call expect_fail,used_without_list,$(call SPARE_CHECK,$(CHECK_TESTS)/spare_used.odb,$(TEST_SLICE_ODB),\
 	  flow/slice_floorplan.tcl,$(TEST_SPARE_CHAINS)),eco_spare_g3_flop0/QN drives)
 	@$(call expect_fail,used_unlisted,$(call used_check,$(CHECK_CASES)/spare_used_unlisted.txt),\

@@ -32,6 +32,8 @@ A level on which a metal-only change has used spares is checked with
 JSON with a "spares" list. Each listed spare must be a gate or flop of an
 existing group (a tie is never used), with every input on a logic net (not
 floating and not driven by a spare tie) and an output that drives a load.
+The one exception is a flop's asynchronous set or reset, which may stay on
+a tie-high to hold it inactive.
 The tie, open-output and clock-net rules leave the listed spares out, and
 every other rule still holds for them: a used spare keeps its group, master,
 place and orientation, and stays off the chains. A spare that is connected
@@ -258,6 +260,11 @@ def find_used(names, block, groups, prefix, mix, path, failures):
     return used
 
 
+# An asynchronous set or reset that a used flop does not need may stay on
+# its group's tie-high, which holds it inactive
+ASYNC_CONTROLS = {"SETN", "RESETN"}
+
+
 def check_used(used, prefix, failures):
     tie = re.compile(r"^" + re.escape(prefix) + r"g\d+_(" + "|".join(TIES) + r")\d+$")
     tied = []
@@ -271,6 +278,8 @@ def check_used(used, prefix, failures):
                 continue
             drivers = [other.getInst().getName() for other in net.getITerms() if other.isOutputSignal()]
             ties = [driver for driver in drivers if tie.match(driver)]
+            if ties and pin in ASYNC_CONTROLS and all(tie.match(driver).group(1) == "tiehi" for driver in ties):
+                continue
             if ties:
                 tied.append(f"{name}/{pin} is still tied, on {net.getName()} from {ties[0]}")
             elif not drivers and not net.getBTerms():
