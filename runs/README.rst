@@ -51,6 +51,8 @@ eco layout 2 (no commit)   core_eco eco   n/a      n/a        n/a   0        n/a
 release 33e23fd            slice    route +13.6    0.0        +7.1  0        0    4,400     CHANGES.rst
 release 33e23fd            core     touch +11.8    0.0        +4.7  0        0    4,580     CHANGES.rst
 release 33e23fd            core_eco eco   +11.7    0.0        +4.7  0        0    4,580     CHANGES.rst
+release 1ac3a4d            slice    route +13.6    0.0        +7.1  0        0    4,400     CHANGES.rst
+release 1ac3a4d            core_fix eco   +11.7    0.0        +4.7  0        0    4,580     CHANGES.rst
 area attempt 1             slice14  route +23.3    0.0        +8.0  0        0    3,607     closure.rst
 area attempt 2             slice14  eco   -184.2   -26,198.5  +10.7 0        n/a  n/a       closure.rst
 area attempt 3             slice14  route +16.8    0.0        +11.1 0        0    3,648     closure.rst
@@ -110,6 +112,11 @@ net9118 and the fourth signed off both levels. The slice row equals the
 11c98f7 one, since no slice stage ran again; the top's layout differs
 from the 11c98f7 one by that driver and its nets' routing. The maps of
 the fourth sitting are byte for byte those above.
+The release 1ac3a4d rows are the recorded sign-off runs of the 1.3.1
+release run (runs/closure.rst, Release 1.3.1): the 1.2 slice, built again
+from an empty folder, and the top with the core reset state fix, built
+from the 0xCE02 top by ``make core-fix``. ``core_fix_change.png`` is that
+change on M2 to M4 against the 0xCE02 top, in the box around its wiring.
 The rows of revision 0xCE02 (runs/closure.rst, Revision 0xCE02) are the
 revised top, built from the 1.2 top by ``make core-eco-ce02``. The two
 eco layout rows are the first and second layouts of the change's scratch

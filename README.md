@@ -16,6 +16,21 @@ snapshot banks in grey, the top's flops coloured by unit, other cells in
 light grey, power straps left out (runs/README.rst gives the colours;
 runs/slice_units.png is the slice).
 
+Release 1.3.1 (CHANGES.rst, tag v1.3.1) is the current release: revision
+0xCE02 with the core reset state fix. In 1.2 and 0xCE02 the flag that
+carries the core's reset state to the register ring was a plain `core_clk`
+register, so a core reset asserted while `core_clk` was stopped or not yet
+running was not seen by the ring, and a WRITE accepted then was lost. The
+fix is a second metal-only change, on the routed 0xCE02 top: a spare flop
+that the core synchronizer sets without a clock edge feeds the ring's
+synchronizer, and an answer with CORE_RESET never sets BUSY (doc/specification.rst,
+Core reset alone; doc/integration.rst, Core reset state fix). The RTL and
+bench change is `eco/core_held.patch` on the 0xCE02 copy of the sources,
+IDENTIFICATION still reads 0xCE02, and the ring run checks the case. Its
+sign-off commit is 1ac3a4d, and **the slice and the fixed top are signed
+off**: `SIGNOFF PASS slice: 29 passed` and `SIGNOFF PASS core_fix: 31
+passed` (below).
+
 Release 1.3 (CHANGES.rst, tag v1.3) is revision 0xCE02: a sticky
 SWITCH_OVERRUN flag in STATUS bit 7 for a direction request that changes
 while a switch is under way, and IDENTIFICATION 0xCE02 (doc/interface.rst,
@@ -52,8 +67,35 @@ places and its inputs' hold kept near 1.2's; the 1.4 top is the 1.3 routed
 top, unchanged, with the 1.4 slice's views and GDS (doc/specification.rst,
 Slice area; runs/closure.rst, Release 1.4). Its figures below come from
 development runs of the flow of commit 4d3c86e (attempt 4) on the kept 1.2
-and 1.3 build, not from a release run, and the release run (`make signoff`
-from an empty folder) has not been made.
+and 1.3 build, not from a release run, and no release run has been made
+(`make signoff-14`). Its top is the 0xCE02 top without the core reset
+state fix of 1.3.1, so it has to move onto the fixed top before it can be
+released.
+
+### Release 1.3.1
+
+Every figure comes from the release run of 1ac3a4d: `make signoff` on a
+fresh clone, with `lock` compared, on a build folder filled from empty by
+the same flow in the same session, in three sittings (runs/closure.rst,
+Release 1.3.1). The own checks' layout step and the bad-input tests that
+need a build were run again by hand at 12cb7f2 on that build, after the
+spare check's fix. Figures that rest on the memories' typical-only views
+are estimates.
+
+| target | specification | result | source |
+|---|---|---|---|
+| sign-off of the fixed top | SIGNOFF PASS under the top's limits, with the fixed RTL as design and its synthesis as `files.synth` | `SIGNOFF PASS core_fix: 31 passed`; `equiv` 6 of 6, `crossings` 11 of 11 (the new flag a synchroniser, the old first stage listed as other), `faults` 2 of 2 | `make signoff-core-fix` |
+| metal only, on the 0xCE02 top | no cell added, removed, moved or resized; M5 and above held | `frozen` 16 of 16; cells added, removed, moved and resized 0; 18 nets routed; 5 spares of group g4 used (21 with 0xCE02's) | signoff `frozen`, `make core-fix-final` |
+| core reset with `core_clk` stopped | POLL and WRITE answered with CORE_RESET alone, the WRITE not performed | `ring` passes (CONTROL 0x000B after the sweep); the 0xCE02 RTL fails it with `ring: status 00, expected 10 under mask f0`, and so does the fixed top with the ring side fed from the sweep flag again | signoff `bench`, `faults` |
+| short core reset in a listed run | the once-failing placement in a listed run | `conflicts` at 38 to 41 cycles; with the rounding units' reset from the synchronizer it fails at 39 (`user_out beat 340`), at the slice, 1.2, 0xCE02 and fixed tops | signoff `faults` |
+| function | bench, gate-level simulation, coverage, mutants | 12 listed runs pass; gatesim 24 of 24; coverage 99.5% lines and 99.1% branches; mutants 28 of 30 and 16 of 20 | signoff `bench`, `gatesim`, `coverage`, `mutants` |
+| timing of the fixed top | setup and hold not negative at every corner and mode | setup +11.7 ps at SS, hold +4.7 ps at FF (0xCE02: +11.7, +4.7) | signoff `slack` |
+| slice | SIGNOFF PASS | `SIGNOFF PASS slice: 29 passed` (with `faults` 1 of 1); runs/signoff.csv unchanged for it | `make signoff-slice` |
+| rebuilt frozen levels | 1.2 slice and top and the 0xCE02 top as released | the three GDS match their releases' per-layer digests, built from an empty folder | `make check-base-gds-13` |
+| GDS against 0xCE02 | only M1 (V1 enclosures), M2 to M4 and V1 to V3 changed | PASS, 0 of 222 cells differ; changed layers M1 (62 pieces, all within 5 nm of an added or removed V1), M2, V1, V2, M3, V3, M4 | `make compare-gds-fix` |
+| own checks of the fixed top | as for 0xCE02 | flat timing func setup +2.8 ps at SS (0xCE02: +6.4), hold +22.3 ps at SS and +5.5 ps at FF; IR of both levels 1.722% VDD and 1.646% VSS (2.5%); idle ratio 7.04%; scan 20 of 20 chains (12,557 flops); SLVT 0.92%; channels 9.83 to 10.26 um; spares 21 used in 3 groups, 744 unused (2.15%), farthest row point 28.1 um | `make own-checks-fix` |
+| latency and interval | 48 cycles and 35 | 48 and 35 | bench `workload` |
+| hand-off | views of the slice and the fixed top, read back | 18 views, 19 bad cases caught | `make handoff`, `make test-handoff` |
 
 ### Release 1.4 (development)
 
@@ -135,7 +177,7 @@ Closed:
   (tb/emulator_core_tb.sv, twelve listed runs and the hand-run case
   short_reset), and a four-state reset check in Icarus (tests/reset_x),
   shown to fail on the DR-1 fault.
-- Both levels signed off in the release runs of 1.1, 1.2 and 1.3, by the
+- Both levels signed off in the release runs of 1.1, 1.2, 1.3 and 1.3.1, by the
   committed flow alone, with their own checks passing on the same build:
   the slice and the top with its ECO and touch-up stages
   (runs/closure.rst).
@@ -160,6 +202,19 @@ Closed:
   sign-off run (`make test-spares-used`, `make test-base-gds`,
   `make test-gds-compare`, `make test-eco-route`).
 
+- Release 1.3.1, the core reset state fix on revision 0xCE02: the patch
+  `eco/core_held.patch` on the 0xCE02 copy, the ring run with operation
+  0x24 (the core clock stopped before a core reset), the scripted change
+  on the routed 0xCE02 top (`make core-fix-final`), its sign-off
+  configuration (signoff/core_fix.toml, `[frozen]` from the 0xCE02 top),
+  the GDS comparison against 0xCE02 (`make compare-gds-fix`) and its own
+  checks (`make own-checks-fix`).
+- Faults planted by sign-off at every level (`[[fault]]`, tests/cases/faults):
+  the rounding units' reset taken from the synchronizer again fails
+  `conflicts`, whose short core resets now stand at 38 to 41 cycles after
+  a slot's admission, and on the fixed top the ring side fed from the
+  sweep flag again fails `ring`.
+
 - Release 1.4 in development: the slice's area by class and unit
   (`make slice-area`, doc/specification.rst, Slice area), the 1.4 slice
   flow (`area/slice.mk`, `area/flow.patch`, the flops' and inputs' 1.2
@@ -171,14 +226,32 @@ Closed:
   (`area/base_1.3_core.digests`, `make check-base-gds-13`), the GDS
   comparison of the 1.3 and 1.4 tops (`make compare-gds-14`), the own
   checks of both 1.4 levels (`make own-checks-slice14`, `make
-  own-checks-14`) and their bad inputs, and `make signoff` rebuilt around
+  own-checks-14`) and their bad inputs, and `make signoff-14` around
   them (below).
 
 Open:
+- The 1.3.1 release run was made in three sittings on one build folder,
+  which this session had filled from empty by hand with `make -j 2
+  core-eco-ce02-final` on the same flow up to the 1.2 top's touch-up. The
+  first sitting (40665f1) stopped to make the 1.2 top's GDS part of the
+  first phase, and the second (d3c30cf) failed the fix's netlist edit on a
+  net with M5 wiring. The third (1ac3a4d) signed off both levels and
+  failed two steps that were then mended and run again by hand at
+  12cb7f2: the spare check refused the fix's asynchronous flop with its
+  reset on the tie-high, and the IR bad-input test was given the wrong
+  folder (runs/closure.rst, Release 1.3.1). No single uninterrupted run
+  from an empty folder was made.
+- The 1.2 and 0xCE02 tops were not signed off again with the new
+  `conflicts` case and testbench: their bench, coverage, mutants and faults
+  checks pass on RTL in CI, and their gate-level simulation was not run.
+- The power-up case of the core reset state fault (both resets low,
+  `ring_clk` running and `core_clk` not yet started) is not simulated; the
+  bench starts `core_clk` at time 0, and only the stopped-clock case is
+  run.
 - Release 1.4 has no release run yet: every 1.4 figure above comes from
-  development runs on the kept build, and v1.4 is not tagged. The release
-  run is `make signoff` on a fresh clone into an empty build folder, in
-  one sitting.
+  development runs on the kept build of the last session, and v1.4 is not
+  tagged. Its top is still the 0xCE02 top without the core reset state
+  fix, and its work is deferred.
 - The 1.4 slice misses two of its own targets (signoff/pending): its
   latest register clock arrival is 10.4 ps (SS) and 11.0 ps (FF) later than
   1.2's, against 3 ps, and 77 of its 312 FF hold values are above 1.2's
@@ -192,10 +265,8 @@ Open:
   levels with every own check, the digests and the GDS comparison, and
   left runs/signoff.csv unchanged (runs/closure.rst, Revision 0xCE02). No
   single uninterrupted run from an empty folder was made.
-- Hand-off views of a release were written for 1.2 only. `make handoff`
-  now writes those of the 1.4 levels, and did so on the development build
-  (18 views read back, 19 bad cases caught); the release run of 1.4 is to
-  write them again.
+- Hand-off views of a release were written for 1.2 and, by the 1.3.1
+  release run, for 1.3.1; 1.3 has none.
 - The idle-power step of the revised top simulates the 1.2 testbench's
   workload on the revised netlists, since `idle_power.py` builds its bench
   from `tb/`; the workload is the same in both revisions.
@@ -218,8 +289,9 @@ The test command, which CI runs through `.ci/run`, is:
 It builds the kit copy and both netlists, lists the top's output drivers,
 shows the output-driver, unit-count and slice-area checks failing on
 their bad inputs, runs `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, on the 1.4 slice and
-on the patched design of revision 0xCE02, takes the 1.2 and 1.4 slices
+lock,design,bench,coverage,mutants` at both levels, on the 1.4 slice, on
+the patched design of revision 0xCE02 and on the fixed design of 1.3.1
+(with `faults` at every level but the 1.4 slice), takes the 1.2 and 1.4 slices
 through placement, runs `signoff run --early` on each level and on the
 placed 1.4 slice, holds both placed slices to their floorplan and
 scan-chain targets (the 1.4 slice's utilization under 54%) and shows that
@@ -242,17 +314,26 @@ bad-input tests (`make test-checks`, `make test-floorplan`,
 RELEASED=... NEW=...` (the GDS comparison of a metal-only change,
 doc/integration.rst), `make handoff` (the views for chip integration,
 with a manifest, into build/handoff), `make hold-buffers` and
-`make unit-cells`. `make signoff` rebuilds the 1.2 slice, the 1.2 top
-and the 1.3 top from a clean checkout and holds their GDS to their
-releases' digests (`make check-base-gds-13`), and beside them builds the
-1.4 slice and signs it off with `--record`, with its area report, the
-check of its 1.2 inputs, the comparison of its arrivals and hold arcs and
-its own checks. It then builds and signs off the 1.4 top with `--record`,
-and runs its own checks, the GDS comparison of the 1.3 and 1.4 tops,
-`make handoff` and `make test-handoff`, and the bad-input tests of the 1.4
-checks side by side. It does not run the 1.2 and 1.3 levels' own
-sign-off again (`make signoff-slice`, `make signoff-core`, `make
-signoff-core-eco` do). It takes about five hours from an empty folder.
+`make unit-cells`. `make signoff` builds release 1.3.1: it rebuilds the
+1.2 slice, the 1.2 top and the 0xCE02 top from a clean checkout and holds
+their GDS to their releases' digests (`make check-base-gds-13`), signs off
+the slice with `--record` beside the top's stages and runs its own checks
+(`make checks-slice`, `make scan-shift-slice`), builds the fixed top on the
+0xCE02 top and signs it off with `--record`, and then runs its own checks,
+the GDS comparison against the 0xCE02 top, `make handoff` and `make
+test-handoff` (the slice and the fixed top, into build/handoff131), and
+the bad-input tests that need sign-off runs, side by side. It does not run
+the 1.2 and 0xCE02 tops' own sign-off again (`make signoff-core`, `make
+signoff-core-eco` do). From an empty folder it takes about five
+hours, most of it the 1.2 top. `make signoff-14` is the sequence of the
+1.4 development levels.
+
+Core reset state fix alone: `make fix-src` (the fixed copy of the 0xCE02
+sources in build/fix/src), `make fix-synth`, `make core-fix-final` (the
+fixed top in build/core_fix, with a GDS picture and a picture of the
+change), `make signoff-core-fix`, `make own-checks-fix`, `make
+compare-gds-fix` and `make fix-paths` (the change's paths at SS and FF
+from its sign-off run).
 
 Release 1.4 alone: `make slice14` (the 1.4 slice in build/slice14, with
 its views and pictures), `make signoff-slice14`, `make slice14-area`,
@@ -287,7 +368,7 @@ what a run would redo.
 | tests/ | generated bench cases, the reset check, the withdrawn-memory case |
 | constraints/ | SDC by level and mode |
 | flow/ | kit set-up, synthesis, floorplan, power grid, placement, views |
-| eco/ | revision 0xCE02: the RTL and bench patch, the change on the 1.2 layout, its checks, the 1.2 GDS digests |
+| eco/ | revision 0xCE02 and the core reset state fix: the RTL and bench patches, the changes on the 1.2 and 0xCE02 layouts, their checks, the 1.2 GDS digests |
 | area/ | release 1.4: the slice's flow variant and its patch, the 1.2 flops' places and inputs' hold slack, the 1.4 top, their checks, the 1.3 GDS digests |
 | signoff/ | sign-off configurations, locked limits, pending items |
 | designs/ | design descriptions for sign-off |
