@@ -373,10 +373,10 @@ Direction changes
   reset in DL. Run ``resets``.
 * A strobe during the zero sweep is kept. The running side closes in the
   sweep without taking a beat, and the drain starts when the sweep ends.
-  Run ``directions``. A strobe on one of the three edges before the inputs
-  become ready (see Ports) instead leaves ``bs_in_ready`` high for one
-  edge only, the first that can take a beat, as in the X+3 case below. A
-  beat taken then is handled as in any close, and the drain follows. In
+  Run ``directions``. A strobe taken on the 263rd or 264th edge after
+  ``core_rst_n`` rises is instead handled as in the open state, so
+  ``bs_in_ready`` is high from the 265th edge up to S+2 (see the close
+  after a strobe below), and the drain follows. In
   revision 0xCE02 a strobe in the sweep sets no SWITCH_OVERRUN, and a
   change on the next edge, while the switch closes, does. Run
   ``overrun``.
@@ -428,8 +428,9 @@ Snapshots and coefficients
   interval end in an underrun. Run ``snapshots``.
 * A second snapshot while one is pending. ``snapshot_ready`` stays low,
   so the second waits at the link until the first is used. It rises again
-  on the third edge after the admission edge of the step slot that takes
-  the pending snapshot. Run ``snapshots``.
+  on the second edge after the admission edge of the step slot that takes
+  the pending snapshot, so the next beat can be taken on the third. Run
+  ``snapshots``.
 * A snapshot cut off by a core reset. Its beats are lost with the banks,
   and once the sweep has ended the link starts again at beat 0. Run
   ``conflicts``.
