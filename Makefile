@@ -352,7 +352,7 @@ signoff-core: $(CORE_DIR)/6_final.gds
 
 own-checks: checks-slice checks-core scan-shift-slice scan-shift-core flat-timing idle-power
 
-# Release 1.3.1
+# Release 1.3.2
 #
 # The 1.2 slice, the 1.2 top and the 0xCE02 top are rebuilt from their
 # frozen sources and held to their releases' GDS digests, and the top with

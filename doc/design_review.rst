@@ -271,3 +271,23 @@ R-30  serious  A core reset shorter than one clock period, 39   ``conflicts`` pl
                ``conflicts`` run placed its reset at 38 cycles, synchronizer again, it fails at 39.
                so no listed run saw the fault come back.
 ===== ======== ================================================ ============================================== ==========================
+
+Release 1.3.2
+-------------
+
+Release 1.3.2 is revision 0xCE02 with both parts of the core reset state
+fix (doc/integration.rst, Core reset state fix). This row came from a case
+worked through the 1.3.1 RTL and its listed runs.
+
+===== ======== ================================================ ============================================== ==========================
+id    severity failing case                                     fix                                            covered by
+===== ======== ================================================ ============================================== ==========================
+R-31  serious  ``ring_clk`` stops with a WRITE or READ's        ``core_held`` stays set after the sweep until  ``ring`` (operation 0x25
+               request up, or a READ's data held, then          the ring side's synchronized copy, taken back  in modes 1 to 3, then
+               ``core_rst_n`` pulses with ``core_clk``          into ``core_clk`` by a second two-flop         CONTROL 0x000B) on the
+               running. ``core_held`` clears one cycle after    synchronizer, has been seen set. Two spare     fixed top, sign-off of
+               the sweep, so the ring side never sees the       flops, two inverters and an OAI21 of a second  core_fix (``crossings``)
+               reset: after the restart every POLL is           south-band group carry it on the 0xCE02
+               answered 0x20 (BUSY) until ``ring_rst_n``, or    layout.
+               the held data comes back with READ_VALID.
+===== ======== ================================================ ============================================== ==========================

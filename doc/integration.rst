@@ -15,7 +15,7 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of the current design's final layout
-into ``build/handoff131/`` and reads each of them back with a tool that
+into ``build/handoff132/`` and reads each of them back with a tool that
 uses it. Since release 1.3.1 the current design is the 1.2 slice (layout
 ``build/slice``, sign-off run ``build/signoff/slice``) under the top with
 the core reset state fix (layout ``build/core_fix``, sign-off run
@@ -64,7 +64,7 @@ how it was made. Times are in ps and loads in fF, and a ``set_units`` line
 makes a tool whose first Liberty has other units warn.
 
 ``make test-handoff`` damages a copy of each kind of view under
-``build/handoff131-test/`` (a truncated Liberty file, GDS and LEF, a SPEF with
+``build/handoff132-test/`` (a truncated Liberty file, GDS and LEF, a SPEF with
 a wrong net name, a netlist without one pin connection, an SDC without one
 delay and one without its clock, and a netlist and SPEF in which a spare
 flop is renamed out of the spare names, so that an unclocked register is
@@ -113,7 +113,11 @@ core by a two-flop synchronizer in each clock domain. In the 1.2 top and in
 revision 0xCE02 before release 1.3.1, the ring side sees a core reset only
 once ``core_clk`` has run for two edges (specification, Core reset alone),
 so a chip using those must keep ``core_clk`` running while ``core_rst_n``
-is low and send no ring access before the core clock runs. The chip therefore
+is low and send no ring access before the core clock runs. In those and in
+release 1.3.1, the ring side sees a core reset only while ``ring_clk``
+runs, so ``ring_clk`` must run from a core reset until the sweep ends while
+a register access is outstanding or read data waits, or else the ring is
+reset before the next access. The chip therefore
 needs no reset synchronizer of its own for the core. The SDC bounds each
 reset pin to its synchronizers by ``set_max_delay 930`` ps with no hold
 check.
@@ -551,20 +555,25 @@ levels, so it is not a CI step.
 Core reset state fix
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3.1 is revision 0xCE02 with a second metal-only change on the
-routed 0xCE02 top (``build/core_eco``), made in the same steps
-(``eco/reset_fix.mk``, ``make core-fix-final``, written to
+Release 1.3.2 is revision 0xCE02 with a second metal-only change on the
+routed 0xCE02 top (``build/core_eco``), the core reset state fix, made in
+the same steps (``eco/reset_fix.mk``, ``make core-fix-final``, written to
 ``build/core_fix``). The RTL, model and case change is
 ``eco/core_held.patch``, which ``make fix-src`` applies to the 0xCE02 copy
 of the sources under ``build/fix/src``. IDENTIFICATION still reads 0xCE02.
+Release 1.3.1 (tag v1.3.1) carried the fix without the synchronizer back
+into ``core_clk`` (specification, RTL freeze).
 
-``eco/held_netlist.py`` takes the unused south-band group nearest the
-cells that the change reads and uses five of its cells:
+``eco/held_netlist.py`` takes the two unused south-band groups nearest the
+cells that the change reads and uses five cells of the nearest and six of
+the second:
 
 ============================ ==================================================
 spare                        function
 ============================ ==================================================
-``nand0`` (NAND2)            next state, ``!sweep_reset_n | sweep_active``
+first group
+``nand0`` (NAND2)            ``!sweep_reset_n | sweep_active``, high in the
+                             reset and the sweep
 ``flop_async0`` (DFFASRHQN)  ``core_held``: SETN from the core synchronizer's
                              output, RESETN on the group's tie-high, clock from
                              the leaf of the sweep flops with an M4 segment
@@ -575,9 +584,18 @@ spare                        function
 ``oai21_0``, ``inv_small1``  the answer's BUSY term masked with the synchronized
                              reset state, into the OA211 in front of the BUSY
                              flop
+second group
+``flop0``, ``flop1``         the synchronizer that takes the ring side's
+(DFFHQN)                     synchronized reset state back into ``core_clk``,
+                             on the leaf of ``core_held``
+``inv_small0``,              the inverse of the NAND2 and of the synchronizer's
+``inv_small1``               QN
+``oai21_0`` (OAI21)          ``core_held``'s next state, the NAND2's output or
+                             ``core_held`` while the ring side's view is not
+                             yet seen set
 ============================ ==================================================
 
-The old first stage of that synchronizer takes the sweep flag from a net
+The old first stage of the ring's synchronizer takes the sweep flag from a net
 with wiring on M5, which a metal-only change below M5 cannot cut, so it
 stays on that net and its output drives nothing. The scratch routing,
 splice, final stage and stream are those of 0xCE02.

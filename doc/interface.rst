@@ -187,11 +187,14 @@ the register address returned in byte 1.
 
 The core's reset, and the zero sweep after it, drop an outstanding access
 and set CORE_RESET for every answered frame until the sweep ends, also
-while ``core_clk`` is stopped or has not yet started. An answer with
-CORE_RESET never sets BUSY. The next access after
-the sweep works normally. The 1.2 top and revision 0xCE02 before release
-1.3.1 see a core reset only on ``core_clk`` edges (specification, Core
-reset alone).
+while ``core_clk`` is stopped or has not yet started. If ``ring_clk`` is
+stopped through the reset, the ring side drops the access and any read
+data held on the third ring edge after ``ring_clk`` runs again, and
+CORE_RESET is set from that edge for a few ring cycles. An answer with
+CORE_RESET never sets BUSY. The next access after the sweep, or after that
+restart, works normally. The 1.2 top and revision 0xCE02 before release
+1.3.1 see a core reset only on ``core_clk`` edges, and those and release
+1.3.1 only while ``ring_clk`` runs (specification, Core reset alone).
 
 Registers
 ---------
@@ -344,7 +347,9 @@ Registers and ring
   through a synchronizer, so a frame within a few ring cycles of the
   reset's start or of the sweep's end may see either state. Run ``ring``,
   which also stops ``core_clk`` before a core reset and sends a POLL and
-  a WRITE eight ring cycles later. In revision 0xCE02 a WRITE of STATUS in the reset is refused the same
+  a WRITE eight ring cycles later, and stops ``ring_clk`` before a core
+  reset with a WRITE or a READ outstanding or a READ's data held, then
+  starts it again after the sweep and polls. In revision 0xCE02 a WRITE of STATUS in the reset is refused the same
   way, so it clears no flag that a change in the sweep sets after it. Run
   ``overrun``.
 * A register access during a ring reset. An access whose request was

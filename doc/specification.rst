@@ -16,7 +16,8 @@ registers are given in ``interface.rst``. It describes release 1.2 and
 revision 0xCE02, a metal-only change of the 1.2 layout that adds the switch
 overrun flag (Directions) and the identifier 0xCE02. Where the two differ,
 the text names the revision. Latency, interval, the ring protocol and its
-timing are the same in both.
+timing are the same in both. Releases 1.3.1 and 1.3.2 add the core reset
+state fix to revision 0xCE02 (Core reset alone, RTL freeze).
 
 Data flow
 ---------
@@ -393,20 +394,36 @@ beats waiting in the core are lost.
 The ring keeps forwarding frames. Frames addressed to the chip are
 answered as refused from the reset until the sweep ends, an outstanding
 register access is dropped, and read data not yet delivered is dropped.
-The core side ignores the request line until the sweep ends.
+The core side ignores the request line until the sweep ends, and after it
+until it has seen the line low.
 
 The core's reset state reaches the ring domain through a two-flop
 synchronizer from the flop ``core_held``. The core synchronizer's output
-sets it asynchronously, so it needs no ``core_clk`` edge, and it clears one
-cycle after the sweep ends, at least 12 ring cycles after the reset. The
-ring side therefore sees even the shortest core reset, and one asserted
-while ``core_clk`` is stopped or has not yet started. The core side's
-acknowledge is cleared only on ``core_clk`` edges and may hold any value
-then, so the answer's BUSY bit is masked while the ring side sees the core
-in reset. Like the release flops, ``core_held`` counts as a synchronizer
-stage and stays out of the scan chains.
+sets it asynchronously, so it needs no ``core_clk`` edge. The ring side's
+synchronized copy returns into ``core_clk`` through a second two-flop
+synchronizer (``core_held_seen`` of ``register_ring``), and ``core_held``
+clears on the first edge after the sweep at which that copy has been seen
+set. With both clocks running that is one cycle after the sweep ends, at
+least 12 ring cycles after the reset. The ring side therefore sees every
+core reset: the shortest, one asserted while ``core_clk`` is stopped or has
+not yet started, and one asserted while ``ring_clk`` is stopped. In the
+last case ``core_held`` stays set after the sweep until ``ring_clk`` runs
+again. The ring side then drops its request and its held read data on the
+third ring edge after the restart, and its answers carry CORE_RESET for a
+few ring cycles more, until ``core_held`` has cleared and that has crossed
+back. A frame whose byte 0 comes on one of the first two edges may still
+see the old state. The core side's acknowledge is cleared only on
+``core_clk`` edges and may hold any value while ``core_clk`` is stopped, so
+the answer's BUSY bit is masked while the ring side sees the core in
+reset. Like the release flops, ``core_held`` and the stages of both
+synchronizers count as synchronizer stages and stay out of the scan chains.
 
-In the 1.2 top and in revision 0xCE02 before release 1.3.1 the flag is the
+In release 1.3.1 ``core_held`` clears one cycle after the sweep whether or
+not the ring side has seen it. A core reset while ``ring_clk`` is stopped
+with a register access outstanding then leaves the ring side's request up
+or its read data held: every later answer carries BUSY, or the first one
+READ_VALID, until ``ring_rst_n`` is pulsed. The same holds for the 1.2 top
+and revision 0xCE02 before release 1.3.1, where the flag is the
 sweep flag itself, a plain ``core_clk`` register set on the second edge of
 the reset. A core reset asserted while ``core_clk`` is stopped then reaches
 the ring side only once the clock runs, and until then a WRITE is accepted
@@ -945,3 +962,20 @@ strobe during a switch was lost or merged without notice (Directions,
 Switch overrun). The frozen sources stay as they are. The change stands as
 a patch, ``eco/revision_ce02.patch``, which ``make eco-src`` applies to a
 copy under ``build/eco/src``.
+
+The core reset state fix is the second change, made as a metal-only change
+on the 0xCE02 layout, and keeps the identifier 0xCE02. It stands as a patch
+on the 0xCE02 copy, ``eco/core_held.patch``, which ``make fix-src`` applies
+to a copy under ``build/fix/src``. It has two parts:
+
+* ``core_held`` in ``emulator_core`` is set asynchronously by the core
+  synchronizer's output and feeds the ring's synchronizer in place of the
+  sweep flag, and an answer with CORE_RESET never sets BUSY
+  (``register_ring``), because a core reset while ``core_clk`` was stopped
+  or not yet running was not seen by the ring side (Core reset alone).
+  Release 1.3.1 carried this part alone.
+* ``core_held`` stays set after the sweep until the ring side's view of it,
+  synchronized back into ``core_clk`` (``u_sync_core_reset_seen`` in
+  ``register_ring``), has been seen set, because a core reset while
+  ``ring_clk`` was stopped left the ring BUSY until a ring reset (Core
+  reset alone). Release 1.3.2 carries both parts.

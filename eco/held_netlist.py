@@ -2,10 +2,12 @@
 #
 # The flag that tells the ring side about a core reset becomes a spare
 # flop with an asynchronous set, read by a spare flop as the first stage of
-# the ring's synchronizer, and BUSY in a ring answer is masked while
-# the ring side sees the core in reset. Everything comes from spare cells
-# of the south band, and nets are branched, moved or routed again as in
-# the 0xCE02 change (eco/ce02_netlist.py).
+# the ring's synchronizer. After the sweep the flag stays set until the ring
+# side's synchronized view of it, taken back into core_clk by two spare
+# flops, has been seen set. BUSY in a ring answer is masked while the ring
+# side sees the core in reset. Everything comes from spare cells of the
+# south band, two groups, and nets are branched, moved or routed again as
+# in the 0xCE02 change (eco/ce02_netlist.py).
 
 import json
 import math
@@ -191,17 +193,24 @@ for index, cells in groups.items():
     if y < south_band and all(unused(inst) for role, inst in cells.items() if not role.startswith("tie")):
         candidates.append((math.hypot(x - anchor[0], y - anchor[1]), index))
 candidates.sort()
-if not candidates:
-    fail("no unused spare group in the south band")
+if len(candidates) < 2:
+    fail("fewer than two unused spare groups in the south band")
 group = groups[candidates[0][1]]
 group_point = group_center(group)
 print(f"held_netlist: group g{candidates[0][1]}, {candidates[0][0] / dbu:.1f} um from the change")
+# The second group holds the synchronizer back into core_clk and the flag's
+# new next-state gate
+back = groups[candidates[1][1]]
+back_point = group_center(back)
+print(f"held_netlist: group g{candidates[1][1]}, {candidates[1][0] / dbu:.1f} um from the change, "
+      f"{math.hypot(back_point[0] - group_point[0], back_point[1] - group_point[1]) / dbu:.1f} um from the first")
 
 # Nets read, each the copy with a load nearest the group
 sweep_reset = nearest(inverse(net_of(sweep_reset_flop, "QN")), group_point)
 sweep_active_n = nearest(copies(net_of(sweep_flop, "QN")), group_point)
 core_reset_n = nearest(inverse(net_of(reset_flop, "QN")), group_point)
 reset_seen_n = nearest(copies(net_of(reset_seen_flop, "QN")), group_point)
+reset_seen_back_n = nearest(copies(net_of(reset_seen_flop, "QN")), back_point)
 tie_high = net_of(group["flop_async0"], "SETN")
 if not tie_high.getName().startswith(spare_prefix):
     fail(f"SETN of {group['flop_async0'].getName()} is on {tie_high.getName()}, not a tie")
@@ -214,8 +223,15 @@ if not tie_high.getName().startswith(spare_prefix):
 # stage is left on the sweep flag, driving nothing.
 new = "eco_held_"
 patch = [
-    # Core reset state: set with the synchronizer, next state !sweep_reset_n | sweep_active
-    (group["nand0"], {"A": sweep_reset, "B": sweep_active_n}, "Y", new + "next"),
+    # Core reset state: set with the synchronizer, next state
+    # !sweep_reset_n | sweep_active | (core_held & !seen), where seen is the
+    # ring side's synchronized reset state taken back into core_clk
+    (group["nand0"], {"A": sweep_reset, "B": sweep_active_n}, "Y", new + "sweeping"),
+    (back["inv_small0"], {"A": new + "sweeping"}, "Y", new + "swept"),
+    (back["flop0"], {"D": reset_seen_back_n}, "QN", new + "seen_first"),
+    (back["flop1"], {"D": new + "seen_first"}, "QN", new + "seen_n"),
+    (back["inv_small1"], {"A": new + "seen_n"}, "Y", new + "seen"),
+    (back["oai21_0"], {"A1": new + "core_held_n", "A2": new + "seen", "B": new + "swept"}, "Y", new + "next"),
     (group["flop_async0"], {"D": new + "next", "SETN": core_reset_n, "RESETN": tie_high}, "QN", new + "core_held_n"),
     # First stage of the ring's synchronizer, whose output is core_held again
     (group["flop0"], {"D": new + "core_held_n"}, "QN", new + "first_stage"),
@@ -312,8 +328,9 @@ for inst, inputs, output, output_net in patch:
         if not net.getName().startswith(new) and not net.getName().startswith(spare_prefix):
             extended.setdefault(net.getName(), []).append(f"{inst.getName()}/{pin}")
     inst.findITerm(output).connect(net_named(output_net))
-flop.findITerm("CLK").connect(clock_leaf)
-extended.setdefault(clock_leaf.getName(), []).append(f"{flop.getName()}/CLK")
+for clocked in (flop, back["flop0"], back["flop1"]):
+    clocked.findITerm("CLK").connect(clock_leaf)
+    extended.setdefault(clock_leaf.getName(), []).append(f"{clocked.getName()}/CLK")
 ring_leaf = net_of(reset_seen_flop, "CLK")
 group["flop0"].findITerm("CLK").connect(ring_leaf)
 extended.setdefault(ring_leaf.getName(), []).append(f"{group['flop0'].getName()}/CLK")

@@ -3,8 +3,9 @@
 #
 # Sign-off judges every path; this report names the ones the change made or
 # touched: the flag's flop (its input, its asynchronous set and the wire to
-# the ring's synchronizer), the masked BUSY term, the existing nets that
-# gained a load, and the clock leaf that gained the flop.
+# the ring's synchronizer), the plain spare flops of the synchronizers, the
+# masked BUSY term, the existing nets that gained a load, and the clock leaf
+# that gained the flops.
 
 source flow/libraries.tcl
 set kit $::env(KIT)
@@ -60,6 +61,13 @@ foreach pin {D SETN} {
   line "endpoint $flop/$pin: setup [slack_of max -to [get_pins $flop/$pin]], hold [slack_of min -to [get_pins $flop/$pin]]"
 }
 line "startpoint $flop/CLK: setup [slack_of max -from [get_pins $flop/CLK]], hold [slack_of min -from [get_pins $flop/CLK]]"
+
+# The plain spare flops: the first stage of the ring's synchronizer and the
+# two stages that take the ring side's view back into core_clk. A first
+# stage's input is a crossing, which the SDC leaves unconstrained.
+foreach plain [lsearch -all -inline $added *_flop\[0-9\]] {
+  line "endpoint $plain/D: setup [slack_of max -to [get_pins $plain/D]], hold [slack_of min -to [get_pins $plain/D]]"
+}
 
 # The masked BUSY term into the answer's flop
 set busy [get_pins {u_register_ring.answer_busy$_SDFFE_PN0P_/D}]

@@ -2,8 +2,8 @@
 #
 # The revised top (build/core_eco/6_final.odb) is the start and stays as
 # make built it. The RTL and bench change is eco/core_held.patch, applied
-# to a copy of the 0xCE02 sources, and the layout change uses one spare
-# group of the south band, routed on M2 to M4 as 0xCE02 is.
+# to a copy of the 0xCE02 sources, and the layout change uses two spare
+# groups of the south band, routed on M2 to M4 as 0xCE02 is.
 
 FIX_BUILD := $(BUILD)/fix
 FIX_SRC := $(FIX_BUILD)/src

@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 
-# Levels of release 1.3.1: the 1.2 slice and the top with the core reset
+# Levels of release 1.3.2: the 1.2 slice and the top with the core reset
 # state fix. Another release is handed off by naming its folders, for
 # example the 1.4 development levels:
 #   make handoff HANDOFF_SLICE=build/slice14 HANDOFF_SLICE_SIGNOFF=build/signoff/slice14 \
@@ -14,7 +14,7 @@ HANDOFF_CORE ?= build/core_fix
 HANDOFF_CORE_SIGNOFF ?= build/signoff/core_fix
 
 # Output folders, away from the 1.2 hand-off in build/handoff
-HANDOFF_DIR ?= build/handoff131
+HANDOFF_DIR ?= build/handoff132
 HANDOFF_WORK ?= $(HANDOFF_DIR)-work
 HANDOFF_TEST_DIR ?= $(HANDOFF_DIR)-test
 HANDOFF_JOBS := 4

@@ -196,7 +196,7 @@ reason = "four-phase acknowledge back into ring_clk"
 [[crossing]]
 scheme = "synchroniser"
 from = ["sweep_active"]
-reason = "core reset state into ring_clk, set on the second core_clk edge of a reset and held to the end of the sweep, at least 12 ring cycles, so a reset while core_clk is stopped reaches it only once the clock runs"
+reason = "core reset state into ring_clk, set on the second core_clk edge of a reset and held to the end of the sweep, at least 12 ring cycles, so a reset while core_clk is stopped reaches it only once the clock runs, and a reset whose sweep ends while ring_clk is stopped is missed"
 
 [[crossing]]
 scheme = "qualified"

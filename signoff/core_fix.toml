@@ -188,7 +188,14 @@ reason = "four-phase acknowledge back into ring_clk"
 [[crossing]]
 scheme = "synchroniser"
 from = ["eco_held_core_held_n"]
-reason = "core reset state into ring_clk, from a flop that the synchronized core reset sets without a clock edge and that clears one cycle after the sweep, at least 12 ring cycles later"
+reason = "core reset state into ring_clk, from a flop that the synchronized core reset sets without a clock edge and that clears after the sweep once the ring side's view of it has come back set"
+
+# Two spare flops take the ring side's view of the reset state back into
+# core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_ring.core_reset_synchronized"]
+reason = "the ring side's synchronized core reset state back into core_clk, which the core reset state flag waits for before it clears, so that a stopped ring_clk still sees every core reset"
 
 [[crossing]]
 scheme = "other"
@@ -212,4 +219,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/sweep_flag_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/held_not_seen.patch"
 fails = "bench"

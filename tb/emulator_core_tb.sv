@@ -57,6 +57,7 @@ module emulator_core_tb;
   localparam int OP_COUNTER_RACE = 'h21;
   localparam int OP_CORE_RESET_AT = 'h22;
   localparam int OP_RING_STOPPED_CLOCK_RESET = 'h24;
+  localparam int OP_RING_CLOCK_STOPPED_ACCESS = 'h25;
 
   // Events that a placed operation counts its cycles from
   localparam int REFERENCE_INPUT = 0;
@@ -111,12 +112,16 @@ module emulator_core_tb;
   localparam int CORE_RESET_SEEN_CYCLES = 90;
   localparam int CORE_RESET_CLEAR_CYCLES = 420;
   localparam int SHORT_RESET_CYCLES = 10;
+  localparam int RING_RESTART_CYCLES = 4;
+  localparam int RING_RESTART_POLLS = 20;
 
   // Clocks and resets
   real period_ns = 0.93;
   logic core_clk = 1'b0;
   bit core_clock_running = 1'b1;
   logic ring_clk = 1'b0;
+  bit ring_clock_running = 1'b1;
+  bit ring_restart = 1'b0;
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
 
@@ -303,7 +308,10 @@ module emulator_core_tb;
 
   initial begin
     #(RING_PHASE_NS);
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      if (ring_clock_running || ring_clk) ring_clk = ~ring_clk;
+    end
   end
 
   // Port helpers
@@ -644,7 +652,7 @@ module emulator_core_tb;
       ring_byte_cycle[ring_head % RING_BUFFER] = ring_cycle;
       ring_byte_time[ring_head % RING_BUFFER] = $realtime;
       ring_core_reset_allowed[ring_head % RING_BUFFER] = core_in_reset
-          || cycle - core_release_cycle <= CORE_RESET_CLEAR_CYCLES;
+          || cycle - core_release_cycle <= CORE_RESET_CLEAR_CYCLES || ring_restart;
       ring_core_reset_required[ring_head % RING_BUFFER] =
           cycle - core_assert_cycle >= CORE_RESET_SEEN_CYCLES
           && (core_in_reset || cycle - core_release_cycle <= SWEEP_READY_MIN - 60);
@@ -966,6 +974,58 @@ module emulator_core_tb;
     core_clock_running = 1'b1;
     core_reset_hold = SHORT_RESET_CYCLES;
     core_reset_release();
+  endtask
+
+  // A register access under way while ring_clk stops low, then a core
+  // reset and its sweep with core_clk running. Mode 1 starts a WRITE and
+  // mode 2 a READ of the register, and ring_clk stops after the frame's last
+  // byte, with the request up. Mode 3 lets a READ complete, so that its data
+  // waits for a frame, and then stops ring_clk. The reset drops the access
+  // and the read data. Once ring_clk has run again for a few cycles, an
+  // answer without BUSY or CORE_RESET must come within a few polls, and no
+  // answer may carry READ_VALID.
+  task automatic ring_clock_stopped_access(input logic [7:0] register, input logic [15:0] data,
+                                           input int mode);
+    logic [7:0] status;
+    logic [7:0] bytes [5];
+    int number;
+    logic [7:0] first;
+    first = chip_byte(mode == 1 ? COMMAND_WRITE : COMMAND_READ);
+    bytes = '{first, register, data[15:8], data[7:0], 8'h00};
+    number = frame_enqueue(bytes, FRAME_ANSWER, STATUS_ACCEPTED, 8'hF0, 16'h0000, 1'b0);
+    if (mode == 3) begin
+      frame_wait(number);
+      repeat (20) @(posedge ring_clk);
+    end else begin
+      wait (ring_head > frame_start[number % FRAME_BUFFER] + 4);
+    end
+    @(posedge ring_clk);
+    #1;
+    ring_clock_running = 1'b0;
+    frame_wait(number);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_assert_cycle = cycle;
+    stop_sources();
+    read_pending = 1'b0;
+    read_maybe_dropped = 1'b0;
+    read_forbidden = mode != 1;
+    core_reset_hold = SHORT_RESET_CYCLES;
+    core_reset_release();
+    check_sweep();
+    repeat (100) @(negedge core_clk);
+    ring_restart = 1'b1;
+    ring_clock_running = 1'b1;
+    repeat (RING_RESTART_CYCLES) @(posedge ring_clk);
+    for (int poll = 0; poll < RING_RESTART_POLLS; poll++) begin
+      ring_access(COMMAND_POLL, 8'h00, 16'h0000, 8'h00, 8'h00, status);
+      if ((status & (STATUS_BUSY | STATUS_CORE_RESET)) == 0) break;
+      if (poll == RING_RESTART_POLLS - 1) begin
+        fail($sformatf("ring: status %h %0d polls after ring_clk restarted", status, RING_RESTART_POLLS));
+      end
+    end
+    ring_restart = 1'b0;
   endtask
 
   task automatic ring_reset_access(input logic [7:0] register, input logic [15:0] data);
@@ -1300,6 +1360,11 @@ module emulator_core_tb;
       OP_RING_STOPPED_CLOCK_RESET: begin
         ring_acquire();
         ring_stopped_clock_reset(arg0[7:0], arg1[15:0], int'(arg2));
+        ring_release();
+      end
+      OP_RING_CLOCK_STOPPED_ACCESS: begin
+        ring_acquire();
+        ring_clock_stopped_access(arg0[7:0], arg1[15:0], int'(arg2));
         ring_release();
       end
       OP_COUNTER_RACE: begin

@@ -16,20 +16,27 @@ snapshot banks in grey, the top's flops coloured by unit, other cells in
 light grey, power straps left out (runs/README.rst gives the colours;
 runs/slice_units.png is the slice).
 
-Release 1.3.1 (CHANGES.rst, tag v1.3.1) is the current release: revision
-0xCE02 with the core reset state fix. In 1.2 and 0xCE02 the flag that
-carries the core's reset state to the register ring was a plain `core_clk`
-register, so a core reset asserted while `core_clk` was stopped or not yet
-running was not seen by the ring, and a WRITE accepted then was lost. The
-fix is a second metal-only change, on the routed 0xCE02 top: a spare flop
-that the core synchronizer sets without a clock edge feeds the ring's
-synchronizer, and an answer with CORE_RESET never sets BUSY (doc/specification.rst,
-Core reset alone; doc/integration.rst, Core reset state fix). The RTL and
-bench change is `eco/core_held.patch` on the 0xCE02 copy of the sources,
-IDENTIFICATION still reads 0xCE02, and the ring run checks the case. Its
-sign-off commit is 1ac3a4d, and **the slice and the fixed top are signed
-off**: `SIGNOFF PASS slice: 29 passed` and `SIGNOFF PASS core_fix: 31
-passed` (below).
+Release 1.3.2 (CHANGES.rst) is the current design: revision 0xCE02 with
+the core reset state fix. In 1.2 and 0xCE02 the flag that carries the
+core's reset state to the register ring was a plain `core_clk` register
+that cleared one cycle after the sweep, so a core reset was not seen by the
+ring while `core_clk` was stopped or not yet running, nor while `ring_clk`
+was stopped with a register access outstanding, which left the ring BUSY
+until a ring reset. The fix is a second metal-only change, on the routed
+0xCE02 top: a spare flop that the core synchronizer sets without a clock
+edge feeds the ring's synchronizer and clears after the sweep only once the
+ring side's view of it, taken back into `core_clk` by two spare flops, has
+been seen set, and an answer with CORE_RESET never sets BUSY
+(doc/specification.rst, Core reset alone; doc/integration.rst, Core reset
+state fix). The RTL and bench change is `eco/core_held.patch` on the
+0xCE02 copy of the sources, IDENTIFICATION still reads 0xCE02, and the
+ring run checks both cases. **Release 1.3.2 is not signed off yet**: its
+release run, `make signoff` on a clean checkout of its sign-off commit
+with an empty build folder, has not been made (signoff/pending). Release
+1.3.1 (tag v1.3.1) carried the fix without the synchronizer back into
+`core_clk`; it is **not signed off** either, since its release run was
+made in three sittings on a build folder filled by hand, with two failed
+steps mended and run again by hand (CHANGES.rst, 1.3.1).
 
 Release 1.3 (CHANGES.rst, tag v1.3) is revision 0xCE02: a sticky
 SWITCH_OVERRUN flag in STATUS bit 7 for a direction request that changes
@@ -69,33 +76,26 @@ Slice area; runs/closure.rst, Release 1.4). Its figures below come from
 development runs of the flow of commit 4d3c86e (attempt 4) on the kept 1.2
 and 1.3 build, not from a release run, and no release run has been made
 (`make signoff-14`). Its top is the 0xCE02 top without the core reset
-state fix of 1.3.1, so it has to move onto the fixed top before it can be
+state fix, so it has to move onto the fixed top before it can be
 released.
 
-### Release 1.3.1
+### Release 1.3.2
 
-Every figure comes from the release run of 1ac3a4d: `make signoff` on a
-fresh clone, with `lock` compared, on a build folder filled from empty by
-the same flow in the same session, in three sittings (runs/closure.rst,
-Release 1.3.1). The own checks' layout step and the bad-input tests that
-need a build were run again by hand at 12cb7f2 on that build, after the
-spare check's fix. Figures that rest on the memories' typical-only views
-are estimates.
+No release run has been made; the figures of the 1.3.1 runs are in
+CHANGES.rst. The targets of the fixed top are those of 1.3.1 with the
+case of a core reset while `ring_clk` is stopped.
 
 | target | specification | result | source |
 |---|---|---|---|
-| sign-off of the fixed top | SIGNOFF PASS under the top's limits, with the fixed RTL as design and its synthesis as `files.synth` | `SIGNOFF PASS core_fix: 31 passed`; `equiv` 6 of 6, `crossings` 11 of 11 (the new flag a synchroniser, the old first stage listed as other), `faults` 2 of 2 | `make signoff-core-fix` |
-| metal only, on the 0xCE02 top | no cell added, removed, moved or resized; M5 and above held | `frozen` 16 of 16; cells added, removed, moved and resized 0; 18 nets routed; 5 spares of group g4 used (21 with 0xCE02's) | signoff `frozen`, `make core-fix-final` |
-| core reset with `core_clk` stopped | POLL and WRITE answered with CORE_RESET alone, the WRITE not performed | `ring` passes (CONTROL 0x000B after the sweep); the 0xCE02 RTL fails it with `ring: status 00, expected 10 under mask f0`, and so does the fixed top with the ring side fed from the sweep flag again | signoff `bench`, `faults` |
-| short core reset in a listed run | the once-failing placement in a listed run | `conflicts` at 38 to 41 cycles; with the rounding units' reset from the synchronizer it fails at 39 (`user_out beat 340`), at the slice, 1.2, 0xCE02 and fixed tops | signoff `faults` |
-| function | bench, gate-level simulation, coverage, mutants | 12 listed runs pass; gatesim 24 of 24; coverage 99.5% lines and 99.1% branches; mutants 28 of 30 and 16 of 20 | signoff `bench`, `gatesim`, `coverage`, `mutants` |
-| timing of the fixed top | setup and hold not negative at every corner and mode | setup +11.7 ps at SS, hold +4.7 ps at FF (0xCE02: +11.7, +4.7) | signoff `slack` |
-| slice | SIGNOFF PASS | `SIGNOFF PASS slice: 29 passed` (with `faults` 1 of 1); runs/signoff.csv unchanged for it | `make signoff-slice` |
-| rebuilt frozen levels | 1.2 slice and top and the 0xCE02 top as released | the three GDS match their releases' per-layer digests, built from an empty folder | `make check-base-gds-13` |
-| GDS against 0xCE02 | only M1 (V1 enclosures), M2 to M4 and V1 to V3 changed | PASS, 0 of 222 cells differ; changed layers M1 (62 pieces, all within 5 nm of an added or removed V1), M2, V1, V2, M3, V3, M4 | `make compare-gds-fix` |
-| own checks of the fixed top | as for 0xCE02 | flat timing func setup +2.8 ps at SS (0xCE02: +6.4), hold +22.3 ps at SS and +5.5 ps at FF; IR of both levels 1.722% VDD and 1.646% VSS (2.5%); idle ratio 7.04%; scan 20 of 20 chains (12,557 flops); SLVT 0.92%; channels 9.83 to 10.26 um; spares 21 used in 3 groups, 744 unused (2.15%), farthest row point 28.1 um | `make own-checks-fix` |
-| latency and interval | 48 cycles and 35 | 48 and 35 | bench `workload` |
-| hand-off | views of the slice and the fixed top, read back | 18 views, 19 bad cases caught | `make handoff`, `make test-handoff` |
+| sign-off of the fixed top | SIGNOFF PASS under the top's limits, with the fixed RTL as design and its synthesis as `files.synth` | no release run | `make signoff-core-fix` |
+| metal only, on the 0xCE02 top | no cell added, removed, moved or resized; M5 and above held | no release run | signoff `frozen`, `make core-fix-final` |
+| core reset with `core_clk` stopped | POLL and WRITE answered with CORE_RESET alone, the WRITE not performed | no release run | signoff `bench`, `faults` |
+| core reset with `ring_clk` stopped | a WRITE or READ outstanding, or a READ's data held, is dropped; within 20 POLLs of the restart an answer without BUSY or CORE_RESET, none with READ_VALID, and the next access works | no release run | signoff `bench`, `faults` |
+| slice | SIGNOFF PASS | no release run | `make signoff-slice` |
+| rebuilt frozen levels | 1.2 slice and top and the 0xCE02 top as released | no release run | `make check-base-gds-13` |
+| GDS against 0xCE02 | only M1 (V1 enclosures), M2 to M4 and V1 to V3 changed | no release run | `make compare-gds-fix` |
+| own checks of the fixed top | as for 0xCE02 | no release run | `make own-checks-fix` |
+| hand-off | views of the slice and the fixed top, read back | no release run | `make handoff`, `make test-handoff` |
 
 ### Release 1.4 (development)
 
@@ -177,7 +177,7 @@ Closed:
   (tb/emulator_core_tb.sv, twelve listed runs and the hand-run case
   short_reset), and a four-state reset check in Icarus (tests/reset_x),
   shown to fail on the DR-1 fault.
-- Both levels signed off in the release runs of 1.1, 1.2, 1.3 and 1.3.1, by the
+- Both levels signed off in the release runs of 1.1, 1.2 and 1.3, by the
   committed flow alone, with their own checks passing on the same build:
   the slice and the top with its ECO and touch-up stages
   (runs/closure.rst).
@@ -202,9 +202,10 @@ Closed:
   sign-off run (`make test-spares-used`, `make test-base-gds`,
   `make test-gds-compare`, `make test-eco-route`).
 
-- Release 1.3.1, the core reset state fix on revision 0xCE02: the patch
-  `eco/core_held.patch` on the 0xCE02 copy, the ring run with operation
-  0x24 (the core clock stopped before a core reset), the scripted change
+- Release 1.3.2, the core reset state fix on revision 0xCE02: the patch
+  `eco/core_held.patch` on the 0xCE02 copy, the ring run with operations
+  0x24 (the core clock stopped before a core reset) and 0x25 (the ring
+  clock stopped with an access outstanding), the scripted change
   on the routed 0xCE02 top (`make core-fix-final`), its sign-off
   configuration (signoff/core_fix.toml, `[frozen]` from the 0xCE02 top),
   the GDS comparison against 0xCE02 (`make compare-gds-fix`) and its own
@@ -213,7 +214,8 @@ Closed:
   the rounding units' reset taken from the synchronizer again fails
   `conflicts`, whose short core resets now stand at 38 to 41 cycles after
   a slot's admission, and on the fixed top the ring side fed from the
-  sweep flag again fails `ring`.
+  sweep flag again, or the flag cleared without waiting for the ring
+  side's view of it, fails `ring`.
 
 - Release 1.4 in development: the slice's area by class and unit
   (`make slice-area`, doc/specification.rst, Slice area), the 1.4 slice
@@ -230,17 +232,11 @@ Closed:
   them (below).
 
 Open:
-- The 1.3.1 release run was made in three sittings on one build folder,
-  which this session had filled from empty by hand with `make -j 2
-  core-eco-ce02-final` on the same flow up to the 1.2 top's touch-up. The
-  first sitting (40665f1) stopped to make the 1.2 top's GDS part of the
-  first phase, and the second (d3c30cf) failed the fix's netlist edit on a
-  net with M5 wiring. The third (1ac3a4d) signed off both levels and
-  failed two steps that were then mended and run again by hand at
-  12cb7f2: the spare check refused the fix's asynchronous flop with its
-  reset on the tie-high, and the IR bad-input test was given the wrong
-  folder (runs/closure.rst, Release 1.3.1). No single uninterrupted run
-  from an empty folder was made.
+- Release 1.3.2 is not signed off: no release run has been made
+  (signoff/pending). Release 1.3.1 is not signed off either: its release
+  run took three sittings at three commits on a build folder filled by
+  hand, and two failed steps were mended and run again by hand
+  (runs/closure.rst, Release 1.3.1).
 - The 1.2 and 0xCE02 tops were not signed off again with the new
   `conflicts` case and testbench: their bench, coverage, mutants and faults
   checks pass on RTL in CI, and their gate-level simulation was not run.
@@ -266,7 +262,7 @@ Open:
   left runs/signoff.csv unchanged (runs/closure.rst, Revision 0xCE02). No
   single uninterrupted run from an empty folder was made.
 - Hand-off views of a release were written for 1.2 and, by the 1.3.1
-  release run, for 1.3.1; 1.3 has none.
+  runs, for 1.3.1; 1.3 and 1.3.2 have none.
 - The idle-power step of the revised top simulates the 1.2 testbench's
   workload on the revised netlists, since `idle_power.py` builds its bench
   from `tb/`; the workload is the same in both revisions.
@@ -290,7 +286,7 @@ It builds the kit copy and both netlists, lists the top's output drivers,
 shows the output-driver, unit-count and slice-area checks failing on
 their bad inputs, runs `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, on the 1.4 slice, on
-the patched design of revision 0xCE02 and on the fixed design of 1.3.1
+the patched design of revision 0xCE02 and on the fixed design of 1.3.2
 (with `faults` at every level but the 1.4 slice), takes the 1.2 and 1.4 slices
 through placement, runs `signoff run --early` on each level and on the
 placed 1.4 slice, holds both placed slices to their floorplan and
@@ -314,14 +310,14 @@ bad-input tests (`make test-checks`, `make test-floorplan`,
 RELEASED=... NEW=...` (the GDS comparison of a metal-only change,
 doc/integration.rst), `make handoff` (the views for chip integration,
 with a manifest, into build/handoff), `make hold-buffers` and
-`make unit-cells`. `make signoff` builds release 1.3.1: it rebuilds the
+`make unit-cells`. `make signoff` builds release 1.3.2: it rebuilds the
 1.2 slice, the 1.2 top and the 0xCE02 top from a clean checkout and holds
 their GDS to their releases' digests (`make check-base-gds-13`), signs off
 the slice with `--record` beside the top's stages and runs its own checks
 (`make checks-slice`, `make scan-shift-slice`), builds the fixed top on the
 0xCE02 top and signs it off with `--record`, and then runs its own checks,
 the GDS comparison against the 0xCE02 top, `make handoff` and `make
-test-handoff` (the slice and the fixed top, into build/handoff131), and
+test-handoff` (the slice and the fixed top, into build/handoff132), and
 the bad-input tests that need sign-off runs, side by side. It does not run
 the 1.2 and 0xCE02 tops' own sign-off again (`make signoff-core`, `make
 signoff-core-eco` do). From an empty folder it takes about five
