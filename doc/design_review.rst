@@ -286,8 +286,8 @@ R-31  serious  ``ring_clk`` stops with a WRITE or READ's        ``core_held`` st
                request up, or a READ's data held, then          the ring side's synchronized copy, taken back  in modes 1 to 3, then
                ``core_rst_n`` pulses with ``core_clk``          into ``core_clk`` by a second two-flop         CONTROL 0x000B) on the
                running. ``core_held`` clears one cycle after    synchronizer, has been seen set. Two spare     fixed top, sign-off of
-               the sweep, so the ring side never sees the       flops, two inverters and an OAI21 of a second  core_fix (``crossings``)
-               reset: after the restart every POLL is           south-band group carry it on the 0xCE02
-               answered 0x20 (BUSY) until ``ring_rst_n``, or    layout.
+               the sweep, so the ring side never sees the       flops, two inverters and an AOI21 carry it on  core_fix (``crossings``)
+               reset: after the restart every POLL is           the 0xCE02 layout.
+               answered 0x20 (BUSY) until ``ring_rst_n``, or
                the held data comes back with READ_VALID.
 ===== ======== ================================================ ============================================== ==========================

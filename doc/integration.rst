@@ -564,35 +564,31 @@ of the sources under ``build/fix/src``. IDENTIFICATION still reads 0xCE02.
 Release 1.3.1 (tag v1.3.1) carried the fix without the synchronizer back
 into ``core_clk`` (specification, RTL freeze).
 
-``eco/held_netlist.py`` takes the two unused south-band groups nearest the
-cells that the change reads and uses five cells of the nearest and six of
-the second:
+``eco/held_netlist.py`` takes the unused south-band group nearest the
+cells that the change reads and uses nine of its cells, and one flop of
+the unused group nearest that one, since a group has two flops:
 
 ============================ ==================================================
 spare                        function
 ============================ ==================================================
-first group
 ``nand0`` (NAND2)            ``!sweep_reset_n | sweep_active``, high in the
                              reset and the sweep
 ``flop_async0`` (DFFASRHQN)  ``core_held``: SETN from the core synchronizer's
                              output, RESETN on the group's tie-high, clock from
                              the leaf of the sweep flops with an M4 segment
                              nearest it
+``inv_large0``, ``aoi21_0``, ``core_held``'s next state: the NAND2's output, or
+``inv_small0``               ``core_held`` while the ring side's view is not
+                             yet seen set
 ``flop0`` (DFFHQN)           first stage of the ring's synchronizer, on its
                              ``ring_clk`` leaf, whose QN gives ``core_held``
                              to the second stage
+``flop1`` (DFFHQN), and      the synchronizer that takes the ring side's
+``flop0`` of the next group  synchronized reset state back into ``core_clk``,
+                             on the leaf of ``core_held``
 ``oai21_0``, ``inv_small1``  the answer's BUSY term masked with the synchronized
                              reset state, into the OA211 in front of the BUSY
                              flop
-second group
-``flop0``, ``flop1``         the synchronizer that takes the ring side's
-(DFFHQN)                     synchronized reset state back into ``core_clk``,
-                             on the leaf of ``core_held``
-``inv_small0``,              the inverse of the NAND2 and of the synchronizer's
-``inv_small1``               QN
-``oai21_0`` (OAI21)          ``core_held``'s next state, the NAND2's output or
-                             ``core_held`` while the ring side's view is not
-                             yet seen set
 ============================ ==================================================
 
 The old first stage of the ring's synchronizer takes the sweep flag from a net

@@ -6,8 +6,10 @@
 # side's synchronized view of it, taken back into core_clk by two spare
 # flops, has been seen set. BUSY in a ring answer is masked while the ring
 # side sees the core in reset. Everything comes from spare cells of the
-# south band, two groups, and nets are branched, moved or routed again as
-# in the 0xCE02 change (eco/ce02_netlist.py).
+# south band: one group, and the second stage of the synchronizer back
+# into core_clk from the unused group nearest it, since a group has one
+# flop left. Nets are branched, moved or routed again as in the 0xCE02
+# change (eco/ce02_netlist.py).
 
 import json
 import math
@@ -198,19 +200,19 @@ if len(candidates) < 2:
 group = groups[candidates[0][1]]
 group_point = group_center(group)
 print(f"held_netlist: group g{candidates[0][1]}, {candidates[0][0] / dbu:.1f} um from the change")
-# The second group holds the synchronizer back into core_clk and the flag's
-# new next-state gate
-back = groups[candidates[1][1]]
-back_point = group_center(back)
-print(f"held_netlist: group g{candidates[1][1]}, {candidates[1][0] / dbu:.1f} um from the change, "
-      f"{math.hypot(back_point[0] - group_point[0], back_point[1] - group_point[1]) / dbu:.1f} um from the first")
+# The second stage of the synchronizer back into core_clk: a flop of the
+# unused group nearest the first, so that the wires between them stay short
+near = sorted((math.hypot(group_center(groups[index])[0] - group_point[0],
+                          group_center(groups[index])[1] - group_point[1]), index)
+              for _, index in candidates[1:])
+back = groups[near[0][1]]
+print(f"held_netlist: group g{near[0][1]}, {near[0][0] / dbu:.1f} um from the first, for the second stage")
 
 # Nets read, each the copy with a load nearest the group
 sweep_reset = nearest(inverse(net_of(sweep_reset_flop, "QN")), group_point)
 sweep_active_n = nearest(copies(net_of(sweep_flop, "QN")), group_point)
 core_reset_n = nearest(inverse(net_of(reset_flop, "QN")), group_point)
 reset_seen_n = nearest(copies(net_of(reset_seen_flop, "QN")), group_point)
-reset_seen_back_n = nearest(copies(net_of(reset_seen_flop, "QN")), back_point)
 tie_high = net_of(group["flop_async0"], "SETN")
 if not tie_high.getName().startswith(spare_prefix):
     fail(f"SETN of {group['flop_async0'].getName()} is on {tie_high.getName()}, not a tie")
@@ -227,11 +229,11 @@ patch = [
     # !sweep_reset_n | sweep_active | (core_held & !seen), where seen is the
     # ring side's synchronized reset state taken back into core_clk
     (group["nand0"], {"A": sweep_reset, "B": sweep_active_n}, "Y", new + "sweeping"),
-    (back["inv_small0"], {"A": new + "sweeping"}, "Y", new + "swept"),
-    (back["flop0"], {"D": reset_seen_back_n}, "QN", new + "seen_first"),
-    (back["flop1"], {"D": new + "seen_first"}, "QN", new + "seen_n"),
-    (back["inv_small1"], {"A": new + "seen_n"}, "Y", new + "seen"),
-    (back["oai21_0"], {"A1": new + "core_held_n", "A2": new + "seen", "B": new + "swept"}, "Y", new + "next"),
+    (group["flop1"], {"D": reset_seen_n}, "QN", new + "seen_first"),
+    (back["flop0"], {"D": new + "seen_first"}, "QN", new + "seen_n"),
+    (group["inv_large0"], {"A": new + "core_held_n"}, "Y", new + "core_held"),
+    (group["aoi21_0"], {"A1": new + "core_held", "A2": new + "seen_n", "B": new + "sweeping"}, "Y", new + "next_n"),
+    (group["inv_small0"], {"A": new + "next_n"}, "Y", new + "next"),
     (group["flop_async0"], {"D": new + "next", "SETN": core_reset_n, "RESETN": tie_high}, "QN", new + "core_held_n"),
     # First stage of the ring's synchronizer, whose output is core_held again
     (group["flop0"], {"D": new + "core_held_n"}, "QN", new + "first_stage"),
@@ -328,7 +330,7 @@ for inst, inputs, output, output_net in patch:
         if not net.getName().startswith(new) and not net.getName().startswith(spare_prefix):
             extended.setdefault(net.getName(), []).append(f"{inst.getName()}/{pin}")
     inst.findITerm(output).connect(net_named(output_net))
-for clocked in (flop, back["flop0"], back["flop1"]):
+for clocked in (flop, group["flop1"], back["flop0"]):
     clocked.findITerm("CLK").connect(clock_leaf)
     extended.setdefault(clock_leaf.getName(), []).append(f"{clocked.getName()}/CLK")
 ring_leaf = net_of(reset_seen_flop, "CLK")
