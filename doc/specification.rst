@@ -439,7 +439,12 @@ data not yet delivered, and ``ring_out_valid`` falls. A frame in transit is
 lost. The ring takes bytes again from the third ``ring_clk`` edge after
 ``ring_rst_n`` rises. The datapath and the registers are not touched. A
 register access whose request was raised before the reset may or may not
-be performed, and it is performed at most once.
+be performed, and it is performed at most once. The ring side's flops
+take the reset on their first ``ring_clk`` edge, so a ring reset while
+``ring_clk`` is stopped acts before the first byte after the restart. The
+core side lowers its acknowledge once it has seen the request low, on
+``core_clk`` edges, so after a ring reset while ``core_clk`` is stopped the
+ring answers BUSY until ``core_clk`` runs again.
 
 Clocks and gating
 -----------------

@@ -131,6 +131,21 @@ test-analysis:
 	  --out $(ANALYSIS_TESTS)/power)
 	@echo "test-analysis: every bad input fails"
 
+# The power dumps' header check alone, on a dump whose real variable has an
+# identifier code beginning with '#' and on one without
+.PHONY: test-power-dump
+test-power-dump:
+	@rm -rf $(ANALYSIS_TESTS)-dump && mkdir -p $(ANALYSIS_TESTS)-dump
+	@$(PYTHON) scripts/idle_power.py --check-dump $(ANALYSIS_CASES)/plain_real.vcd
+	@if $(PYTHON) scripts/idle_power.py --check-dump $(ANALYSIS_CASES)/hashed_real.vcd \
+	  > $(ANALYSIS_TESTS)-dump/hashed_real.log 2>&1; then \
+	  echo "test-power-dump: FAIL, hashed_real passed" >&2; exit 1; fi
+	@grep -q "identifier code begins with '#'" $(ANALYSIS_TESTS)-dump/hashed_real.log || \
+	  { echo "test-power-dump: FAIL, hashed_real stopped for another reason:" >&2; \
+	    cat $(ANALYSIS_TESTS)-dump/hashed_real.log; exit 1; }
+	@echo "test-power-dump: hashed_real fails as it must:"; sed 's/^/  /' $(ANALYSIS_TESTS)-dump/hashed_real.log
+	@echo "test-power-dump: PASS"
+
 # Hold buffers of the top's tree stage by endpoint class, at FF alone, SS
 # alone and both, and the bad inputs of that breakdown
 HOLD_DIR := $(BUILD)/hold-work

@@ -93,6 +93,7 @@ step spare-used-tests make test-spares-used
 step gds-compare-tests make test-gds-compare
 step base-gds-tests make test-base-gds
 step eco-route-tests make test-eco-route
+step power-dump-tests make test-power-dump
 
 echo "ci: $passed passed, $failed failed"
 if [ $failed -ne 0 ]; then

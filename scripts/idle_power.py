@@ -45,6 +45,8 @@ def parse_arguments():
     parser.add_argument("--bench-dir", help="where the gate-level bench is built; default OUT/bench")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool run")
+    parser.add_argument("--check-dump", type=Path,
+                        help="only check a dump's header for real variables that read_vcd misreads")
     return parser.parse_args()
 
 
@@ -278,6 +280,19 @@ def bench_run(binary, arguments, log, extra=()):
     return seconds, log.read_text(errors="replace")
 
 
+def hashed_reals(vcd):
+    """Real variables of a dump's header whose identifier code begins with '#'."""
+    found = []
+    with vcd.open(errors="replace") as dump:
+        for line in dump:
+            if line.startswith("$enddefinitions"):
+                return found
+            words = line.split()
+            if len(words) >= 5 and words[0] == "$var" and words[1] == "real" and words[3].startswith("#"):
+                found.append(f"{words[4]} ({words[3]})")
+    raise Failure(f"{vcd} has no $enddefinitions")
+
+
 def window_dumps(binary, arguments, folder, windows, figures):
     dumps = {}
     for window, (start, end) in windows.items():
@@ -292,6 +307,10 @@ def window_dumps(binary, arguments, folder, windows, figures):
             raise Failure(f"the {window} run ended before its window, {start:g} to {end:g} ns (log {log})")
         if not vcd.is_file() or vcd.stat().st_size == 0:
             raise Failure(f"the {window} run wrote no dump {vcd}")
+        hashed = hashed_reals(vcd)
+        if hashed:
+            raise Failure(f"the {window} dump has real variables whose identifier code begins with '#', which "
+                          f"OpenSTA's read_vcd takes for a time stamp: {', '.join(hashed[:5])} ({vcd})")
 
         # The window's run must repeat the whole run up to its end
         for name, value in read_figures(log).items():
@@ -366,6 +385,15 @@ def stdcell_power(result, window):
 
 def main():
     arguments = arguments_checked()
+    if arguments.check_dump:
+        if not arguments.check_dump.is_file():
+            raise Failure(f"there is no file {arguments.check_dump}")
+        hashed = hashed_reals(arguments.check_dump)
+        if hashed:
+            raise Failure(f"{arguments.check_dump} has real variables whose identifier code begins with '#', "
+                          f"which OpenSTA's read_vcd takes for a time stamp: {', '.join(hashed[:5])}")
+        print(f"idle power: {arguments.check_dump} has no real variable with an identifier code beginning with '#'")
+        return 0
     out = Path(arguments.out)
     folder = out / "sim"
     folder.mkdir(parents=True, exist_ok=True)
@@ -450,6 +478,8 @@ def main():
 
 def arguments_checked():
     arguments = parse_arguments()
+    if arguments.check_dump:
+        return arguments
     if not 1 <= arguments.threads <= 4:
         raise Failure(f"--threads is {arguments.threads}, at most 4")
     if arguments.timeout < 1:

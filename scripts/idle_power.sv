@@ -2,9 +2,15 @@
 `timescale 1ns/1ps
 
 module power_window;
+  // Left out of the dump: OpenSTA's read_vcd takes an identifier code that
+  // begins with '#' after a real value ("r6408 #'1") for a time stamp and
+  // stops with "Error: stoll", and these reals get such codes as the
+  // design's signal count moves.
+  /* verilator tracing_off */
   real from_ns;
   real to_ns;
   string file;
+  /* verilator tracing_on */
 
   // The run stops at the end of the window, so that the dump's last time
   // stamp is the window's end and no $dumpoff adds unknowns to every net.
