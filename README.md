@@ -30,9 +30,13 @@ been seen set, and an answer with CORE_RESET never sets BUSY
 (doc/specification.rst, Core reset alone; doc/integration.rst, Core reset
 state fix). The RTL and bench change is `eco/core_held.patch` on the
 0xCE02 copy of the sources, IDENTIFICATION still reads 0xCE02, and the
-ring run checks both cases. **Release 1.3.2 is not signed off yet**: its
-release run, `make signoff` on a clean checkout of its sign-off commit
-with an empty build folder, has not been made (signoff/pending). Release
+ring run checks both cases. **Release 1.3.2 is not signed off**: its
+release run, `make signoff` on a clean checkout of 68f7346 with an empty
+build folder, started at 02:31 UTC on 2026-12-27 and had not ended when
+this was written; its 1.2 slice gave `SIGNOFF PASS slice: 29 passed`. Its
+own check of idle power is expected to fail there, as it did on the
+development build (`read_vcd ... Error: stoll`), which 2a5c4cb mends
+after that commit (signoff/pending). Release
 1.3.1 (tag v1.3.1) carried the fix without the synchronizer back into
 `core_clk`; it is **not signed off** either, since its release run was
 made in three sittings on a build folder filled by hand, with two failed
@@ -81,9 +85,10 @@ released.
 
 ### Release 1.3.2
 
-No release run has been made; the figures of the 1.3.1 runs are in
-CHANGES.rst. The targets of the fixed top are those of 1.3.1 with the
-case of a core reset while `ring_clk` is stopped.
+The release run of 68f7346 had not ended when this was written; the
+figures of the 1.3.1 runs are in CHANGES.rst. The targets of the fixed top
+are those of 1.3.1 with the case of a core reset while `ring_clk` is
+stopped.
 
 | target | specification | result | source |
 |---|---|---|---|
@@ -91,7 +96,7 @@ case of a core reset while `ring_clk` is stopped.
 | metal only, on the 0xCE02 top | no cell added, removed, moved or resized; M5 and above held | no release run | signoff `frozen`, `make core-fix-final` |
 | core reset with `core_clk` stopped | POLL and WRITE answered with CORE_RESET alone, the WRITE not performed | no release run | signoff `bench`, `faults` |
 | core reset with `ring_clk` stopped | a WRITE or READ outstanding, or a READ's data held, is dropped; within 20 POLLs of the restart an answer without BUSY or CORE_RESET, none with READ_VALID, and the next access works | no release run | signoff `bench`, `faults` |
-| slice | SIGNOFF PASS | no release run | `make signoff-slice` |
+| slice | SIGNOFF PASS | `SIGNOFF PASS slice: 29 passed` (release run of 68f7346) | `make signoff-slice` |
 | rebuilt frozen levels | 1.2 slice and top and the 0xCE02 top as released | no release run | `make check-base-gds-13` |
 | GDS against 0xCE02 | only M1 (V1 enclosures), M2 to M4 and V1 to V3 changed | no release run | `make compare-gds-fix` |
 | own checks of the fixed top | as for 0xCE02 | no release run | `make own-checks-fix` |
@@ -232,8 +237,9 @@ Closed:
   them (below).
 
 Open:
-- Release 1.3.2 is not signed off: no release run has been made
-  (signoff/pending). Release 1.3.1 is not signed off either: its release
+- Release 1.3.2 is not signed off: its release run had not ended when
+  this was written, and its idle-power own check is expected to fail
+  there (signoff/pending). Release 1.3.1 is not signed off either: its release
   run took three sittings at three commits on a build folder filled by
   hand, and two failed steps were mended and run again by hand
   (runs/closure.rst, Release 1.3.1).
