@@ -30,13 +30,17 @@ been seen set, and an answer with CORE_RESET never sets BUSY
 (doc/specification.rst, Core reset alone; doc/integration.rst, Core reset
 state fix). The RTL and bench change is `eco/core_held.patch` on the
 0xCE02 copy of the sources, IDENTIFICATION still reads 0xCE02, and the
-ring run checks both cases. **Release 1.3.2 is not signed off**: its
-release run, `make signoff` on a clean checkout of 68f7346 with an empty
-build folder, started at 02:31 UTC on 2026-12-27 and had not ended when
-this was written; its 1.2 slice gave `SIGNOFF PASS slice: 29 passed`. Its
-own check of idle power is expected to fail there, as it did on the
-development build (`read_vcd ... Error: stoll`), which 2a5c4cb mends
-after that commit (signoff/pending). Release
+ring run checks both cases. **Release 1.3.2 is not signed off.** Its
+release run is `make signoff` on a clean checkout of 68f7346 with an empty
+build folder, started at 02:31 UTC on 2026-12-27. When this was written it
+had given `SIGNOFF PASS slice: 29 passed`, rebuilt the 1.2 top, the 0xCE02
+top and the fixed top from empty, and passed `check-base-gds-13` (the 1.2
+slice and top and the 0xCE02 top match their releases' GDS digests); the
+fixed top's sign-off and the own checks were still running. The own check
+of idle power is expected to fail there, as it did on the development
+build (`read_vcd ... Error: stoll`), which 2a5c4cb mends after that
+commit, so this run cannot sign off the release as a whole
+(signoff/pending; runs/closure.rst, Release 1.3.2). Release
 1.3.1 (tag v1.3.1) carried the fix without the synchronizer back into
 `core_clk`; it is **not signed off** either, since its release run was
 made in three sittings on a build folder filled by hand, with two failed
@@ -85,22 +89,24 @@ released.
 
 ### Release 1.3.2
 
-The release run of 68f7346 had not ended when this was written; the
-figures of the 1.3.1 runs are in CHANGES.rst. The targets of the fixed top
-are those of 1.3.1 with the case of a core reset while `ring_clk` is
-stopped.
+Release-run figures are those of the run of 68f7346 up to the time of
+writing; the rest come from the development build, the same flow on the
+kept 0xCE02 top of the last session, and are marked so (runs/closure.rst,
+Release 1.3.2). The targets of the fixed top are those of 1.3.1 with the
+case of a core reset while `ring_clk` is stopped.
 
 | target | specification | result | source |
 |---|---|---|---|
-| sign-off of the fixed top | SIGNOFF PASS under the top's limits, with the fixed RTL as design and its synthesis as `files.synth` | no release run | `make signoff-core-fix` |
-| metal only, on the 0xCE02 top | no cell added, removed, moved or resized; M5 and above held | no release run | signoff `frozen`, `make core-fix-final` |
-| core reset with `core_clk` stopped | POLL and WRITE answered with CORE_RESET alone, the WRITE not performed | no release run | signoff `bench`, `faults` |
-| core reset with `ring_clk` stopped | a WRITE or READ outstanding, or a READ's data held, is dropped; within 20 POLLs of the restart an answer without BUSY or CORE_RESET, none with READ_VALID, and the next access works | no release run | signoff `bench`, `faults` |
-| slice | SIGNOFF PASS | `SIGNOFF PASS slice: 29 passed` (release run of 68f7346) | `make signoff-slice` |
-| rebuilt frozen levels | 1.2 slice and top and the 0xCE02 top as released | no release run | `make check-base-gds-13` |
-| GDS against 0xCE02 | only M1 (V1 enclosures), M2 to M4 and V1 to V3 changed | no release run | `make compare-gds-fix` |
-| own checks of the fixed top | as for 0xCE02 | no release run | `make own-checks-fix` |
-| hand-off | views of the slice and the fixed top, read back | no release run | `make handoff`, `make test-handoff` |
+| sign-off of the fixed top | SIGNOFF PASS under the top's limits, with the fixed RTL as design and its synthesis as `files.synth` | release run: still running when written. Development build: 31 checks passed, `record` failed (excepted endpoints 4,610 against the 4,606 recorded for 1.3.1; the release run records with `--record`) | `make signoff-core-fix` |
+| metal only, on the 0xCE02 top | no cell added, removed, moved or resized; M5 and above held | development build: `frozen` 16 of 16; cells added, removed, moved and resized 0; 24 nets routed; 10 spares used (g4 and g17; 26 with 0xCE02's) | signoff `frozen`, `make core-fix-final` |
+| core reset with `core_clk` stopped | POLL and WRITE answered with CORE_RESET alone, the WRITE not performed | development build: `ring` passes; the ring side fed from the sweep flag again fails it | signoff `bench`, `faults` |
+| core reset with `ring_clk` stopped | a WRITE or READ outstanding, or a READ's data held, is dropped; within 20 POLLs of the restart an answer without BUSY or CORE_RESET, none with READ_VALID, and the next access works | development build: `ring` passes in modes 1 to 3; the 1.3.1 flag planted fails it with `ring: BUSY with no access outstanding` | signoff `bench`, `faults` |
+| timing of the fixed top | setup and hold not negative at every corner and mode | development build: setup +11.7 ps at SS, hold +4.2 ps at FF (1.3.1: +11.7, +4.7); electrical 19 of 19 | signoff `slack`, `electrical` |
+| slice | SIGNOFF PASS | `SIGNOFF PASS slice: 29 passed` (release run) | `make signoff-slice` |
+| rebuilt frozen levels | 1.2 slice and top and the 0xCE02 top as released | release run: `check-base-gds-13: PASS, slice and core match release 1.2, core_eco matches release 1.3`, built from an empty folder | `make check-base-gds-13` |
+| GDS against 0xCE02 | only M1 (V1 enclosures), M2 to M4 and V1 to V3 changed | development build: PASS, 0 of 222 cells differ; changed layers M1, M2, V1, V2, M3, V3, M4 | `make compare-gds-fix` |
+| own checks of the fixed top | as for 0xCE02 | development build at 68f7346: layout (spares 26 used in 4 groups), flat timing (func setup +2.0 ps at SS, hold +4.8 ps at FF), scan 20 of 20 chains, IR of both levels 1.722% and 1.646% pass; idle power **failed** (`read_vcd ... Error: stoll`), and passes at 2a5c4cb with 7.04% | `make own-checks-fix` |
+| hand-off | views of the slice and the fixed top, read back | release run: still running when written | `make handoff`, `make test-handoff` |
 
 ### Release 1.4 (development)
 
@@ -237,12 +243,10 @@ Closed:
   them (below).
 
 Open:
-- Release 1.3.2 is not signed off: its release run had not ended when
-  this was written, and its idle-power own check is expected to fail
-  there (signoff/pending). Release 1.3.1 is not signed off either: its release
-  run took three sittings at three commits on a build folder filled by
-  hand, and two failed steps were mended and run again by hand
-  (runs/closure.rst, Release 1.3.1).
+- Release 1.3.2 is not signed off. Its release run of 68f7346 had not
+  ended when this was written, and its idle-power own check is expected to
+  fail there; the mend (2a5c4cb) came after the release commit, and no
+  second release run was made (signoff/pending).
 - The 1.2 and 0xCE02 tops were not signed off again with the new
   `conflicts` case and testbench: their bench, coverage, mutants and faults
   checks pass on RTL in CI, and their gate-level simulation was not run.
