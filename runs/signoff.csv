@@ -65,16 +65,16 @@ core_fix,bench_sample_interval_cycles,35
 core_fix,cell_area_um2,4579.68
 core_fix,core_area_um2,131132
 core_fix,die_area_um2,132748
-core_fix,excepted_endpoints,4606
+core_fix,excepted_endpoints,4610
 core_fix,exceptions,14
-core_fix,hold_slack_ns,0.004738
+core_fix,hold_slack_ns,0.004194
 core_fix,max_delays_ns,0.93
 core_fix,period_ns,0.93
-core_fix,power_mw,281.818
+core_fix,power_mw,281.824
 core_fix,setup_slack_ns,0.011728
-core_fix,synth_cells,28418
-core_fix,timed_endpoints,23020
-core_fix,wire_length_um,450475
+core_fix,synth_cells,28604
+core_fix,timed_endpoints,23024
+core_fix,wire_length_um,450586
 slice,bench_idle_end_ns,34941
 slice,bench_idle_start_ns,31779
 slice,bench_latency_cycles,48

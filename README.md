@@ -35,8 +35,9 @@ release run is `make signoff` on a clean checkout of 68f7346 with an empty
 build folder, started at 02:31 UTC on 2026-12-27. When this was written it
 had given `SIGNOFF PASS slice: 29 passed`, rebuilt the 1.2 top, the 0xCE02
 top and the fixed top from empty, and passed `check-base-gds-13` (the 1.2
-slice and top and the 0xCE02 top match their releases' GDS digests); the
-fixed top's sign-off and the own checks were still running. The own check
+slice and top and the 0xCE02 top match their releases' GDS digests), and
+`SIGNOFF PASS core_fix: 31 passed` (09:04 UTC); the own checks were still
+running. The own check
 of idle power is expected to fail there, as it did on the development
 build (`read_vcd ... Error: stoll`), which 2a5c4cb mends after that
 commit, so this run cannot sign off the release as a whole
@@ -97,7 +98,7 @@ case of a core reset while `ring_clk` is stopped.
 
 | target | specification | result | source |
 |---|---|---|---|
-| sign-off of the fixed top | SIGNOFF PASS under the top's limits, with the fixed RTL as design and its synthesis as `files.synth` | release run: still running when written. Development build: 31 checks passed, `record` failed (excepted endpoints 4,610 against the 4,606 recorded for 1.3.1; the release run records with `--record`) | `make signoff-core-fix` |
+| sign-off of the fixed top | SIGNOFF PASS under the top's limits, with the fixed RTL as design and its synthesis as `files.synth` | release run: `SIGNOFF PASS core_fix: 31 passed; not applicable: antenna, rebuilt, record` (figures recorded in runs/signoff.csv). Development build: 31 checks passed, `record` failed (excepted endpoints 4,610 against the 4,606 recorded for 1.3.1; the release run records with `--record`) | `make signoff-core-fix` |
 | metal only, on the 0xCE02 top | no cell added, removed, moved or resized; M5 and above held | development build: `frozen` 16 of 16; cells added, removed, moved and resized 0; 24 nets routed; 10 spares used (g4 and g17; 26 with 0xCE02's) | signoff `frozen`, `make core-fix-final` |
 | core reset with `core_clk` stopped | POLL and WRITE answered with CORE_RESET alone, the WRITE not performed | development build: `ring` passes; the ring side fed from the sweep flag again fails it | signoff `bench`, `faults` |
 | core reset with `ring_clk` stopped | a WRITE or READ outstanding, or a READ's data held, is dropped; within 20 POLLs of the restart an answer without BUSY or CORE_RESET, none with READ_VALID, and the next access works | development build: `ring` passes in modes 1 to 3; the 1.3.1 flag planted fails it with `ring: BUSY with no access outstanding` | signoff `bench`, `faults` |
