@@ -418,6 +418,12 @@ the answer's BUSY bit is masked while the ring side sees the core in
 reset. Like the release flops, ``core_held`` and the stages of both
 synchronizers count as synchronizer stages and stay out of the scan chains.
 
+At power-up with ``ring_clk`` running and ``core_clk`` not yet started, a
+POLL or a WRITE is answered with CORE_RESET alone. ``tests/power_up``
+runs this case on the RTL ahead of the ``ring`` and ``conflicts`` cases,
+with the flops powering up as zeros, as ones and at random, and the 0xCE02
+sources fail it. It is not run on a netlist.
+
 In release 1.3.1 ``core_held`` clears one cycle after the sweep whether or
 not the ring side has seen it. A core reset while ``ring_clk`` is stopped
 with a register access outstanding then leaves the ring side's request up

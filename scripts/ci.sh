@@ -55,6 +55,8 @@ collect() {
 # Patched copies of the sources for the two metal-only changes, made once
 # here so that the runs below do not make them side by side
 step revision-sources make eco-src fix-src
+step power_up tests/power_up/run.sh
+step power_up_bad_input tests/power_up/bad_input.sh
 
 signoff_step "$work/core-function.out" run signoff/core.toml --only lock,design,bench,coverage,mutants,faults \
   -j "$jobs" --out "$work/core-function" > /dev/null 2>&1 &

@@ -103,9 +103,10 @@ Figures that rest on the memories' typical-only views are estimates.
 - The 1.2 and 0xCE02 tops were not signed off again with the current
   testbench. Their bench, coverage, mutants and faults checks run on RTL in
   CI. Their gate-level simulation was not run with it.
-- The power-up case of the core reset state fault (both resets low,
-  `ring_clk` running and `core_clk` not yet started) is not simulated,
-  because the testbench starts `core_clk` at time 0.
+- The power-up case (both resets low, `ring_clk` running and `core_clk`
+  not yet started) is simulated on the RTL only (`tests/power_up`), with
+  the core's reset synchronizer set at time 0 so that the RTL's
+  edge-triggered resets act as silicon's level ones.
 - Mutants that no port or register shows survive (tests/cases/README.rst).
 - CI takes about 24 minutes against an aim of 20.
 
@@ -135,8 +136,9 @@ scan-chain targets (the 1.4 slice's utilization under 54%) and shows that
 check failing on its bad inputs, shows the spare check failing on its bad
 inputs on the placed slice (also with used spares listed), shows the GDS
 comparison of a metal-only change and the check of the 1.2 GDS digests
-failing on their bad inputs, and runs the four-state reset check on
-the RTL and on a copy with the DR-1 fault put back.
+failing on their bad inputs, runs the four-state reset check on
+the RTL and on a copy with the DR-1 fault put back, and runs the power-up
+case on the fixed sources and on the 0xCE02 sources, which fail it.
 
 Other targets: `make synth`, `make pnr` (both levels through placement and
 the slice views), `make slice-final` and `make core-final` (GDS, and a GDS
