@@ -52,6 +52,12 @@ collect() {
   return $status
 }
 
+# Both slices through placement, beside the function checks
+make slice-place > "$work/slice-place.out" 2>&1 &
+slice_place=$!
+make slice14-place > "$work/slice14-place.out" 2>&1 &
+slice14_place=$!
+
 # Patched copies of the sources for the two metal-only changes, made once
 # here so that the runs below do not make them side by side
 step revision-sources make eco-src fix-src
@@ -80,11 +86,11 @@ step core-fix-function collect "$core_fix_function" "$work/core-fix-function.out
 step slice14-function collect "$slice14_function" "$work/slice14-function.out"
 
 # The slice, the main partition, through placement
-step slice-place make slice-place
+step slice-place collect "$slice_place" "$work/slice-place.out"
 step slice-early signoff_step "$work/slice-early.out" run signoff/slice.toml --early build/slice/3_place.odb \
   -j "$jobs" --out "$work/slice-early"
 step core-early make early-core
-step slice14-place make slice14-place
+step slice14-place collect "$slice14_place" "$work/slice14-place.out"
 step slice14-early signoff_step "$work/slice14-early.out" run signoff/slice14.toml --early build/slice14/3_place.odb \
   -j "$jobs" --out "$work/slice14-early"
 step slice14-floorplan make test-floorplan-slice14
