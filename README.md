@@ -108,7 +108,10 @@ Figures that rest on the memories' typical-only views are estimates.
   the core's reset synchronizer set at time 0 so that the RTL's
   edge-triggered resets act as silicon's level ones.
 - Mutants that no port or register shows survive (tests/cases/README.rst).
-- CI takes about 24 minutes against an aim of 20.
+- CI took 24 minutes (1,442 s) on the last landing against an aim of 20.
+  The slices' placements now run beside the function checks. A replica
+  of 2430840 with an empty HOME passed 29 of 29 steps in 1,471 s, at low
+  priority beside a release run, so its time is not the clean figure.
 
 ## Using it
 
