@@ -56,6 +56,9 @@ release 1ac3a4d            core_fix eco   +11.7    0.0        +4.7  0        0  
 fix attempt 1 dd8965c      core_fix eco   +11.7    n/a        n/a   0        n/a  4,580     closure.rst
 fix attempt 2 68f7346      core_fix eco   +11.7    0.0        +4.2  0        0    4,580     closure.rst
 release 68f7346            slice    route +13.6    0.0        +7.1  0        0    4,400     closure.rst
+release 68f7346            core_fix eco   +11.7    0.0        +4.2  0        0    4,580     closure.rst
+release 37160db            slice    route +13.6    0.0        +7.1  0        0    4,400     CHANGES.rst
+release 37160db            core_fix eco   +11.7    0.0        +4.2  0        0    4,580     CHANGES.rst
 area attempt 1             slice14  route +23.3    0.0        +8.0  0        0    3,607     closure.rst
 area attempt 2             slice14  eco   -184.2   -26,198.5  +10.7 0        n/a  n/a       closure.rst
 area attempt 3             slice14  route +16.8    0.0        +11.1 0        0    3,648     closure.rst

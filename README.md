@@ -28,12 +28,15 @@ cells and route on M2 to M4 only. The 1.2 design stays frozen and make
 rebuilds it, and each change is a patch in `eco/` that make applies to a
 copy of the sources (doc/integration.rst, Metal-only change).
 
-**Release 1.3.2 is not signed off yet.** Its release run, `make signoff`
-on a clean checkout of 37160db with an empty build folder, started at
-09:29 UTC on 2026-12-27. Until it ends, the figures below for the fixed
-top come from the development build (sign-off of 68f7346, idle power of
-2a5c4cb), which has the same design and flow, and from the stopped release
-run of 68f7346, and are marked so.
+**Release 1.3.2 is signed off.** Its release run was `make signoff` on a
+clean checkout of 37160db with an empty build folder, from 09:29:30 to
+14:52:05 UTC on 2026-12-27, exit status 0. It gave `SIGNOFF PASS slice: 29
+passed` and `SIGNOFF PASS core_fix: 31 passed`, every own check passed,
+and the rebuilt 1.2 slice, 1.2 top and 0xCE02 top matched their releases'
+GDS digests (runs/closure.rst, Release 1.3.2). One target of the
+specification is missed and listed in signoff/pending: the routed slice's
+utilization is 55.81% against 54%. Later commits change only documents,
+tests and CI.
 
 The specification's definition of sign-off is one `make signoff` run from
 a clean checkout that gives SIGNOFF PASS at every level with every own
@@ -46,7 +49,7 @@ check passing. Each release's runs:
 | 1.2 | spare cells at both levels | v1.2 | SIGNOFF PASS at both levels, but in one release run resumed in four sittings at commits 3652b4c to abc01f3, so not one run |
 | 1.3 | revision 0xCE02 | v1.3 | SIGNOFF PASS at all three levels in a run of 33e23fd on a build folder seeded with the 1.2 release build, and again in a rebuild from an empty folder in two sittings (b2757b3, b674a9b), so not one run |
 | 1.3.1 | core reset state fix, first part | v1.3.1 | not signed off: three sittings on a build folder filled by hand, two own checks mended and run again by hand |
-| 1.3.2 | core reset state fix, both parts | none yet | release run of 37160db under way |
+| 1.3.2 | core reset state fix, both parts | v1.3.2 | signed off: one run of 37160db from an empty folder, SIGNOFF PASS at both levels, every own check passing |
 | 1.4 | slice area (development) | none | no release run; its top lacks the core reset state fix |
 
 CHANGES.rst describes each release, and runs/closure.rst records every
@@ -54,41 +57,38 @@ release run.
 
 ## Targets and results
 
-Figures of release 1.3.2. A figure marked (dev) comes from the
-development build, one marked (68f7346) from that commit's release run.
-Figures that rest on the memories' typical-only views are estimates.
+Figures of release 1.3.2, from its release run of 37160db. Figures that
+rest on the memories' typical-only views are estimates.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock | 1.0752 GHz (0.930 ns), every corner and mode | slice setup +13.6 ps (SS), hold +7.1 ps (FF); top setup +11.7 ps (SS), hold +4.2 ps (FF) (68f7346; estimates where a memory is on the path) | signoff `slack` |
+| core clock | 1.0752 GHz (0.930 ns), every corner and mode | slice setup +13.6 ps (SS), hold +7.1 ps (FF); top setup +11.7 ps (SS), hold +4.2 ps (FF) (estimates where a memory is on the path) | signoff `slack` |
 | latency, last input beat to zero-delay output | at most 49 cycles | 45 (DL), 48 (UL) | bench `workload`, doc/performance.rst |
 | output interval | 35 cycles | 35 | bench `workload` |
-| testbench | every listed run passes | slice 12 of 12, top 12 of 12, at RTL and gate level (dev) | signoff `bench`, `gatesim` |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 99.5% and 99.1% (dev) | signoff `coverage` |
-| mutants | 85% of all, 70% of control | slice 30 of 30 and 18 of 20, top 28 of 30 and 16 of 20 (dev); survivors in tests/cases/README.rst | signoff `mutants` |
-| faults planted by sign-off | each caught | slice 1 of 1, top 3 of 3 (68f7346) | signoff `faults` |
+| testbench | every listed run passes | slice 12 of 12, top 12 of 12, at RTL and gate level | signoff `bench`, `gatesim` |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 99.5% and 99.1% | signoff `coverage` |
+| mutants | 85% of all, 70% of control | slice 30 of 30 and 18 of 20, top 28 of 30 and 16 of 20; survivors in tests/cases/README.rst | signoff `mutants` |
+| faults planted by sign-off | each caught | slice 1 of 1, top 3 of 3 | signoff `faults` |
 | synthesized cells | about 115,000 in all; top at most 45,000 | 30,544 a slice and 28,604 at the top (146,921 in all), with 54 macros | signoff `size` |
 | outlines | slice die at most 19,990 um2, top die at most 132,750 um2 | slice 19,987 um2, top 132,748 um2 | signoff `goals` |
 | slice utilization | 54% | **55.81% routed** with spares, 55.38% without (missed, signoff/pending) | `make checks-slice` |
 | channels between slices | at most 12 um | 9.83 to 10.26 um | `make checks-core` |
 | withdrawn 256x128 memory | in no netlist or layout | in none | `make checks-slice`, `make checks-core` |
 | SLVT share | at most 25% of cells | slice 3.81%, top 0.92% | `make checks-slice`, `make checks-core` |
-| scan | every chain shifts | slice 4 of 4 chains (2,125 flops), top 20 of 20 (12,557 flops) (dev) | `make scan-shift-slice`, `make own-checks-fix` |
+| scan | every chain shifts | slice 4 of 4 chains (2,125 flops), top 20 of 20 (12,557 flops) | `make scan-shift-slice`, `make own-checks-fix` |
 | control outputs after reset | none unknown in four-state simulation | 0 unknown samples; the DR-1 fault put back is caught | tests/reset_x, in CI |
-| static IR drop | 0.8% slice, 1.7% top, 2.5% both levels | slice 0.48%, top 1.29%, both levels 1.722% VDD and 1.646% VSS (dev) | signoff `ir`, `make own-checks-fix` |
-| idle power | at most 15% of full load | 7.04% (dev at 2a5c4cb; TT, memories left out, an estimate) | `make own-checks-fix` |
-| clock tree | slew 60 ps at TT, port registers within 46.5 ps of the mean | slice 28.3 ps and 17.9 ps; top 52.6 ps (at `eco_spare_g17_flop0`) and 33.1 ps (dev) | signoff `clocks` |
-| slew | 0.25 ns | slice 0.201 ns, top 0.2405 ns (dev) | signoff `electrical` |
-| flat timing | measured | func setup +2.0 ps at SS, hold +4.8 ps at FF (dev) | `make own-checks-fix` |
-| metal-only change | no cell added, removed, moved or resized; M5 and above held | `frozen` 16 of 16, 24 nets routed, 26 spares used in 4 groups; GDS against 0xCE02: 0 of 222 cells differ, changed layers M1 to M4 and V1 to V3 (dev) | signoff `frozen`, `make compare-gds-fix` |
-| frozen levels | the 1.2 slice and top and the 0xCE02 top rebuild as released | their GDS match the release digests (68f7346, from an empty folder) | `make check-base-gds-13` |
-| DRC, LVS, routing | sign-off | pass at both levels (68f7346) | signoff `drc`, `lvs`, `routing` |
-| hand-off | views of the slice and the fixed top, read back | 14 views (dev) | `make handoff`, `make test-handoff` |
+| static IR drop | 0.8% slice, 1.7% top, 2.5% both levels | slice 0.48%, top 1.29%, both levels 1.722% VDD and 1.646% VSS | signoff `ir`, `make own-checks-fix` |
+| idle power | at most 15% of full load | 7.04% (TT, memories left out, an estimate) | `make own-checks-fix` |
+| clock tree | slew 60 ps at TT, port registers within 46.5 ps of the mean | slice 28.3 ps and 17.9 ps; top 52.6 ps (at `eco_spare_g17_flop0`) and 33.1 ps | signoff `clocks` |
+| slew | 0.25 ns | slice 0.201 ns, top 0.2405 ns | signoff `electrical` |
+| flat timing | measured | func setup +2.0 ps at SS, hold +4.8 ps at FF | `make own-checks-fix` |
+| metal-only change | no cell added, removed, moved or resized; M5 and above held | `frozen` 16 of 16, 24 nets routed, 26 spares used in 4 groups; GDS against 0xCE02: 0 of 222 cells differ, changed layers M1 to M4 and V1 to V3 | signoff `frozen`, `make compare-gds-fix` |
+| frozen levels | the 1.2 slice and top and the 0xCE02 top rebuild as released | their GDS match the release digests (built from an empty folder) | `make check-base-gds-13` |
+| DRC, LVS, routing | sign-off | pass at both levels | signoff `drc`, `lvs`, `routing` |
+| hand-off | views of the slice and the fixed top, read back | 18 views read back; 19 bad cases each fail | `make handoff`, `make test-handoff` |
 
 ## Open
 
-- Release 1.3.2 is not signed off until its release run ends with every
-  level passing and every own check passing.
 - The slice's routed utilization is 55.81% against 54%. The floorplan
   check holds the placed slice to 54% within 2 points, so it passes.
   Release 1.4 brings the slice to 52.01% in development runs, but it
@@ -98,8 +98,8 @@ Figures that rest on the memories' typical-only views are estimates.
   0xCE02 top without the core reset state fix.
 - The new flop of the core reset state fix (`eco_spare_g17_flop0`) has a
   clock slew of 52.6 ps at TT against 60 ps, on a leaf whose worst slew at
-  SS went from 24.4 ps to 59.4 ps. A nearer free-running leaf was not
-  tried.
+  SS went from 24.4 ps to 59.4 ps (`make fix-paths` on the development
+  build, the same layout). A nearer free-running leaf was not tried.
 - The 1.2 and 0xCE02 tops were not signed off again with the current
   testbench. Their bench, coverage, mutants and faults checks run on RTL in
   CI. Their gate-level simulation was not run with it.
