@@ -190,11 +190,19 @@ and set CORE_RESET for every answered frame until the sweep ends, also
 while ``core_clk`` is stopped or has not yet started. If ``ring_clk`` is
 stopped through the reset, the ring side drops the access and any read
 data held on the third ring edge after ``ring_clk`` runs again, and
-CORE_RESET is set from that edge for a few ring cycles. An answer with
-CORE_RESET never sets BUSY. The next access after the sweep, or after that
-restart, works normally. The 1.2 top and revision 0xCE02 before release
-1.3.1 see a core reset only on ``core_clk`` edges, and those and release
-1.3.1 only while ``ring_clk`` runs (specification, Core reset alone).
+CORE_RESET is set from that edge for a few ring cycles. An answer is
+decided from the ring side's state before the edge that takes byte 0, so a
+frame whose byte 0 comes on one of the first three edges after the restart
+may still see the old state. On the first two it may carry BUSY, or the
+held read data with READ_VALID and without CORE_RESET. On the third it may
+carry the held data with READ_VALID beside CORE_RESET. That data is the
+true result of the READ made before the reset. From the fourth edge on,
+answers carry CORE_RESET and no held data for those few ring cycles. An
+answer with CORE_RESET never sets BUSY. The next access after the sweep,
+or after that restart, works normally. The 1.2 top and revision 0xCE02
+before release 1.3.1 see a core reset only on ``core_clk`` edges, and
+those and release 1.3.1 only while ``ring_clk`` runs (specification, Core
+reset alone).
 
 Registers
 ---------

@@ -411,12 +411,13 @@ last case ``core_held`` stays set after the sweep until ``ring_clk`` runs
 again. The ring side then drops its request and its held read data on the
 third ring edge after the restart, and its answers carry CORE_RESET for a
 few ring cycles more, until ``core_held`` has cleared and that has crossed
-back. A frame whose byte 0 comes on one of the first two edges may still
-see the old state. The core side's acknowledge is cleared only on
-``core_clk`` edges and may hold any value while ``core_clk`` is stopped, so
-the answer's BUSY bit is masked while the ring side sees the core in
-reset. Like the release flops, ``core_held`` and the stages of both
-synchronizers count as synchronizer stages and stay out of the scan chains.
+back. What a frame whose byte 0 comes on one of the first three edges
+after the restart may carry is given in ``interface.rst`` (Register ring).
+The core side's acknowledge is cleared only on ``core_clk`` edges and may
+hold any value while ``core_clk`` is stopped, so the answer's BUSY bit is
+masked while the ring side sees the core in reset. Like the release flops,
+``core_held`` and the stages of both synchronizers count as synchronizer
+stages and stay out of the scan chains.
 
 At power-up with ``ring_clk`` running and ``core_clk`` not yet started, a
 POLL or a WRITE is answered with CORE_RESET alone. ``tests/power_up``
