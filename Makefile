@@ -335,7 +335,7 @@ include flow/analysis.mk
 # Revision 0xCE02 on the 1.2 layout
 include $(wildcard eco/*.mk)
 
-# Release 1.4: the slice's area recovery and the top built on the 1.3 layout
+# Release 1.4: the slice's area recovery and the top built on the 1.3.2 layout
 include $(wildcard area/*.mk)
 
 # Sign-off of the 1.2 levels and their own checks, which make signoff ran
@@ -390,8 +390,9 @@ signoff:
 	$(MAKE) --no-print-directory -k -j 4 own-checks-fix compare-gds-fix release-handoff release-tests || status=1; \
 	exit $$status
 
-# Release 1.4 (in development): the 1.4 slice beside the 1.2 top's stages,
-# then the 1.4 top on the 0xCE02 top, their own checks and hand-off
+# Release 1.4: the 1.4 slice beside the stages of the 1.2, 0xCE02 and
+# 1.3.2 tops, then the 1.4 top on the 1.3.2 top, their own checks and
+# hand-off
 .PHONY: release-slice14 release-tests-14 signoff-14
 release-slice14: slice14 $(SLICE_DIR)/6_final.odb $(SLICE_VIEWS)/emulator_slice_ff.lib
 	@status=0; \
@@ -402,16 +403,18 @@ release-slice14: slice14 $(SLICE_DIR)/6_final.odb $(SLICE_VIEWS)/emulator_slice_
 
 release-tests-14:
 	@status=0; \
-	for step in test-slice14-inputs test-compare-slice-views test-base-gds-13 test-compare-gds-14 test-own-checks-14; do \
-	  $(MAKE) --no-print-directory $$step || status=1; done; \
+	for step in test-slice14-inputs test-compare-slice-views test-base-gds-13 test-base-gds-132 test-compare-gds-14 test-own-checks-14 test-ir-levels; do \
+	  $(MAKE) --no-print-directory $$step TEST_IR_SLICE=$(BUILD)/signoff/slice14/ir TEST_IR_CORE=$(BUILD)/signoff/core14/ir || status=1; done; \
 	exit $$status
 
 signoff-14:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 core-eco-ce02-final release-slice14 || status=1; \
-	$(MAKE) --no-print-directory check-base-gds-13 || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 core-fix-final release-slice14 || status=1; \
+	$(MAKE) --no-print-directory check-base-gds-132 || status=1; \
 	$(MAKE) --no-print-directory signoff-core14 SIGNOFF_THREADS=$(RELEASE_TOP_THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k -j 4 own-checks-14 compare-gds-14 release-tests-14 || status=1; \
 	$(MAKE) --no-print-directory handoff HANDOFF_SLICE=build/slice14 HANDOFF_SLICE_SIGNOFF=build/signoff/slice14 \
+	  HANDOFF_CORE=build/core14 HANDOFF_CORE_SIGNOFF=build/signoff/core14 HANDOFF_DIR=build/handoff14 || status=1; \
+	$(MAKE) --no-print-directory test-handoff HANDOFF_SLICE=build/slice14 HANDOFF_SLICE_SIGNOFF=build/signoff/slice14 \
 	  HANDOFF_CORE=build/core14 HANDOFF_CORE_SIGNOFF=build/signoff/core14 HANDOFF_DIR=build/handoff14 || status=1; \
 	exit $$status

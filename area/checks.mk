@@ -18,7 +18,7 @@ SLICE14_UTILIZATION_MAX_PCT := 54.0
 SLICE14_CHAINS := 4
 CORE14_CHAINS := 20
 
-.PHONY: own-checks-14 own-checks-slice14 check-base-gds-13 test-base-gds-13 compare-gds-14 \
+.PHONY: own-checks-14 own-checks-slice14 check-base-gds-13 test-base-gds-13 check-base-gds-132 test-base-gds-132 compare-gds-14 \
   test-compare-gds-14 test-own-checks-14
 
 # own_check FOLDER, NAME, COMMAND, LINES: the step's log, its verdict and
@@ -78,7 +78,8 @@ same_spares = ( for file in $(1)/spares.txt $(1)/spares_boxes.txt $(2)/spares.tx
     "$$(grep -c spare_cells_ <<< "$$counts") masters with the counts of 1.2" )
 
 # 1.4 top
-# Layout checks on the 1.4 top's files, with the spares that 0xCE02 used
+# Layout checks on the 1.4 top's files, with the spares that 0xCE02 and the
+# core reset state fix used
 CORE14_LAYOUT_CHECKS = $(MAKE) --no-print-directory checks-core \
   CHECK_ODB=$(CORE14_DIR)/6_final.odb CHECK_NETLIST=$(CORE14_NETLIST) \
   CHECK_FINAL_FILES="$(addprefix $(CORE14_DIR)/6_final,.v .def .gds)" \
@@ -168,6 +169,29 @@ check-base-gds-13:
 	if [ -n "$$failed" ]; then echo "check-base-gds-13: FAIL, $$failed differ from their release"; exit 1; fi; \
 	echo "check-base-gds-13: PASS, slice and core match release 1.2, core_eco matches release 1.3"
 
+# The 1.3.2 top, on which the 1.4 top is built, against the digests of its
+# release build, with every level below it
+BASE_GDS_132 := area/base_1.3.2_core.digests
+
+check-base-gds-132:
+	@test -n "$(PYTHON_EXE)" || { echo "check-base-gds-132: PYTHON_EXE, a Python with the klayout module, is not set" >&2; exit 1; }
+	@failed=""; \
+	$(MAKE) --no-print-directory check-base-gds-13 || failed="slice, core or core_eco"; \
+	$(GDS_DIGESTS) check $(FIX_DIR)/6_final.gds $(BASE_GDS_132) || failed="$$failed core_fix"; \
+	if [ -n "$$failed" ]; then echo "check-base-gds-132: FAIL, $$failed differ from their release"; exit 1; fi; \
+	echo "check-base-gds-132: PASS, slice and core match release 1.2, core_eco release 1.3, core_fix release 1.3.2"
+
+# The 0xCE02 top must fail against the 1.3.2 digests, on the layers that
+# the fix rerouted and on its vias' placements.
+test-base-gds-132:
+	@test -n "$(PYTHON_EXE)" || { echo "test-base-gds-132: PYTHON_EXE, a Python with the klayout module, is not set" >&2; exit 1; }
+	@mkdir -p $(CORE14_TESTS)
+	@$(GDS_DIGESTS) check $(BUILD)/core_eco/6_final.gds $(BASE_GDS_132) > $(CORE14_TESTS)/base_gds_13.log 2>&1; status=$$?; \
+	last="$$(tail -n 1 $(CORE14_TESTS)/base_gds_13.log)"; \
+	case "$$status $$last" in "1 GDS DIGESTS FAIL: instances differ; 3 layers differ (20/0 30/0 40/0)") ;; \
+	  *) echo "test-base-gds-132: FAIL, the 0xCE02 top gave status $$status: $$last"; exit 1 ;; esac; \
+	echo "test-base-gds-132: the 0xCE02 top fails against $(BASE_GDS_132) as it must: $$last"
+
 # The 1.2 top must fail against the 1.3 digests, on the layers that
 # 0xCE02 rerouted and on the placements of its spares.
 CORE14_TESTS = $(CORE14_DIR)/tests
@@ -181,8 +205,8 @@ test-base-gds-13:
 	  *) echo "test-base-gds-13: FAIL, the 1.2 top gave status $$status: $$last"; exit 1 ;; esac; \
 	echo "test-base-gds-13: the 1.2 top fails against $(BASE_GDS_13) as it must: $$last"
 
-# GDS of the 1.3 top against the 1.4 top: every shape of the top's own and
-# every cell definition but the slice's must be the same.
+# GDS of the 1.3.2 top against the 1.4 top: every shape of the top's own
+# and every cell definition but the slice's must be the same.
 CORE14_HELD := M2,V1,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7
 CORE14_GDS_COMPARE = $(GDS_COMPARE) --held $(CORE14_HELD) --replaced emulator_slice
 

@@ -1,6 +1,7 @@
-# Release 1.4: the 1.3 top unchanged, with the 1.4 slice inside
+# Release 1.4: the 1.3.2 top (revision 0xCE02 with the core reset state fix)
+# unchanged, with the 1.4 slice inside
 include = ["signoff/core.limits.toml", "signoff/core.bumps.toml"]
-design = "build/area/src/designs/core.json"
+design = "build/fix/src/designs/core.json"
 
 # Folders of the slice and of the top. A development run names the 1.2
 # slice and its run, and a layout folder of its own.
@@ -10,20 +11,20 @@ slice_report = "build/signoff/slice14/report.json"
 layout = "build/core14"
 
 [files]
-synth = "build/area/synth/emulator_core.v"
+synth = "build/fix/synth/emulator_core.v"
 odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 
-# The routed 1.3 top is the start, and nothing in it may change, since only
-# the slice's own layout inside its unchanged abstract is new. The start is the
-# DEF that the 1.3 final stage wrote beside its database, because the 1.4
-# database is a byte copy of that database and the check refuses a start
-# that is the same file as the final layout.
+# The routed 1.3.2 top is the start, and nothing in it may change, since
+# only the slice's own layout inside its unchanged abstract is new. The
+# start is the DEF that the 1.3.2 final stage wrote beside its database,
+# because the 1.4 database is a byte copy of that database and the check
+# refuses a start that is the same file as the final layout.
 [frozen]
-start = "build/core_eco/6_final.def"
+start = "build/core_fix/6_final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9", "Pad"]
-reason = "release 1.4 changes the slice alone, and the top must keep the 1.3 masks"
+reason = "release 1.4 changes the slice alone, and the top must keep the 1.3.2 masks"
 
 [[goal]]
 figure = "cells_added"
@@ -193,10 +194,24 @@ scheme = "synchroniser"
 from = ["u_register_ring.acknowledge"]
 reason = "four-phase acknowledge back into ring_clk"
 
+# The flag is a spare flop of the fix, named by its output net, and a spare
+# flop is the synchronizer's first stage
 [[crossing]]
 scheme = "synchroniser"
+from = ["eco_held_core_held_n"]
+reason = "core reset state into ring_clk, from a flop that the synchronized core reset sets without a clock edge and that clears after the sweep once the ring side's view of it has come back set"
+
+# Two spare flops take the ring side's view of the reset state back into
+# core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_ring.core_reset_synchronized"]
+reason = "the ring side's synchronized core reset state back into core_clk, which the core reset state flag waits for before it clears, so that a stopped ring_clk still sees every core reset"
+
+[[crossing]]
+scheme = "other"
 from = ["sweep_active"]
-reason = "core reset state into ring_clk, set on the second core_clk edge of a reset and held to the end of the sweep, at least 12 ring cycles, so a reset while core_clk is stopped reaches it only once the clock runs, and a reset whose sweep ends while ring_clk is stopped is missed"
+reason = "the 0xCE02 first stage of the ring's reset state synchronizer stays on the sweep flag, whose net has wiring on the held M5, and its output drives nothing once the second stage takes the new first stage"
 
 [[crossing]]
 scheme = "qualified"
@@ -207,3 +222,16 @@ reason = "address, data and direction are held while the request is up, and core
 scheme = "qualified"
 from = ["u_register_ring.read_result"]
 reason = "read data is held while the acknowledge is up, and ring_clk takes it only behind the synchronized acknowledge"
+
+# Faults that the listed runs must catch
+[[fault]]
+patch = "tests/cases/faults/rounding_reset_fix.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/sweep_flag_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/held_not_seen.patch"
+fails = "bench"
