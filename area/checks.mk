@@ -278,6 +278,8 @@ test-own-checks-14:
 	@! cmp -s $(CORE_SLICE_LEF) $(OWN14_TESTS)/bad_slice/views/emulator_slice.lef || \
 	  { echo "test-own-checks-14: FAIL, the taller abstract was not written" >&2; exit 1; }
 	@$(call own14_case,abstract_taller,FAIL,$(call core14_copy,$(OWN14_TESTS)/bad_slice/views/emulator_slice.lef,$(OWN14_TESTS)/copy),differs from the 1.2 abstract)
+	@$(call own14_case,rtl_none,PASS,$(MAKE) --no-print-directory core14-rtl-guard,no slice RTL patch)
+	@$(call own14_case,rtl_patch,FAIL,$(MAKE) --no-print-directory core14-rtl-guard CORE14_RTL_PATCHES=area/rtl_lane.patch,area/rtl_lane.patch would change the slice)
 	@printf 'FIGURE scan_chains_passed_core 20\n' > $(OWN14_TESTS)/core_20.log
 	@printf 'FIGURE scan_chains_passed_core 19\n' > $(OWN14_TESTS)/core_19.log
 	@printf 'SCAN_SHIFT PASS core: 20 chains\n' > $(OWN14_TESTS)/core_none.log
@@ -308,4 +310,4 @@ test-own-checks-14:
 	@if [ -s $(OWN14_TESTS)/missed ]; then \
 	  echo "test-own-checks-14: FAIL, missed: $$(tr '\n' ' ' < $(OWN14_TESTS)/missed)"; exit 1; \
 	fi
-	@echo "test-own-checks-14: PASS, 14 cases as expected"
+	@echo "test-own-checks-14: PASS, 16 cases as expected"

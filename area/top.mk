@@ -45,10 +45,19 @@ $(eval $(call stage,$(CORE14_DIR)/reports/6_final.png,$(CORE14_DIR)/6_final.gds,
   $(call gds_picture,$(CORE14_DIR),1000,640),$(CORE14_DIR)/logs/6_final_picture.log))
 
 # Sources and netlist of 1.4: those of the fixed top (eco/reset_fix.mk),
-# since 1.4 changes the slice's layout alone
+# since 1.4 changes the slice's layout alone. A patch of the slice's RTL
+# (area/rtl*.patch) would leave that design with the unpatched slice, so
+# none may exist.
 CORE14_NETLIST = $(FIX_NETLIST)
+CORE14_RTL_PATCHES = $(wildcard area/rtl*.patch)
 
-core14-synth: fix-synth
+.PHONY: core14-rtl-guard
+core14-rtl-guard:
+	@test -z "$(strip $(CORE14_RTL_PATCHES))" || { echo "core14-rtl-guard: FAIL, $(strip $(CORE14_RTL_PATCHES))" \
+	  "would change the slice's RTL, and the 1.4 top's design is the fixed top's sources" >&2; exit 1; }
+	@echo "core14-rtl-guard: no slice RTL patch, the 1.4 top's design is the fixed top's sources"
+
+core14-synth: core14-rtl-guard fix-synth
 
 # Sign-off of the 1.4 top. Its check of levels reads the 1.4 slice's own
 # run, so that run must be done first.
