@@ -211,8 +211,8 @@ Release 1.4
 -----------
 
 Release 1.4 recovers the slice's area on its 1.2 outline, pins and abstract
-and puts the new slice under the unchanged 1.3 top (doc/specification.rst,
-Slice area). These rows came from working that plan through the 1.2 slice's
+and puts the new slice under the unchanged top of release 1.3.2
+(doc/specification.rst, Slice area). These rows came from working that plan through the 1.2 slice's
 records and the 1.3 top's, and from the project's own records.
 
 ===== ======== ================================================ ============================================== ==========================
@@ -237,14 +237,17 @@ R-24  serious  Flat timing counts port budgets from the mean    The flops keep t
 R-25  minor    The setup floor of +10 ps was taken as the       The floor is a sign-off goal of the 1.4 slice  signoff/slice14.toml
                flow's margin, but sign-off read a port path     (``setup_slack_func_SS_ns``), and the flow's   goals
                of the 1.2 slice 3.6 ps worse than the flow.     ECO keeps 15 ps.
-R-26  minor    A slice RTL patch would leave the 1.4 top's      The 1.4 top's design is a copy that carries    signoff/core14.toml
-               design with the unpatched slice, so its          the 0xCE02 patch and every slice patch.        (``levels``, ``bench``,
-               ``levels`` check fails.                                                                         ``gatesim``)
-R-27  minor    No release since 1.1 had one uninterrupted run   The release run of 1.4 is ``make signoff`` on  the 1.4 release run
-               from an empty folder: 1.2 ran in sittings and    a fresh clone into an empty folder, in one
+R-26  minor    A slice RTL patch would leave the 1.4 top's      1.4 changes no RTL: the 1.4 top's design is    ``make core14-rtl-guard``,
+               design with the unpatched slice, so its          the fixed top's sources, and the top's         ``make
+               ``levels`` check fails.                          synthesis refuses to start while a slice RTL   test-own-checks-14``,
+                                                                patch (``area/rtl*.patch``) exists.            signoff/core14.toml
+                                                                                                               (``levels``)
+R-27  minor    No release since 1.1 had one uninterrupted run   The release run of 1.4 is ``make signoff-14``  the 1.4 release run
+               from an empty folder: 1.2 ran in sittings and    on a fresh clone into an empty folder, in one
                1.3 on a seeded build.                           sitting.
-R-28  minor    Hand-off views were written for 1.2 only, one    ``make signoff`` writes and reads back the     the 1.4 release run
-               commit after its sign-off commit; 1.3 has none.  views of the current design after sign-off.
+R-28  minor    Hand-off views were written for 1.2 only, one    ``make signoff`` and ``make signoff-14``       the 1.3.2 and 1.4 release
+               commit after its sign-off commit; 1.3 has none.  write and read back the views of their         runs
+                                                                release after sign-off.
 ===== ======== ================================================ ============================================== ==========================
 
 Release 1.3.1

@@ -63,6 +63,8 @@ area attempt 1             slice14  route +23.3    0.0        +8.0  0        0  
 area attempt 2             slice14  eco   -184.2   -26,198.5  +10.7 0        n/a  n/a       closure.rst
 area attempt 3             slice14  route +16.8    0.0        +11.1 0        0    3,648     closure.rst
 area attempt 4             slice14  route +13.5    0.0        +11.3 0        0    3,649     closure.rst
+dev db59877                slice14  route +13.5    0.0        +11.3 0        0    3,649     closure.rst
+dev db59877                core14   eco   +11.7    0.0        +3.8  0        0    4,580     closure.rst
 ========================== ======== ===== ======== ========== ===== ======== ==== ========= ==========================
 
 Pictures of the placed levels from the commit 2ec2a8b run are
@@ -139,4 +141,7 @@ blue, the rest grey), drawn by ``make core-eco-ce02-final`` at f8993e8
 from the same layout: the GDS digests of the revised top of the
 development build and of the release build are equal, and the release
 build's own picture of 33e23fd has a box too wide (fixed in f8993e8).
-
+The dev db59877 rows are the recorded sign-off runs of a development run
+of release 1.4 on the kept build (runs/closure.rst, Release 1.4): the
+1.4 slice built from empty, and the 1.4 top, which is the 1.3.2 top's
+layout unchanged with that slice inside.

@@ -27,16 +27,16 @@ core14,bench_sample_interval_cycles,35
 core14,cell_area_um2,4579.68
 core14,core_area_um2,131132
 core14,die_area_um2,132748
-core14,excepted_endpoints,4602
+core14,excepted_endpoints,4610
 core14,exceptions,14
-core14,hold_slack_ns,0.004762
+core14,hold_slack_ns,0.003778
 core14,max_delays_ns,0.93
 core14,period_ns,0.93
-core14,power_mw,272.563
+core14,power_mw,272.574
 core14,setup_slack_ns,0.011728
-core14,synth_cells,28567
-core14,timed_endpoints,23014
-core14,wire_length_um,450212
+core14,synth_cells,28604
+core14,timed_endpoints,23024
+core14,wire_length_um,450586
 core_eco,bench_idle_end_ns,34941
 core_eco,bench_idle_start_ns,31779
 core_eco,bench_latency_cycles,48

@@ -36,7 +36,16 @@ and the rebuilt 1.2 slice, 1.2 top and 0xCE02 top matched their releases'
 GDS digests (runs/closure.rst, Release 1.3.2). One target of the
 specification is missed and listed in signoff/pending: the routed slice's
 utilization is 55.81% against 54%. Later commits change only documents,
-tests and CI.
+tests and CI, and release 1.4's build (below).
+
+Release 1.4 puts a slice with its area recovered (52.01%) under the
+routed 1.3.2 top, unchanged, so it meets the 54% and carries the core
+reset state fix. Its release run, `make signoff-14` on a clean checkout
+of db59877 with an empty build folder, has not finished. A development
+run gave `SIGNOFF PASS slice14: 28 passed` and `SIGNOFF PASS core14: 31
+passed` with every own check of the top passing, and missed two of the
+project's own targets against the 1.2 slice (runs/closure.rst, Release
+1.4).
 
 The specification's definition of sign-off is one `make signoff` run from
 a clean checkout that gives SIGNOFF PASS at every level with every own
@@ -50,7 +59,7 @@ check passing. Each release's runs:
 | 1.3 | revision 0xCE02 | v1.3 | SIGNOFF PASS at all three levels in a run of 33e23fd on a build folder seeded with the 1.2 release build, and again in a rebuild from an empty folder in two sittings (b2757b3, b674a9b), so not one run |
 | 1.3.1 | core reset state fix, first part | v1.3.1 | not signed off: three sittings on a build folder filled by hand, two own checks mended and run again by hand |
 | 1.3.2 | core reset state fix, both parts | v1.3.2 | signed off: one run of 37160db from an empty folder, SIGNOFF PASS at both levels, every own check passing |
-| 1.4 | slice area (development) | none | no release run; its top lacks the core reset state fix |
+| 1.4 | slice area, on the 1.3.2 top | none | release run of db59877 not finished; a development run gave SIGNOFF PASS at both levels |
 
 CHANGES.rst describes each release, and runs/closure.rst records every
 release run.
@@ -91,11 +100,10 @@ rest on the memories' typical-only views are estimates.
 
 - The slice's routed utilization is 55.81% against 54%. The floorplan
   check holds the placed slice to 54% within 2 points, so it passes.
-  Release 1.4 brings the slice to 52.01% in development runs, but it
+  Release 1.4 brings the slice to 52.01% on the 1.3.2 top, but it
   misses two of its own targets against the 1.2 slice (latest register
   clock arrival +10.4 ps at SS and +11.0 ps at FF against 3 ps, and 77 of
-  312 FF hold values above 1.2's), has no release run, and its top is the
-  0xCE02 top without the core reset state fix.
+  312 FF hold values above 1.2's), and its release run has not finished.
 - The new flop of the core reset state fix (`eco_spare_g17_flop0`) has a
   clock slew of 52.6 ps at TT against 60 ps, on a leaf whose worst slew at
   SS went from 24.4 ps to 59.4 ps (`make fix-paths` on the development
@@ -108,10 +116,6 @@ rest on the memories' typical-only views are estimates.
   the core's reset synchronizer set at time 0 so that the RTL's
   edge-triggered resets act as silicon's level ones.
 - Mutants that no port or register shows survive (tests/cases/README.rst).
-- CI took 24 minutes (1,442 s) on the last landing against an aim of 20.
-  The slices' placements now run beside the function checks. A replica
-  of 2430840 with an empty HOME passed 29 of 29 steps in 1,471 s, at low
-  priority beside a release run, so its time is not the clean figure.
 
 ## Using it
 
@@ -141,7 +145,8 @@ inputs on the placed slice (also with used spares listed), shows the GDS
 comparison of a metal-only change and the check of the 1.2 GDS digests
 failing on their bad inputs, runs the four-state reset check on
 the RTL and on a copy with the DR-1 fault put back, and runs the power-up
-case on the fixed sources and on the 0xCE02 sources, which fail it.
+case on the fixed sources and on the 0xCE02 sources, which fail it. CI
+passed in 620 s on the landing of cb2301f.
 
 Other targets: `make synth`, `make pnr` (both levels through placement and
 the slice views), `make slice-final` and `make core-final` (GDS, and a GDS
@@ -167,8 +172,12 @@ test-handoff` (the slice and the fixed top, into build/handoff132), and
 the bad-input tests that need sign-off runs, side by side. It does not run
 the 1.2 and 0xCE02 tops' own sign-off again (`make signoff-core`, `make
 signoff-core-eco` do). From an empty folder it takes six to seven
-hours, most of it the 1.2 top. `make signoff-14` is the sequence of the
-1.4 development levels.
+hours, most of it the 1.2 top. `make signoff-14` builds release 1.4 in
+the same way: the 1.4 slice beside the 1.2, 0xCE02 and 1.3.2 tops, whose
+GDS it holds to their releases' digests (`make check-base-gds-132`), then
+the 1.4 top on the 1.3.2 top, its sign-off with `--record`, its own
+checks, the GDS comparison against the 1.3.2 top, the bad-input tests and
+the hand-off into build/handoff14.
 
 Core reset state fix alone: `make fix-src` (the fixed copy of the 0xCE02
 sources in build/fix/src), `make fix-synth`, `make core-fix-final` (the
@@ -182,10 +191,11 @@ its views and pictures), `make signoff-slice14`, `make slice14-area`,
 `make compare-slice-views`, `make check-slice14-inputs`, `make
 own-checks-slice14`, `make check-floorplan-slice14`, `make core14-final`
 (the 1.4 top in build/core14), `make signoff-core14`, `make
-own-checks-14`, `make compare-gds-14`, and the bad-input tests `make
-test-slice-area`, `make test-compare-slice-views`, `make
-test-slice14-inputs`, `make test-base-gds-13`, `make test-compare-gds-14`
-and `make test-own-checks-14`.
+own-checks-14`, `make compare-gds-14`, `make check-base-gds-132`, and the
+bad-input tests `make test-slice-area`, `make test-compare-slice-views`,
+`make test-slice14-inputs`, `make test-base-gds-13`, `make
+test-base-gds-132`, `make test-compare-gds-14` and `make
+test-own-checks-14`.
 
 Revision 0xCE02 alone: `make eco-src` (the patched copy of the sources in
 build/eco/src), `make eco-synth` (its synthesis), `make core-eco-ce02` and
@@ -211,7 +221,7 @@ what a run would redo.
 | constraints/ | SDC by level and mode |
 | flow/ | kit set-up, synthesis, floorplan, power grid, placement, views |
 | eco/ | revision 0xCE02 and the core reset state fix: the RTL and bench patches, the changes on the 1.2 and 0xCE02 layouts, their checks, the 1.2 GDS digests |
-| area/ | release 1.4: the slice's flow variant and its patch, the 1.2 flops' places and inputs' hold slack, the 1.4 top, their checks, the 1.3 GDS digests |
+| area/ | release 1.4: the slice's flow variant and its patch, the 1.2 flops' places and inputs' hold slack, the 1.4 top, their checks, the 1.3 and 1.3.2 GDS digests |
 | signoff/ | sign-off configurations, locked limits, pending items |
 | designs/ | design descriptions for sign-off |
 | doc/ | specification, interface, integration notes, design review |
