@@ -409,7 +409,7 @@ release-tests-14:
 
 signoff-14:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 core-fix-final release-slice14 || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 core-eco-ce02-final core-fix-final release-slice14 || status=1; \
 	$(MAKE) --no-print-directory check-base-gds-132 || status=1; \
 	$(MAKE) --no-print-directory signoff-core14 SIGNOFF_THREADS=$(RELEASE_TOP_THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k -j 4 own-checks-14 compare-gds-14 release-tests-14 || status=1; \
