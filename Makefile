@@ -403,7 +403,7 @@ release-slice14: slice14 $(SLICE_DIR)/6_final.odb $(SLICE_VIEWS)/emulator_slice_
 
 release-tests-14:
 	@status=0; \
-	for step in test-slice14-inputs test-compare-slice-views test-base-gds-13 test-base-gds-132 test-compare-gds-14 test-own-checks-14 test-ir-levels; do \
+	for step in checks-slice test-slice14-inputs test-compare-slice-views test-base-gds-13 test-base-gds-132 test-compare-gds-14 test-own-checks-14 test-ir-levels; do \
 	  $(MAKE) --no-print-directory $$step TEST_IR_SLICE=$(BUILD)/signoff/slice14/ir TEST_IR_CORE=$(BUILD)/signoff/core14/ir || status=1; done; \
 	exit $$status
 
