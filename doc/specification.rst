@@ -789,11 +789,11 @@ gives the measure). The routed 1.2 slice holds 4,480 um2, 358 um2 over.
 ``make slice-area`` (``scripts/slice_area.py``) splits a placed or routed
 slice by class and by unit against its synthesis netlist, with areas from
 the cells' LEF footprints. The routed 1.2 slice and the 1.4 slice of the
-development run (runs/closure.rst, Release 1.4, attempt 4), each against
-its own synthesis:
+release run (runs/closure.rst, Release 1.4 run; the same as attempt 4),
+each against its own synthesis:
 
 =============================================== ========= ====== ========= ======
-\                                               1.2              1.4 (development)
+\                                               1.2              1.4
 ----------------------------------------------- ---------------- ----------------
 class                                           synthesis routed synthesis routed
 =============================================== ========= ====== ========= ======
@@ -813,7 +813,7 @@ utilization, spares included                              55.81%           52.01
 =============================================== ========= ====== ========= ======
 
 =================== ========= ====== ========= ======
-\                   1.2              1.4 (development)
+\                   1.2              1.4
 ------------------- ---------------- ----------------
 unit                synthesis routed synthesis routed
 =================== ========= ====== ========= ======
@@ -863,11 +863,13 @@ whose nearest load lies more than 10 um inside gets its port buffer back
 at the pin, because the top's drivers were sized for 1.2's pin
 capacitance. ``make compare-slice-views``
 holds the mean, earliest and latest register arrival at SS and FF within
-3 ps of 1.2's and every FF hold value at or below 1.2's. In the
-development run the mean and earliest arrivals keep within 1.6 ps, but
+3 ps of 1.2's and every FF hold value at or below 1.2's. In the release
+run the mean and earliest arrivals keep within 1.6 ps, but
 the latest is 10.4 ps later at SS, on leaves whose trunk the router laid
 on lower metal, and 77 of 312 FF hold values stay above 1.2's, on inputs
-whose setup cannot take the delay (runs/closure.rst, Release 1.4).
+whose setup cannot take the delay (runs/closure.rst, Release 1.4). These
+are the project's own targets and stand in signoff/pending; the 1.4 top's
+sign-off and flat timing, which judge their effect at the top, pass.
 
 Core
 ~~~~
@@ -905,7 +907,7 @@ fill or decap), and so do the 6,554 um2 of macros. That leaves 4,122 um2
 for standard cells. ``make checks-slice``, ``make slice-area`` and the
 sign-off's ``utilisation_pct`` give the same figure. The outline was sized
 at the first placement, and closure then added cells, so the 1.2 slice
-came to 55.81% routed; release 1.4 brings it back under 54% on the same
+came to 55.81% routed; release 1.4 brings it back to 52.01% on the same
 outline (Slice area).
 
 Timing budgets

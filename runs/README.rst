@@ -65,6 +65,8 @@ area attempt 3             slice14  route +16.8    0.0        +11.1 0        0  
 area attempt 4             slice14  route +13.5    0.0        +11.3 0        0    3,649     closure.rst
 dev db59877                slice14  route +13.5    0.0        +11.3 0        0    3,649     closure.rst
 dev db59877                core14   eco   +11.7    0.0        +3.8  0        0    4,580     closure.rst
+release 3dc436a            slice14  route +13.5    0.0        +11.3 0        0    3,649     closure.rst
+release 3dc436a            core14   eco   +11.7    0.0        +3.8  0        0    4,580     CHANGES.rst
 ========================== ======== ===== ======== ========== ===== ======== ==== ========= ==========================
 
 Pictures of the placed levels from the commit 2ec2a8b run are
@@ -145,3 +147,8 @@ The dev db59877 rows are the recorded sign-off runs of a development run
 of release 1.4 on the kept build (runs/closure.rst, Release 1.4): the
 1.4 slice built from empty, and the 1.4 top, which is the 1.3.2 top's
 layout unchanged with that slice inside.
+The release 3dc436a rows are the recorded sign-off runs of the third
+sitting of release 1.4's run (runs/closure.rst, Release 1.4 run); they
+equal the dev db59877 rows. ``core14_route.png`` is that run's GDS of the
+1.4 top on M1 to M7 (``make core14-final``), the 1.3.2 top with the 1.4
+slices inside.

@@ -18,34 +18,43 @@ is the slice).
 
 ## Status
 
-The current design is release 1.3.2. It is the 1.2 slice and the 1.2 top
-with two metal-only changes on the routed top: revision 0xCE02, which adds
-the sticky SWITCH_OVERRUN flag in STATUS bit 7 and reads IDENTIFICATION
-0xCE02 (doc/interface.rst, Switch overrun), and the core reset state fix,
-which makes the register ring see a core reset while either clock is
-stopped (doc/specification.rst, Core reset alone). Both changes use spare
-cells and route on M2 to M4 only. The 1.2 design stays frozen and make
-rebuilds it, and each change is a patch in `eco/` that make applies to a
-copy of the sources (doc/integration.rst, Metal-only change).
+The current design is release 1.4. Its top is the routed 1.3.2 top,
+unchanged: the 1.2 top with two metal-only changes, revision 0xCE02, which
+adds the sticky SWITCH_OVERRUN flag in STATUS bit 7 and reads
+IDENTIFICATION 0xCE02 (doc/interface.rst, Switch overrun), and the core
+reset state fix, which makes the register ring see a core reset while
+either clock is stopped (doc/specification.rst, Core reset alone). Both
+changes use spare cells and route on M2 to M4 only. Its slice is the 1.2
+slice's RTL, outline, pins and abstract laid out again with its area
+recovered, at 52.01% against the specification's 54% (doc/specification.rst,
+Slice area). The 1.2 design stays frozen and make rebuilds it, each
+metal-only change is a patch in `eco/` that make applies to a copy of the
+sources (doc/integration.rst, Metal-only change), and the 1.4 slice is a
+variant of the slice flow in `area/`.
 
-**Release 1.3.2 is signed off.** Its release run was `make signoff` on a
-clean checkout of 37160db with an empty build folder, from 09:29:30 to
-14:52:05 UTC on 2026-12-27, exit status 0. It gave `SIGNOFF PASS slice: 29
-passed` and `SIGNOFF PASS core_fix: 31 passed`, every own check passed,
-and the rebuilt 1.2 slice, 1.2 top and 0xCE02 top matched their releases'
-GDS digests (runs/closure.rst, Release 1.3.2). One target of the
-specification is missed and listed in signoff/pending: the routed slice's
-utilization is 55.81% against 54%. Later commits change only documents,
-tests and CI, and release 1.4's build (below).
+**Release 1.4 gave SIGNOFF PASS at both levels, but not in one run, and
+misses two of the project's own targets.** Its release run was `make
+signoff-14` in one clone and one build folder, started empty, in three
+sittings: db59877 from 19:00:01 UTC on 2026-12-27, until the 1.2 top's
+touch-up was killed for want of memory; db59877 again from 21:36, until
+`check-base-gds-132` failed because that commit never built the 1.2 top's
+GDS; and 3dc436a, which builds it, from 23:06:39 to 00:09:59 on
+2026-12-28, with make's exit status 2. The third sitting gave `SIGNOFF
+PASS slice14: 28 passed` and `SIGNOFF PASS core14: 31 passed`,
+`check-base-gds-132: PASS` (the 1.2 slice and top, the 0xCE02 top and the
+1.3.2 top match their releases' digests), the GDS comparison against the
+1.3.2 top and the hand-off passed, and so did every own check of the slice
+and the top but one. It failed on two steps:
+`make compare-slice-views`, whose two misses are the project's own targets
+against the 1.2 slice and stand in signoff/pending (the latest register
+clock arrival +10.4 ps at SS and +11.0 ps at FF against 3 ps, and 77 of
+312 FF hold values above 1.2's), and `test-own-checks-14`, which lacked
+the 1.2 slice's check files; at 63562dd, which makes them first, `make
+release-tests-14` on the same folder passed (runs/closure.rst, Release 1.4
+run). No target of the specification is missed.
 
-Release 1.4 puts a slice with its area recovered (52.01%) under the
-routed 1.3.2 top, unchanged, so it meets the 54% and carries the core
-reset state fix. Its release run, `make signoff-14` on a clean checkout
-of db59877 with an empty build folder, has not finished. A development
-run gave `SIGNOFF PASS slice14: 28 passed` and `SIGNOFF PASS core14: 31
-passed` with every own check of the top passing, and missed two of the
-project's own targets against the 1.2 slice (runs/closure.rst, Release
-1.4).
+Release 1.3.2 (the 1.2 slice under the same top) is the last release
+signed off in one run from an empty folder; its slice misses the 54%.
 
 The specification's definition of sign-off is one `make signoff` run from
 a clean checkout that gives SIGNOFF PASS at every level with every own
@@ -59,51 +68,54 @@ check passing. Each release's runs:
 | 1.3 | revision 0xCE02 | v1.3 | SIGNOFF PASS at all three levels in a run of 33e23fd on a build folder seeded with the 1.2 release build, and again in a rebuild from an empty folder in two sittings (b2757b3, b674a9b), so not one run |
 | 1.3.1 | core reset state fix, first part | v1.3.1 | not signed off: three sittings on a build folder filled by hand, two own checks mended and run again by hand |
 | 1.3.2 | core reset state fix, both parts | v1.3.2 | signed off: one run of 37160db from an empty folder, SIGNOFF PASS at both levels, every own check passing |
-| 1.4 | slice area, on the 1.3.2 top | none | release run of db59877 not finished; a development run gave SIGNOFF PASS at both levels |
+| 1.4 | slice area, on the 1.3.2 top | v1.4 | SIGNOFF PASS at both levels in a release run of three sittings on one folder started empty (db59877, db59877, 3dc436a), so not one run; two own targets missed |
 
 CHANGES.rst describes each release, and runs/closure.rst records every
 release run.
 
 ## Targets and results
 
-Figures of release 1.3.2, from its release run of 37160db. Figures that
-rest on the memories' typical-only views are estimates.
+Figures of release 1.4, from the third sitting of its release run
+(3dc436a). Figures that rest on the memories' typical-only views are
+estimates.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock | 1.0752 GHz (0.930 ns), every corner and mode | slice setup +13.6 ps (SS), hold +7.1 ps (FF); top setup +11.7 ps (SS), hold +4.2 ps (FF) (estimates where a memory is on the path) | signoff `slack` |
+| core clock | 1.0752 GHz (0.930 ns), every corner and mode | slice setup +13.5 ps (SS), hold +11.3 ps (FF); top setup +11.7 ps (SS), hold +3.8 ps (FF) (estimates where a memory is on the path) | signoff `slack` |
 | latency, last input beat to zero-delay output | at most 49 cycles | 45 (DL), 48 (UL) | bench `workload`, doc/performance.rst |
 | output interval | 35 cycles | 35 | bench `workload` |
 | testbench | every listed run passes | slice 12 of 12, top 12 of 12, at RTL and gate level | signoff `bench`, `gatesim` |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.5% and 99.1% | signoff `coverage` |
 | mutants | 85% of all, 70% of control | slice 30 of 30 and 18 of 20, top 28 of 30 and 16 of 20; survivors in tests/cases/README.rst | signoff `mutants` |
-| faults planted by sign-off | each caught | slice 1 of 1, top 3 of 3 | signoff `faults` |
-| synthesized cells | about 115,000 in all; top at most 45,000 | 30,544 a slice and 28,604 at the top (146,921 in all), with 54 macros | signoff `size` |
+| faults planted by sign-off | each caught | top 3 of 3; the 1.4 slice plants none (its RTL is the 1.2 slice's, whose fault CI plants) | signoff `faults` |
+| synthesized cells | about 115,000 in all; top at most 45,000 | 31,746 a slice and 28,604 at the top (151,301 in all), with 54 macros | signoff `size` |
 | outlines | slice die at most 19,990 um2, top die at most 132,750 um2 | slice 19,987 um2, top 132,748 um2 | signoff `goals` |
-| slice utilization | 54% | **55.81% routed** with spares, 55.38% without (missed, signoff/pending) | `make checks-slice` |
-| channels between slices | at most 12 um | 9.83 to 10.26 um | `make checks-core` |
-| withdrawn 256x128 memory | in no netlist or layout | in none | `make checks-slice`, `make checks-core` |
-| SLVT share | at most 25% of cells | slice 3.81%, top 0.92% | `make checks-slice`, `make checks-core` |
-| scan | every chain shifts | slice 4 of 4 chains (2,125 flops), top 20 of 20 (12,557 flops) | `make scan-shift-slice`, `make own-checks-fix` |
+| slice utilization | 54% | 52.01% routed with spares, 51.59% without (1.2 slice: 55.81%) | `make own-checks-slice14` |
+| channels between slices | at most 12 um | 9.83 to 10.26 um | `make own-checks-14` |
+| withdrawn 256x128 memory | in no netlist or layout | in none | `make own-checks-slice14`, `make own-checks-14` |
+| SLVT share | at most 25% of cells | slice 5.27%, top 0.92% | `make own-checks-slice14`, `make own-checks-14` |
+| scan | every chain shifts | slice 4 of 4 chains (2,125 flops), top 20 of 20 (12,557 flops) | `make own-checks-slice14`, `make own-checks-14` |
 | control outputs after reset | none unknown in four-state simulation | 0 unknown samples; the DR-1 fault put back is caught | tests/reset_x, in CI |
-| static IR drop | 0.8% slice, 1.7% top, 2.5% both levels | slice 0.48%, top 1.29%, both levels 1.722% VDD and 1.646% VSS | signoff `ir`, `make own-checks-fix` |
-| idle power | at most 15% of full load | 7.04% (TT, memories left out, an estimate) | `make own-checks-fix` |
-| clock tree | slew 60 ps at TT, port registers within 46.5 ps of the mean | slice 28.3 ps and 17.9 ps; top 52.6 ps (at `eco_spare_g17_flop0`) and 33.1 ps | signoff `clocks` |
-| slew | 0.25 ns | slice 0.201 ns, top 0.2405 ns | signoff `electrical` |
-| flat timing | measured | func setup +2.0 ps at SS, hold +4.8 ps at FF | `make own-checks-fix` |
-| metal-only change | no cell added, removed, moved or resized; M5 and above held | `frozen` 16 of 16, 24 nets routed, 26 spares used in 4 groups; GDS against 0xCE02: 0 of 222 cells differ, changed layers M1 to M4 and V1 to V3 | signoff `frozen`, `make compare-gds-fix` |
-| frozen levels | the 1.2 slice and top and the 0xCE02 top rebuild as released | their GDS match the release digests (built from an empty folder) | `make check-base-gds-13` |
+| static IR drop | 0.8% slice, 1.7% top, 2.5% both levels | slice 0.48%, top 1.24%, both levels 1.677% VDD and 1.643% VSS | signoff `ir`, `make own-checks-14` |
+| idle power | at most 15% of full load | 8.38% (TT, memories left out, an estimate) | `make own-checks-14` |
+| clock tree | slew 60 ps at TT, port registers within 46.5 ps of the mean | slice 26.1 ps and 22.7 ps; top 52.6 ps (at `eco_spare_g17_flop0`) and 33.1 ps | signoff `clocks` |
+| slew | 0.25 ns | slice 0.198 ns, top 0.2405 ns | signoff `electrical` |
+| flat timing | measured | func setup +5.6 ps at SS, hold +4.8 ps at FF | `make own-checks-14` |
+| top unchanged | the 1.3.2 top with only the slice replaced | `frozen` 28 of 28 against the 1.3.2 final DEF (cells added, removed, moved, resized and nets rerouted 0); GDS against 1.3.2: 0 of 218 cells differ, the slice not counted | signoff `frozen`, `make compare-gds-14` |
+| slice views | the 1.4 slice's clock arrivals within 3 ps of 1.2's and no FF hold value above 1.2's (the project's own targets) | mean +1.5 ps (SS) and +1.2 ps (FF), earliest -0.4 and -0.8 ps, but latest **+10.4 ps (SS) and +11.0 ps (FF)** and **77 of 312** hold values above 1.2's (missed, signoff/pending); the abstract is 1.2's byte for byte | `make compare-slice-views` |
+| frozen levels | the 1.2 slice and top, the 0xCE02 top and the 1.3.2 top rebuild as released | their GDS match the release digests | `make check-base-gds-132` |
 | DRC, LVS, routing | sign-off | pass at both levels | signoff `drc`, `lvs`, `routing` |
-| hand-off | views of the slice and the fixed top, read back | 18 views read back; 19 bad cases each fail | `make handoff`, `make test-handoff` |
+| hand-off | views of the 1.4 slice and top, read back | 18 views read back; 19 bad cases each fail | `make handoff`, `make test-handoff` |
 
 ## Open
 
-- The slice's routed utilization is 55.81% against 54%. The floorplan
-  check holds the placed slice to 54% within 2 points, so it passes.
-  Release 1.4 brings the slice to 52.01% on the 1.3.2 top, but it
-  misses two of its own targets against the 1.2 slice (latest register
-  clock arrival +10.4 ps at SS and +11.0 ps at FF against 3 ps, and 77 of
-  312 FF hold values above 1.2's), and its release run has not finished.
+- Release 1.4 misses two of the project's own targets against the 1.2
+  slice (signoff/pending): the latest register clock arrival is +10.4 ps
+  at SS and +11.0 ps at FF against 3 ps, on `result_data` flops whose
+  clock trunk the router laid partly on M2 and M3 where 1.2 used M5, and
+  77 of 312 FF hold values are above 1.2's. The 1.4 top's sign-off and
+  flat timing pass with them. Its release run was three sittings and a
+  fourth step on one folder, not one run.
 - The new flop of the core reset state fix (`eco_spare_g17_flop0`) has a
   clock slew of 52.6 ps at TT against 60 ps, on a leaf whose worst slew at
   SS went from 24.4 ps to 59.4 ps (`make fix-paths` on the development
