@@ -55,6 +55,9 @@ run). No target of the specification is missed.
 
 Release 1.3.2 (the 1.2 slice under the same top) is the last release
 signed off in one run from an empty folder; its slice misses the 54%.
+With the current testbench, the released 1.2 and 0xCE02 tops gave
+`SIGNOFF PASS core: 31 passed` and `SIGNOFF PASS core_eco: 32 passed` on
+the development build at 63562dd (runs/closure.rst, Release 1.4 run).
 
 The specification's definition of sign-off is one `make signoff` run from
 a clean checkout that gives SIGNOFF PASS at every level with every own
@@ -120,10 +123,6 @@ estimates.
   clock slew of 52.6 ps at TT against 60 ps, on a leaf whose worst slew at
   SS went from 24.4 ps to 59.4 ps (`make fix-paths` on the development
   build, the same layout). A nearer free-running leaf was not tried.
-- The 1.2 top was signed off again with the current testbench on the
-  development build at 63562dd, without `--record`: `SIGNOFF PASS core: 31
-  passed`, setup +11.8 ps at SS and hold +4.7 ps at FF, as released
-  (runs/closure.rst, Release 1.4 run). The 0xCE02 top's run is open.
 - The power-up case (both resets low, `ring_clk` running and `core_clk`
   not yet started) is simulated on the RTL only (`tests/power_up`), with
   the core's reset synchronizer set at time 0 so that the RTL's
