@@ -8,7 +8,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # The slice views leave out the slices' own derates and see an ideal edge at
 # their clock pin, so hold at a slice input reads 12 ps better here than in
 # flat timing (-43.0 against -54.9 ps at FF on u_slice1/coef_data[0]). The
-# slices' clock pins carry that much more hold uncertainty.
+# slices' clock pins carry that much more hold uncertainty. A pin's own
+# uncertainty takes the place of the clock's for both checks, so the pins
+# are given the clock's setup uncertainty too.
+set_clock_uncertainty -setup 28 [get_pins u_slice*/core_clk]
 set_clock_uncertainty -hold 20 [get_pins u_slice*/core_clk]
 
 # Drivers and loads

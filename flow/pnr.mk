@@ -35,8 +35,14 @@ SLICE_ENV = LEVEL=slice DESIGN=emulator_slice KIT=$(PNR_KIT) RESULTS=$(SLICE_DIR
   MACRO_LEFS="$(PNR_KIT)/lef/fakeram_256x64.lef $(PNR_KIT)/lef/fakeregfile_64x64.lef" \
   MACRO_LIBS="$(PNR_KIT)/lib/NLDM/fakeram_256x64.lib $(PNR_KIT)/lib/NLDM/fakeregfile_64x64.lib"
 
+# The 1.2 top's layout stages read its layout constraints (flow/pnr_sdc.sh):
+# the sign-off constraints with no setup uncertainty at the slices' clock
+# pins, as the released top was built. Its final stage, whose timing
+# reports change no layout, reads the sign-off constraints.
+CORE_PNR_SDC := $(BUILD)/core/constraints/pnr_func.sdc
+
 CORE_ENV = LEVEL=core DESIGN=emulator_core KIT=$(PNR_KIT) RESULTS=$(CORE_DIR) \
-  SETTINGS=$(CORE_SETTINGS) NETLIST=$(CORE_NETLIST) SDC=$(CORE_SDC) \
+  SETTINGS=$(CORE_SETTINGS) NETLIST=$(CORE_NETLIST) SDC=$(CORE_PNR_SDC) \
   MACRO_LEFS="$(SLICE_VIEWS)/emulator_slice.lef $(PNR_KIT)/lef/fakeregfile_128x64.lef" \
   MACRO_LIBS="$(SLICE_VIEWS)/emulator_slice_ss.lib $(SLICE_VIEWS)/emulator_slice_ff.lib \
   $(PNR_KIT)/lib/NLDM/fakeregfile_128x64.lib"
@@ -163,6 +169,9 @@ $(foreach corner,tt ff,$(eval $(call stage,$(SLICE_VIEWS)/emulator_slice_$(corne
   $(SLICE_ENV) CORNER=$(corner) $(OPENROAD_RUN) flow/abstract.tcl,$(SLICE_DIR)/logs/views_$(corner).log)))
 
 # Core
+$(CORE_PNR_SDC): $(CORE_SDC) flow/pnr_sdc.sh
+	flow/pnr_sdc.sh $(CORE_SDC) $@
+
 $(eval $(call stage,$(CORE_DIR)/2_floorplan.odb,$(CORE_NETLIST),\
   $(CORE_NETLIST) $(CORE_SLICE_LEF) $(CORE_SETTINGS) flow/floorplan.tcl,\
   $(CORE_ENV) $(OPENROAD_RUN) flow/floorplan.tcl,$(CORE_DIR)/logs/2_floorplan.log))
@@ -171,31 +180,31 @@ $(eval $(call stage,$(CORE_DIR)/2_pdn.odb,$(CORE_DIR)/2_floorplan.odb,$(CORE_SET
   $(CORE_ENV) $(OPENROAD_RUN) flow/pdn.tcl,$(CORE_DIR)/logs/2_pdn.log))
 
 $(eval $(call stage,$(CORE_DIR)/3_place.odb,$(CORE_DIR)/2_pdn.odb,\
-  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/place.tcl flow/boxes.tcl flow/spares.tcl flow/spare_mix.tcl scripts/spare_targets.py scripts/check_floorplan.py,\
+  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_PNR_SDC) flow/place.tcl flow/boxes.tcl flow/spares.tcl flow/spare_mix.tcl scripts/spare_targets.py scripts/check_floorplan.py,\
   $(CORE_ENV) $(OPENROAD_RUN) flow/place.tcl,$(CORE_DIR)/logs/3_place.log))
 
 $(eval $(call stage,$(CORE_DIR)/4_cts.odb,$(CORE_DIR)/3_place.odb,\
-  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/cts.tcl flow/scan.tcl flow/balance.tcl flow/libraries.tcl,\
+  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_PNR_SDC) flow/cts.tcl flow/scan.tcl flow/balance.tcl flow/libraries.tcl,\
   $(CORE_ENV) $(OPENROAD_RUN) flow/cts.tcl,$(CORE_DIR)/logs/4_cts.log))
 
 $(eval $(call stage,$(CORE_DIR)/5_1_global_route.odb,$(CORE_DIR)/4_cts.odb,\
-  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/global_route.tcl flow/channels.tcl flow/libraries.tcl,\
+  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_PNR_SDC) flow/global_route.tcl flow/channels.tcl flow/libraries.tcl,\
   $(CORE_ENV) $(CORE_ROUTE_ENV) GRT_CRITICAL_NETS=$(CORE_CRITICAL_NETS) $(OPENROAD_RUN) flow/global_route.tcl,$(CORE_DIR)/logs/5_1_global_route.log))
 
 # Detailed routing and the ECO, in one session (flow/detail_route.tcl)
 $(eval $(call stage,$(CORE_DIR)/5_3_eco.odb,$(CORE_DIR)/5_1_global_route.odb,\
-  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/detail_route.tcl flow/eco.tcl flow/fences.tcl flow/channels.tcl flow/libraries.tcl,\
+  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_PNR_SDC) flow/detail_route.tcl flow/eco.tcl flow/fences.tcl flow/channels.tcl flow/libraries.tcl,\
   $(CORE_ENV) $(CORE_ROUTE_ENV) $(CORE_ECO_ENV) $(OPENROAD_ROUTE) flow/detail_route.tcl,$(CORE_DIR)/logs/5_2_detail_route.log))
 
 # Touch-up after the ECO, in a session of its own (flow/touchup.tcl), at
 # the placement stages' thread count
 $(eval $(call stage,$(CORE_DIR)/5_4_touchup.odb,$(CORE_DIR)/5_3_eco.odb,\
-  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/touchup.tcl flow/vt_swap.tcl flow/fences.tcl flow/channels.tcl flow/libraries.tcl,\
+  $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_PNR_SDC) flow/touchup.tcl flow/vt_swap.tcl flow/fences.tcl flow/channels.tcl flow/libraries.tcl,\
   $(CORE_ENV) $(CORE_ROUTE_ENV) $(CORE_TOUCHUP_ENV) $(OPENROAD_RUN) flow/touchup.tcl,$(CORE_DIR)/logs/5_4_touchup.log))
 
 $(eval $(call stage,$(CORE_DIR)/6_final.odb $(CORE_DIR)/6_final.def,$(CORE_DIR)/5_4_touchup.odb,\
   $(CORE_SLICE_LIBS) $(CORE_SETTINGS) $(CORE_SDC) flow/final.tcl flow/libraries.tcl flow/spare_mix.tcl,\
-  $(CORE_ENV) FINAL_INPUT=$(CORE_DIR)/5_4_touchup.odb $(OPENROAD_RUN) flow/final.tcl,$(CORE_DIR)/logs/6_final.log))
+  $(CORE_ENV) SDC=$(CORE_SDC) FINAL_INPUT=$(CORE_DIR)/5_4_touchup.odb $(OPENROAD_RUN) flow/final.tcl,$(CORE_DIR)/logs/6_final.log))
 
 # The stream reads the slice LEF for its layer map and merges the slice GDS
 $(eval $(call stage,$(CORE_DIR)/6_final.gds,$(CORE_DIR)/6_final.odb,$(STREAM_FILES) $(CORE_SLICE_LEF) $(SLICE_DIR)/6_final.gds,\
