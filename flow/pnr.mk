@@ -278,3 +278,25 @@ check-floorplan: $(SLICE_DIR)/3_place.odb $(CORE_DIR)/3_place.odb
 clean-pnr:
 	rm -rf $(SLICE_DIR)/2_*.odb $(SLICE_DIR)/3_*.odb $(SLICE_VIEWS) $(SLICE_DIR)/logs $(SLICE_DIR)/reports \
 	  $(CORE_DIR)/2_*.odb $(CORE_DIR)/3_*.odb $(CORE_DIR)/logs $(CORE_DIR)/reports
+
+# The layout constraints' generator on the sign-off constraints, which it
+# must change in that one line, and on two bad copies of them, one without
+# the line and one with it twice, which it must refuse
+PNR_SDC_TESTS := $(BUILD)/pnr_sdc_tests
+PNR_SDC_LINE := set_clock_uncertainty -setup 28 [get_pins u_slice*/core_clk]
+.PHONY: test-pnr-sdc
+test-pnr-sdc:
+	@rm -rf $(PNR_SDC_TESTS) && mkdir -p $(PNR_SDC_TESTS)
+	@flow/pnr_sdc.sh $(CORE_SDC) $(PNR_SDC_TESTS)/good.sdc
+	@changed=$$(diff $(CORE_SDC) $(PNR_SDC_TESTS)/good.sdc | grep -c '^[<>]'); \
+	test "$$changed" = 3 || { echo "test-pnr-sdc: FAIL, $$changed lines changed, not 3 (the header, and the setup line out and in)"; exit 1; }; \
+	grep -qxF 'set_clock_uncertainty -setup 0 [get_pins u_slice*/core_clk]' $(PNR_SDC_TESTS)/good.sdc || \
+	  { echo "test-pnr-sdc: FAIL, the copy has no setup value of 0 at the slices' clock pins"; exit 1; }; \
+	echo "test-pnr-sdc: the copy of $(CORE_SDC) differs in the setup line alone"
+	@grep -vxF '$(PNR_SDC_LINE)' $(CORE_SDC) > $(PNR_SDC_TESTS)/missing.sdc
+	@{ cat $(CORE_SDC); echo '$(PNR_SDC_LINE)'; } > $(PNR_SDC_TESTS)/twice.sdc
+	@for case in missing twice; do \
+	  if flow/pnr_sdc.sh $(PNR_SDC_TESTS)/$$case.sdc $(PNR_SDC_TESTS)/$$case.out > $(PNR_SDC_TESTS)/$$case.log 2>&1; then \
+	    echo "test-pnr-sdc: FAIL, the $$case case passed"; exit 1; fi; \
+	  grep -q 'not once' $(PNR_SDC_TESTS)/$$case.log || { echo "test-pnr-sdc: FAIL, the $$case case failed for another reason:"; cat $(PNR_SDC_TESTS)/$$case.log; exit 1; }; \
+	  echo "test-pnr-sdc: the $$case case fails as it must: $$(cat $(PNR_SDC_TESTS)/$$case.log)"; done

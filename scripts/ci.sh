@@ -40,6 +40,7 @@ step kit make test-kit
 step synth make synth check-withdrawn
 step output-drivers make output-drivers test-output-drivers
 step unit-cells make test-unit-cells
+step pnr-sdc make test-pnr-sdc
 step slice-area-tests make test-slice-area
 step reset_x tests/reset_x/run.sh
 step reset_x_bad_input tests/reset_x/bad_input.sh

@@ -53,6 +53,21 @@ the 1.2 slice's check files; at 63562dd, which makes them first, `make
 release-tests-14` on the same folder passed (runs/closure.rst, Release 1.4
 run). No target of the specification is missed.
 
+**Since 1.4, the top's constraints give the slices' clock pins the
+clock's 28 ps of setup uncertainty** (constraints/core_func.sdc and
+core_shift.sdc, commit 4049930). Until then the pins had a hold
+uncertainty of their own alone, which takes the place of the clock's for
+setup too, so every setup check at a slice input was timed with no
+uncertainty. Every top sign-off and flat-timing figure in this README and
+in runs/ was measured with those earlier constraints. **No sign-off with
+the corrected constraints has been run yet**: this machine had no routed
+top, and a rebuild from an empty folder (about five hours, most of it the
+1.2 top) had not reached the 1.2 top's routing when this was written. The
+released layouts do not change: the 1.2 top's layout stages read a copy of
+the constraints with that setup value at 0, as they were built
+(flow/pnr_sdc.sh, `make test-pnr-sdc`), so that the 1.2, 0xCE02, 1.3.2 and
+1.4 tops rebuild to their release digests.
+
 Release 1.3.2 (the 1.2 slice under the same top) is the last release
 signed off in one run from an empty folder; its slice misses the 54%.
 With the current testbench, the released 1.2 and 0xCE02 tops gave
@@ -79,12 +94,13 @@ release run.
 ## Targets and results
 
 Figures of release 1.4, from the third sitting of its release run
-(3dc436a). Figures that rest on the memories' typical-only views are
-estimates.
+(3dc436a), with the top's constraints of then, which gave setup at the
+slices' clock pins no uncertainty (see Status). Figures that rest on the
+memories' typical-only views are estimates.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock | 1.0752 GHz (0.930 ns), every corner and mode | slice setup +13.5 ps (SS), hold +11.3 ps (FF); top setup +11.7 ps (SS), hold +3.8 ps (FF) (estimates where a memory is on the path) | signoff `slack` |
+| core clock | 1.0752 GHz (0.930 ns), every corner and mode | slice setup +13.5 ps (SS), hold +11.3 ps (FF); top setup +11.7 ps (SS), hold +3.8 ps (FF), both with no setup uncertainty at the slices' clock pins, not yet measured with the 28 ps (estimates where a memory is on the path) | signoff `slack` |
 | latency, last input beat to zero-delay output | at most 49 cycles | 45 (DL), 48 (UL) | bench `workload`, doc/performance.rst |
 | output interval | 35 cycles | 35 | bench `workload` |
 | testbench | every listed run passes | slice 12 of 12, top 12 of 12, at RTL and gate level | signoff `bench`, `gatesim` |
@@ -112,6 +128,13 @@ estimates.
 
 ## Open
 
+- The tops have not been signed off with the corrected constraints, in
+  which setup at the slices' clock pins carries the clock's 28 ps of
+  uncertainty (see Status). Until that run, the top's setup figures are
+  those of the earlier constraints, and how much of the +11.7 ps the
+  28 ps takes at the slice inputs is not known. The released tops were
+  placed and routed with no setup uncertainty at those pins, and their
+  layout stages keep that so that they rebuild as released.
 - Release 1.4 misses two of the project's own targets against the 1.2
   slice (signoff/pending): the latest register clock arrival is +10.4 ps
   at SS and +11.0 ps at FF against 3 ps, on `result_data` flops whose
@@ -145,7 +168,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It builds the kit copy and both netlists, lists the top's output drivers,
 shows the output-driver, unit-count and slice-area checks failing on
-their bad inputs, runs `signoff run --only
+their bad inputs, shows the 1.2 top's layout constraints written from the
+sign-off constraints with one line changed and their generator refusing
+its two bad inputs (`make test-pnr-sdc`), runs `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, on the 1.4 slice, on
 the patched design of revision 0xCE02 and on the fixed design of 1.3.2
 (with `faults` at every level but the 1.4 slice), takes the 1.2 and 1.4 slices
@@ -168,7 +193,7 @@ checks (`make checks-slice`, `make checks-core`, `make scan-shift-slice`,
 `make scan-shift-core`, `make flat-timing`, `make idle-power`) and their
 bad-input tests (`make test-checks`, `make test-floorplan`,
 `make test-scan-shift`, `make test-analysis`, `make test-output-drivers`,
-`make test-unit-cells`, `make test-hold-buffers`, `make test-spares`,
+`make test-unit-cells`, `make test-pnr-sdc`, `make test-hold-buffers`, `make test-spares`,
 `make test-gds-compare`, `make test-handoff`), `make compare-gds
 RELEASED=... NEW=...` (the GDS comparison of a metal-only change,
 doc/integration.rst), `make handoff` (the views for chip integration,
