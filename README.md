@@ -131,10 +131,14 @@ memories' typical-only views are estimates.
 - The tops have not been signed off with the corrected constraints, in
   which setup at the slices' clock pins carries the clock's 28 ps of
   uncertainty (see Status). Until that run, the top's setup figures are
-  those of the earlier constraints, and how much of the +11.7 ps the
-  28 ps takes at the slice inputs is not known. The released tops were
-  placed and routed with no setup uncertainty at those pins, and their
-  layout stages keep that so that they rebuild as released.
+  those of the earlier constraints. An estimate at the 1.2 top's global
+  route, with wires estimated from the placement, puts the slice inputs'
+  worst setup slack at +249.8 ps with the correction (+277.8 ps without)
+  and none of them under 28 ps, with the worst path elsewhere
+  (runs/closure.rst, Setup uncertainty at the slices' clock pins); the
+  routed tops were not timed. The released tops were placed and routed
+  with no setup uncertainty at those pins, and their layout stages keep
+  that so that they rebuild as released.
 - Release 1.4 misses two of the project's own targets against the 1.2
   slice (signoff/pending): the latest register clock arrival is +10.4 ps
   at SS and +11.0 ps at FF against 3 ps, on `result_data` flops whose
