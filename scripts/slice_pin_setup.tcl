@@ -70,8 +70,12 @@ set out [open $::env(OUT) w]
 puts $out "database       $::env(ODB)"
 puts $out "constraints    $::env(SDC)"
 puts $out "wires          $wires, SS"
-puts $out "worst setup    [format %.1f [sta::worst_slack_cmd max]] ps over all endpoints"
+# worst_slack_cmd gives seconds
+puts $out "worst setup    [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps over all endpoints"
 puts $out "slice inputs   $checked with a setup check, worst [format %.1f $worst] ps at $worst_pin"
 puts $out "under 0 ps     $under_0"
 puts $out "under 28 ps    $under_28"
+sta::redirect_string_begin
+report_checks -path_delay max -group_path_count 1 -format end
+puts $out [sta::redirect_string_end]
 close $out

@@ -131,12 +131,13 @@ memories' typical-only views are estimates.
 - The tops have not been signed off with the corrected constraints, in
   which setup at the slices' clock pins carries the clock's 28 ps of
   uncertainty (see Status). Until that run, the top's setup figures are
-  those of the earlier constraints. An estimate at the 1.2 top's global
-  route, with wires estimated from the placement, puts the slice inputs'
-  worst setup slack at +249.8 ps with the correction (+277.8 ps without)
-  and none of them under 28 ps, with the worst path elsewhere
+  those of the earlier constraints. An estimate on the rebuilt 1.2 top
+  after its detailed route and ECO, with that stage's extraction and
+  before its touch-up, puts the slice inputs' worst setup slack at
+  +246.7 ps with the correction (+274.7 ps without) and none of them
+  under 28 ps, with the worst path inside the top at -2.0 ps either way
   (runs/closure.rst, Setup uncertainty at the slices' clock pins); the
-  routed tops were not timed. The released tops were placed and routed
+  final tops were not timed with it. The released tops were placed and routed
   with no setup uncertainty at those pins, and their layout stages keep
   that so that they rebuild as released.
 - Release 1.4 misses two of the project's own targets against the 1.2
