@@ -60,13 +60,13 @@ uncertainty of their own alone, which takes the place of the clock's for
 setup too, so every setup check at a slice input was timed with no
 uncertainty. Every top sign-off and flat-timing figure in this README and
 in runs/ was measured with those earlier constraints. **No sign-off with
-the corrected constraints has been run yet**: this machine had no routed
-top, and a rebuild from an empty folder (about five hours, most of it the
-1.2 top) had not reached the 1.2 top's routing when this was written. The
+the corrected constraints had finished when this was written.** The
 released layouts do not change: the 1.2 top's layout stages read a copy of
 the constraints with that setup value at 0, as they were built
-(flow/pnr_sdc.sh, `make test-pnr-sdc`), so that the 1.2, 0xCE02, 1.3.2 and
-1.4 tops rebuild to their release digests.
+(flow/pnr_sdc.sh, `make test-pnr-sdc`), and a rebuild of 4049930 from an
+empty folder gave `check-base-gds-132: PASS` (the 1.2 slice and top, the
+0xCE02 top and the 1.3.2 top match their release digests;
+runs/closure.rst, Setup uncertainty at the slices' clock pins).
 
 Release 1.3.2 (the 1.2 slice under the same top) is the last release
 signed off in one run from an empty folder; its slice misses the 54%.
