@@ -59,8 +59,12 @@ core_shift.sdc, commit 4049930). Until then the pins had a hold
 uncertainty of their own alone, which takes the place of the clock's for
 setup too, so every setup check at a slice input was timed with no
 uncertainty. Every top sign-off and flat-timing figure in this README and
-in runs/ was measured with those earlier constraints. **No sign-off with
-the corrected constraints had finished when this was written.** The
+in runs/ was measured with those earlier constraints. **With the corrected constraints the 1.3.2 top passed every sign-off
+check but `levels`** (`SIGNOFF FAIL core_fix: 30 passed; failed: levels`,
+setup +11.7 ps at SS and hold +4.2 ps at FF, on a rebuild of 4049930 from
+an empty folder). `levels` failed because that folder held no sign-off
+run of the 1.2 slice, which `make signoff` runs first and that sequence
+did not. So it is not signed off. The
 released layouts do not change: the 1.2 top's layout stages read a copy of
 the constraints with that setup value at 0, as they were built
 (flow/pnr_sdc.sh, `make test-pnr-sdc`), and a rebuild of 4049930 from an
@@ -128,9 +132,12 @@ memories' typical-only views are estimates.
 
 ## Open
 
-- The tops have not been signed off with the corrected constraints, in
-  which setup at the slices' clock pins carries the clock's 28 ps of
-  uncertainty (see Status). Until that run, the top's setup figures are
+- No top has been signed off with the corrected constraints, in which
+  setup at the slices' clock pins carries the clock's 28 ps of
+  uncertainty (see Status). The 1.3.2 top's run failed only `levels`, for
+  want of the 1.2 slice's own run in that folder, with setup +11.7 ps at
+  SS, as before; it also wrote a power of 22.447 mW against the 1.3.2
+  release's 281.824 mW, not traced. The other figures in this README are
   those of the earlier constraints. An estimate on the rebuilt 1.2 top
   after its detailed route and ECO, with that stage's extraction and
   before its touch-up, puts the slice inputs' worst setup slack at
