@@ -59,8 +59,12 @@ core_shift.sdc, commit 4049930). Until then the pins had a hold
 uncertainty of their own alone, which takes the place of the clock's for
 setup too, so every setup check at a slice input was timed with no
 uncertainty. Every top sign-off and flat-timing figure in this README and
-in runs/ was measured with those earlier constraints. **With the corrected constraints the 1.3.2 top passed every sign-off
-check but `levels`** (`SIGNOFF FAIL core_fix: 30 passed; failed: levels`,
+in runs/ was measured with those earlier constraints. **With the corrected constraints the current 1.4 top gives `SIGNOFF PASS
+core14: 31 passed`** (setup +11.7 ps at SS, hold +3.8 ps at FF, the 1.4
+figures unchanged), on a rebuild of 4049930 from an empty folder, beside
+`SIGNOFF PASS slice14: 28 passed` in the same folder; two runs, not one
+`make signoff-14`. **The 1.3.2 top passed every sign-off check but
+`levels`** (`SIGNOFF FAIL core_fix: 30 passed; failed: levels`,
 setup +11.7 ps at SS and hold +4.2 ps at FF, on a rebuild of 4049930 from
 an empty folder). `levels` failed because that folder held no sign-off
 run of the 1.2 slice, which `make signoff` runs first and that sequence
@@ -132,9 +136,10 @@ memories' typical-only views are estimates.
 
 ## Open
 
-- No top has been signed off with the corrected constraints, in which
-  setup at the slices' clock pins carries the clock's 28 ps of
-  uncertainty (see Status). The 1.3.2 top's run failed only `levels`, for
+- Of the tops, only 1.4 has been signed off with the corrected
+  constraints, in which setup at the slices' clock pins carries the
+  clock's 28 ps of uncertainty (see Status), and not in one release run;
+  the 1.2 and 0xCE02 tops were not run. The 1.3.2 top's run failed only `levels`, for
   want of the 1.2 slice's own run in that folder, with setup +11.7 ps at
   SS, as before; it also wrote a power of 22.447 mW against the 1.3.2
   release's 281.824 mW, not traced. The other figures in this README are
