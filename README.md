@@ -58,8 +58,9 @@ clock's 28 ps of setup uncertainty** (constraints/core_func.sdc and
 core_shift.sdc, commit 4049930). Until then the pins had a hold
 uncertainty of their own alone, which takes the place of the clock's for
 setup too, so every setup check at a slice input was timed with no
-uncertainty. Every top sign-off and flat-timing figure in this README and
-in runs/ was measured with those earlier constraints. **With the corrected constraints the current 1.4 top gives `SIGNOFF PASS
+uncertainty. The figures of the targets table below come from the 1.4
+release run, with those earlier constraints; flat timing has not been run
+again. **With the corrected constraints the current 1.4 top gives `SIGNOFF PASS
 core14: 31 passed`** (setup +11.7 ps at SS, hold +3.8 ps at FF, the 1.4
 figures unchanged), on a rebuild of 4049930 from an empty folder, beside
 `SIGNOFF PASS slice14: 28 passed` in the same folder; two runs, not one
@@ -108,7 +109,7 @@ memories' typical-only views are estimates.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock | 1.0752 GHz (0.930 ns), every corner and mode | slice setup +13.5 ps (SS), hold +11.3 ps (FF); top setup +11.7 ps (SS), hold +3.8 ps (FF), both with no setup uncertainty at the slices' clock pins, not yet measured with the 28 ps (estimates where a memory is on the path) | signoff `slack` |
+| core clock | 1.0752 GHz (0.930 ns), every corner and mode | slice setup +13.5 ps (SS), hold +11.3 ps (FF); top setup +11.7 ps (SS), hold +3.8 ps (FF), the same in the top's sign-off with the slices' clock pins' 28 ps (runs/closure.rst, Setup uncertainty at the slices' clock pins) (estimates where a memory is on the path) | signoff `slack` |
 | latency, last input beat to zero-delay output | at most 49 cycles | 45 (DL), 48 (UL) | bench `workload`, doc/performance.rst |
 | output interval | 35 cycles | 35 | bench `workload` |
 | testbench | every listed run passes | slice 12 of 12, top 12 of 12, at RTL and gate level | signoff `bench`, `gatesim` |
