@@ -69,7 +69,9 @@ figures unchanged), on a rebuild of 4049930 from an empty folder, beside
 setup +11.7 ps at SS and hold +4.2 ps at FF, on a rebuild of 4049930 from
 an empty folder). `levels` failed because that folder held no sign-off
 run of the 1.2 slice, which `make signoff` runs first and that sequence
-did not. So it is not signed off. The
+did not. After `SIGNOFF PASS slice: 29 passed` in that folder, `signoff
+run --only levels` on the 1.3.2 top passed; no whole run followed, so
+1.3.2 is not signed off with the corrected constraints. The
 released layouts do not change: the 1.2 top's layout stages read a copy of
 the constraints with that setup value at 0, as they were built
 (flow/pnr_sdc.sh, `make test-pnr-sdc`), and a rebuild of 4049930 from an
